@@ -1,0 +1,408 @@
+module epipe
+  import core_pkg::*;
+  import pipe_pkg::*;
+#(
+  parameter int THREADS = 2
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic [THREADS-1:0]               clear,
+
+  // queue heads
+  input  logic [THREADS-1:0]               head_valid,
+  input  queue_entry_t [THREADS-1:0]       head_lane0,
+  input  queue_entry_t [THREADS-1:0]       head_lane1,
+  input  logic [THREADS-1:0][1:0]          head_ldb_ready,
+  input  logic [THREADS-1:0][1:0][31:0]    head_ldb_data,
+  output logic                             pop,
+  output logic [1:0]                       pop_thread,
+  output logic                             ldb_release,
+  output logic [1:0]                       ldb_release_thread,
+  output logic [2:0]                       ldb_release_index,
+
+  // E-pipe register reads
+  output logic [THREADS-1:0][3:0][4:0]     read_index,
+  input  logic [THREADS-1:0][3:0][31:0]    read_data,
+
+  // scoreboard views and the load result of this cycle
+  input  logic [THREADS-1:0][31:1]         fill_pending,
+  input  logic [THREADS-1:0][31:1]         owner_load,
+  input  logic [THREADS-1:0]               load_accept,
+  input  logic [4:0]                       lres_rd,
+  input  logic [31:0]                      lres_data,
+
+  // register writes, two lanes and the multiply and divide port
+  output logic [1:0]                       write_enable,
+  output logic [1:0][1:0]                  write_thread,
+  output logic [1:0][4:0]                  write_index,
+  output logic [1:0][31:0]                 write_data,
+  output logic [1:0][SEQ_W-1:0]            write_seq,
+  output logic                             md_write_enable,
+  output logic [1:0]                       md_write_thread,
+  output logic [4:0]                       md_write_index,
+  output logic [31:0]                      md_write_data,
+  output logic [SEQ_W-1:0]                 md_write_seq,
+
+  // completions
+  output logic [1:0]                       done_valid,
+  output logic [1:0][1:0]                  done_thread,
+  output logic [1:0][SEQ_W-1:0]            done_seq,
+  output logic [1:0][4:0]                  done_rd,
+  output logic [1:0]                       done_window,
+  output logic [1:0][4:0]                  done_rs_a,
+  output logic [1:0][4:0]                  done_rs_b,
+  output logic                             md_done_valid,
+  output logic [1:0]                       md_done_thread,
+  output logic [SEQ_W-1:0]                 md_done_seq,
+  output logic [4:0]                       md_done_rd,
+
+  // late branches, registered
+  output logic                             resolve_valid,
+  output logic [1:0]                       resolve_thread,
+  output logic                             resolve_mispredict,
+  output logic [31:0]                      resolve_next_pc,
+
+  // slipped store data
+  output logic                             sdata_valid,
+  output logic [2:0]                       sdata_sb_idx,
+  output logic [31:0]                      sdata_data
+);
+
+  // multiply and divide results pending per register
+  logic [THREADS-1:0][31:1] md_pending;
+
+  // multiply and divide units
+  logic        mul_start;
+  logic        div_start;
+  logic [1:0]  md_op;
+  logic [31:0] md_a;
+  logic [31:0] md_b;
+  logic [15:0] md_tag;
+  logic        mul_valid;
+  logic [31:0] mul_result;
+  logic [15:0] mul_tag;
+  logic        div_busy;
+  logic        div_valid;
+  logic        div_ready;
+  logic [31:0] div_result;
+  logic [15:0] div_tag;
+
+  multiplier u_multiplier (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (mul_start),
+    .in_op      (md_op),
+    .in_a       (md_a),
+    .in_b       (md_b),
+    .in_tag     (md_tag),
+    .out_valid  (mul_valid),
+    .out_result (mul_result),
+    .out_tag    (mul_tag)
+  );
+
+  divider u_divider (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (div_start),
+    .in_op      (md_op),
+    .in_a       (md_a),
+    .in_b       (md_b),
+    .in_tag     (md_tag),
+    .busy       (div_busy),
+    .out_valid  (div_valid),
+    .out_ready  (div_ready),
+    .out_result (div_result),
+    .out_tag    (div_tag)
+  );
+
+  // the multiplier owns the shared write port whenever it has a result
+  logic [15:0] md_result_tag;
+
+  assign div_ready       = !mul_valid;
+  assign md_done_valid   = mul_valid || div_valid;
+  assign md_result_tag   = mul_valid ? mul_tag : div_tag;
+  assign md_write_data   = mul_valid ? mul_result : div_result;
+  assign md_done_thread  = md_result_tag[15:14];
+  assign md_done_rd      = md_result_tag[13:9];
+  assign md_done_seq     = md_result_tag[8:0];
+  assign md_write_enable = md_done_valid && (md_done_rd != 5'd0);
+  assign md_write_thread = md_done_thread;
+  assign md_write_index  = md_done_rd;
+  assign md_write_seq    = md_done_seq;
+
+  // readiness of every thread's head row
+  logic [THREADS-1:0]      row_ready;
+  logic [THREADS-1:0][31:0] load_now;
+  logic [THREADS-1:0][31:0] md_now;
+  logic [THREADS-1:0][31:0] fill_full;
+  logic [THREADS-1:0][31:0] owner_load_full;
+  logic [THREADS-1:0][31:0] md_full;
+
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++) begin
+      fill_full[thread]       = {fill_pending[thread], 1'b0};
+      owner_load_full[thread] = {owner_load[thread], 1'b0};
+      md_full[thread]         = {md_pending[thread], 1'b0};
+      for (int index = 0; index < 32; index++) begin
+        load_now[thread][index] = (index != 0) && load_accept[thread] && (lres_rd == 5'(index));
+        md_now[thread][index]   = (index != 0) && md_write_enable && (md_write_thread == 2'(thread)) &&
+                                  (md_write_index == 5'(index));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++) begin
+      queue_entry_t entry [2];
+      entry[0] = head_lane0[thread];
+      entry[1] = head_lane1[thread];
+      read_index[thread][0] = entry[0].rs_a;
+      read_index[thread][1] = entry[0].rs_b;
+      read_index[thread][2] = entry[1].rs_a;
+      read_index[thread][3] = entry[1].rs_b;
+      row_ready[thread] = head_valid[thread];
+      for (int index = 0; index < 2; index++) begin
+        logic need_a;
+        logic need_b;
+        logic writes;
+        logic ok;
+        logic [4:0] rs_a;
+        logic [4:0] rs_b;
+        logic [4:0] rd;
+        rs_a   = entry[index].rs_a;
+        rs_b   = entry[index].rs_b;
+        rd     = entry[index].rd;
+        need_a = (entry[index].kind == QUEUE_ALU) || (entry[index].kind == QUEUE_BRANCH) ||
+                 (entry[index].kind == QUEUE_MULDIV);
+        need_b = need_a || (entry[index].kind == QUEUE_STORE);
+        writes = ((entry[index].kind == QUEUE_ALU) || (entry[index].kind == QUEUE_WRITE) ||
+                  (entry[index].kind == QUEUE_LDB) || (entry[index].kind == QUEUE_MULDIV)) && (rd != 5'd0);
+        ok = 1'b1;
+        if (need_a && fill_full[thread][rs_a] && !(load_now[thread][rs_a] && owner_load_full[thread][rs_a])) begin
+          ok = 1'b0;
+        end
+        if (need_a && md_full[thread][rs_a] && !md_now[thread][rs_a]) begin
+          ok = 1'b0;
+        end
+        if (need_b && fill_full[thread][rs_b] && !(load_now[thread][rs_b] && owner_load_full[thread][rs_b])) begin
+          ok = 1'b0;
+        end
+        if (need_b && md_full[thread][rs_b] && !md_now[thread][rs_b]) begin
+          ok = 1'b0;
+        end
+        // a write waits behind an older multiply or divide to the same register
+        if (writes && md_full[thread][rd]) begin
+          ok = 1'b0;
+        end
+        if ((entry[index].kind == QUEUE_LDB) && !head_ldb_ready[thread][index]) begin
+          ok = 1'b0;
+        end
+        if ((entry[index].kind == QUEUE_MULDIV) && entry[index].func[2] && div_busy) begin
+          ok = 1'b0;
+        end
+        if (entry[index].valid && !ok) begin
+          row_ready[thread] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // thread pick, round robin over ready heads
+  logic [1:0] last_pick;
+  logic       picked;
+  logic [1:0] pick;
+
+  always_comb begin
+    picked = 1'b0;
+    pick   = '0;
+    for (int step = 1; step <= THREADS; step++) begin
+      for (int thread = 0; thread < THREADS; thread++) begin
+        if (!picked && (thread == (int'(last_pick) + step) % THREADS) && row_ready[thread]) begin
+          picked = 1'b1;
+          pick   = 2'(thread);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_pick <= 2'(THREADS - 1);
+    end else if (picked) begin
+      last_pick <= pick;
+    end
+  end
+
+  assign pop        = picked;
+  assign pop_thread = pick;
+
+  // selected row
+  queue_entry_t            row [2];
+  logic [3:0][31:0]        row_read;
+  logic [31:0]             row_fill;
+  logic [31:0]             row_md;
+  logic [1:0][31:0]        row_ldb;
+
+  always_comb begin
+    row[0]   = head_lane0[0];
+    row[1]   = head_lane1[0];
+    row_read = read_data[0];
+    row_fill = fill_full[0];
+    row_md   = md_full[0];
+    row_ldb  = head_ldb_data[0];
+    for (int thread = 1; thread < THREADS; thread++) begin
+      if (pick == 2'(thread)) begin
+        row[0]   = head_lane0[thread];
+        row[1]   = head_lane1[thread];
+        row_read = read_data[thread];
+        row_fill = fill_full[thread];
+        row_md   = md_full[thread];
+        row_ldb  = head_ldb_data[thread];
+      end
+    end
+  end
+
+  // two ALU lanes
+  logic [1:0][31:0] operand_a;
+  logic [1:0][31:0] operand_b;
+  logic [1:0][31:0] result;
+  logic [1:0]       taken;
+  logic [1:0]       lane_valid;
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      logic [31:0] register_a;
+      logic [31:0] register_b;
+      logic [4:0]  rs_a;
+      logic [4:0]  rs_b;
+      rs_a = row[index].rs_a;
+      rs_b = row[index].rs_b;
+
+      if (row_md[rs_a]) begin
+        register_a = md_write_data;
+      end else if (row_fill[rs_a]) begin
+        register_a = lres_data;
+      end else begin
+        register_a = row_read[2 * index];
+      end
+      if (row_md[rs_b]) begin
+        register_b = md_write_data;
+      end else if (row_fill[rs_b]) begin
+        register_b = lres_data;
+      end else begin
+        register_b = row_read[2 * index + 1];
+      end
+
+      if ((row[index].kind == QUEUE_BRANCH) || (rs_a != 5'd0)) begin
+        operand_a[index] = register_a;
+      end else begin
+        operand_a[index] = row[index].value;
+      end
+      if ((row[index].kind == QUEUE_BRANCH) || (row[index].kind == QUEUE_STORE) || (rs_b != 5'd0)) begin
+        operand_b[index] = register_b;
+      end else if (row[index].kind == QUEUE_MULDIV) begin
+        operand_b[index] = row[1].value;
+      end else begin
+        operand_b[index] = row[index].value;
+      end
+
+      case (row[index].kind)
+        QUEUE_WRITE: result[index] = row[index].value;
+        QUEUE_LDB:   result[index] = row_ldb[index];
+        default:     result[index] = alu_result(operand_a[index], operand_b[index], row[index].func);
+      endcase
+      taken[index]      = branch_taken(operand_a[index], operand_b[index], row[index].func[2:0]);
+      lane_valid[index] = picked && row[index].valid;
+    end
+  end
+
+  // register writes and completions
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      logic writes;
+      logic reads;
+      writes = (row[index].kind == QUEUE_ALU) || (row[index].kind == QUEUE_WRITE) || (row[index].kind == QUEUE_LDB);
+      reads  = (row[index].kind == QUEUE_ALU) || (row[index].kind == QUEUE_BRANCH) || (row[index].kind == QUEUE_MULDIV);
+
+      write_enable[index] = lane_valid[index] && writes && (row[index].rd != 5'd0);
+      write_thread[index] = pick;
+      write_index[index]  = row[index].rd;
+      write_data[index]   = result[index];
+      write_seq[index]    = row[index].seq;
+
+      done_valid[index]  = lane_valid[index];
+      done_thread[index] = pick;
+      done_seq[index]    = row[index].seq;
+      done_rd[index]     = writes ? row[index].rd : 5'd0;
+      done_window[index] = writes || (row[index].kind == QUEUE_BRANCH);
+      done_rs_a[index]   = reads ? row[index].rs_a : 5'd0;
+      done_rs_b[index]   = (reads || (row[index].kind == QUEUE_STORE)) ? row[index].rs_b : 5'd0;
+    end
+  end
+
+  // load data buffer release, store data, multiply and divide start
+  always_comb begin
+    ldb_release        = 1'b0;
+    ldb_release_thread = pick;
+    ldb_release_index  = row[0].rs_b[2:0];
+    sdata_valid        = 1'b0;
+    sdata_sb_idx       = row[0].rd[2:0];
+    sdata_data         = operand_b[0];
+    for (int index = 0; index < 2; index++) begin
+      if (lane_valid[index] && (row[index].kind == QUEUE_LDB)) begin
+        ldb_release       = 1'b1;
+        ldb_release_index = row[index].rs_b[2:0];
+      end
+      if (lane_valid[index] && (row[index].kind == QUEUE_STORE)) begin
+        sdata_valid  = 1'b1;
+        sdata_sb_idx = row[index].rd[2:0];
+        sdata_data   = operand_b[index];
+      end
+    end
+    mul_start = lane_valid[0] && (row[0].kind == QUEUE_MULDIV) && !row[0].func[2];
+    div_start = lane_valid[0] && (row[0].kind == QUEUE_MULDIV) && row[0].func[2];
+    md_op     = row[0].func[1:0];
+    md_a      = operand_a[0];
+    md_b      = operand_b[0];
+    md_tag    = {pick, row[0].rd, row[0].seq};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      md_pending <= '0;
+    end else begin
+      for (int thread = 0; thread < THREADS; thread++) begin
+        for (int index = 1; index < 32; index++) begin
+          if (clear[thread]) begin
+            md_pending[thread][index] <= 1'b0;
+          end else if ((mul_start || div_start) && (pick == 2'(thread)) && (row[0].rd == 5'(index))) begin
+            md_pending[thread][index] <= 1'b1;
+          end else if (md_done_valid && (md_done_thread == 2'(thread)) && (md_done_rd == 5'(index))) begin
+            md_pending[thread][index] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // late branch resolution, registered before it reaches issue and the redirect port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolve_valid      <= 1'b0;
+      resolve_thread     <= '0;
+      resolve_mispredict <= 1'b0;
+      resolve_next_pc    <= '0;
+    end else begin
+      resolve_valid <= 1'b0;
+      for (int index = 0; index < 2; index++) begin
+        if (lane_valid[index] && (row[index].kind == QUEUE_BRANCH)) begin
+          resolve_valid      <= 1'b1;
+          resolve_thread     <= pick;
+          resolve_mispredict <= taken[index] != row[index].func[3];
+          resolve_next_pc    <= row[index].value;
+        end
+      end
+    end
+  end
+
+endmodule
