@@ -1,0 +1,291 @@
+`timescale 1ns / 1ps
+
+module bus_model (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bus_req_valid,
+  output logic        bus_req_ready,
+  input  logic        bus_req_write,
+  input  logic [2:0]  bus_req_id,
+  input  logic [31:0] bus_req_addr,
+  input  logic [63:0] bus_req_data,
+  input  logic [7:0]  bus_req_strobe,
+  input  logic        bus_req_last,
+  output logic        bus_resp_valid,
+  input  logic        bus_resp_ready,
+  output logic [2:0]  bus_resp_id,
+  output logic [63:0] bus_resp_data,
+  output logic        bus_resp_last,
+  output logic        bus_resp_error
+);
+
+  import memory_image_pkg::*;
+  import device_model_pkg::*;
+
+  localparam logic [31:0] UNCACHED_BASE = 32'hf000_0000;
+  localparam int WRITEBACK_ID = 6;
+  localparam int UNCACHED_ID = 7;
+
+  typedef struct {
+    int          id;
+    logic [63:0] data;
+    bit          last;
+    bit          error;
+    longint      due;
+  } beat_t;
+
+  memory_image memory;
+  device_model device;
+
+  // settings
+  int fill_latency = 30;
+  int write_latency = 12;
+  int uncached_latency = 8;
+  int ready_percent = 100;
+  int late_percent = 0;
+  int late_max = 0;
+  bit interleave = 0;
+  int unsigned random_state = 32'h8765_4321;
+  logic [31:0] error_base = 32'hffff_ffff;
+  logic [31:0] error_limit = 32'hffff_ffff;
+  int stretch [logic [31:0]];
+  bit probe_after_reset = 0;
+
+  // state
+  beat_t pending [$];
+  longint cycle = 0;
+  bit read_busy [6];
+  logic [31:0] read_line [6];
+  bit writeback_busy = 0;
+  int writeback_beats = 0;
+  logic [31:0] writeback_line;
+  bit uncached_busy = 0;
+  bit request_held = 0;
+  logic [144:0] request_fields;
+  int presented = -1;
+
+  // statistics
+  int unsigned fills = 0;
+  int unsigned writebacks = 0;
+  int unsigned uncached_reads = 0;
+  int unsigned uncached_writes = 0;
+  int unsigned error_fills = 0;
+  int unsigned writeback_beats_refused = 0;
+  int unsigned stretched = 0;
+  int unsigned refused_in_reset = 0;
+  int unsigned most_reads = 0;
+
+  function automatic bit valid_strobe(logic [31:0] address, logic [7:0] strobe);
+    for (int bytes = 1; bytes <= 4; bytes *= 2)
+      if (address % bytes == 0 && strobe == device_model::strobe_of(address, bytes))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void schedule(int id, logic [63:0] data, bit last, bit error, longint due);
+    beat_t beat;
+    beat.id = id;
+    beat.data = data;
+    beat.last = last;
+    beat.error = error;
+    beat.due = due;
+    if (check::chance(random_state, late_percent))
+      beat.due += check::next_random(random_state) % (late_max + 1);
+    pending.push_back(beat);
+  endfunction
+
+  function automatic void line_read();
+    int id = int'(bus_req_id);
+    logic [31:0] line = bus_req_addr;
+    bit error = line >= error_base && line < error_limit;
+    longint due = cycle + fill_latency - 1;
+    int busy = 0;
+
+    if (id > 5 || line[4:0] != 0 || bus_req_strobe != 8'hff || !bus_req_last || line >= UNCACHED_BASE)
+      check::fail($sformatf("bus: malformed line read id %0d addr %h strobe %h last %b", id, line, bus_req_strobe, bus_req_last));
+    if (id > 5)
+      return;
+    if (read_busy[id])
+      check::fail($sformatf("bus: line read id %0d reused before its last beat", id));
+    for (int other = 0; other < 6; other++)
+      if (read_busy[other] && read_line[other] == line)
+        check::fail($sformatf("bus: second outstanding read of line %h", line));
+    if (writeback_busy && writeback_line == line || writeback_beats > 0 && writeback_line == line)
+      check::fail($sformatf("bus: read of line %h before its write-back completed", line));
+
+    read_busy[id] = 1;
+    read_line[id] = line;
+    fills++;
+    if (error)
+      error_fills++;
+    if (stretch.exists(line)) begin
+      due += stretch[line];
+      stretched++;
+    end
+    for (int beat = 0; beat < 4; beat++)
+      schedule(id, memory.read64(line + 8 * beat), beat == 3, error, due + beat);
+    for (int other = 0; other < 6; other++)
+      busy += read_busy[other];
+    if (busy > most_reads)
+      most_reads = busy;
+  endfunction
+
+  function automatic void line_write();
+    if (bus_req_addr >= error_base && bus_req_addr < error_limit)
+      check::fail($sformatf("bus: write-back to line %h, which never filled", bus_req_addr));
+    if (writeback_beats == 0) begin
+      if (writeback_busy)
+        check::fail("bus: write-back started before the previous one was answered");
+      writeback_line = bus_req_addr;
+    end
+    if (bus_req_addr != writeback_line || bus_req_addr[4:0] != 0 || bus_req_strobe != 8'hff || bus_req_last != (writeback_beats == 3))
+      check::fail($sformatf("bus: malformed write-back beat %0d addr %h strobe %h last %b", writeback_beats, bus_req_addr, bus_req_strobe, bus_req_last));
+    memory.write64(writeback_line + 8 * writeback_beats, bus_req_data, 8'hff);
+    writeback_beats++;
+    if (writeback_beats == 4) begin
+      writeback_beats = 0;
+      writeback_busy = 1;
+      writebacks++;
+      schedule(WRITEBACK_ID, '0, 1, 0, cycle + write_latency - 1);
+    end
+  endfunction
+
+  function automatic void uncached_access();
+    logic [63:0] read_data;
+    if (bus_req_addr < UNCACHED_BASE || !valid_strobe(bus_req_addr, bus_req_strobe) || !bus_req_last)
+      check::fail($sformatf("bus: malformed uncached access addr %h strobe %h last %b", bus_req_addr, bus_req_strobe, bus_req_last));
+    if (uncached_busy)
+      check::fail("bus: second outstanding uncached access");
+    uncached_busy = 1;
+    read_data = device.access(bus_req_write, bus_req_addr, bus_req_strobe, bus_req_data);
+    if (bus_req_write)
+      uncached_writes++;
+    else
+      uncached_reads++;
+    schedule(UNCACHED_ID, bus_req_write ? '0 : read_data, 1, 0, cycle + uncached_latency - 1);
+  endfunction
+
+  function automatic void retire(beat_t beat);
+    if (!beat.last)
+      return;
+    if (beat.id < 6)
+      read_busy[beat.id] = 0;
+    else if (beat.id == WRITEBACK_ID)
+      writeback_busy = 0;
+    else
+      uncached_busy = 0;
+  endfunction
+
+  // oldest due beat among the first pending beat of each id
+  function automatic int choose();
+    int heads [$];
+    bit seen [8];
+    foreach (pending[index]) begin
+      if (seen[pending[index].id])
+        continue;
+      seen[pending[index].id] = 1;
+      if (pending[index].due <= cycle)
+        heads.push_back(index);
+    end
+    if (heads.size() == 0)
+      return -1;
+    if (interleave)
+      return heads[check::next_random(random_state) % heads.size()];
+    return heads[0];
+  endfunction
+
+  // the bus interface unit leaves reset through its own two-stage release, as the core does
+  logic [1:0] release_stages;
+  int cycles_out_of_reset = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      release_stages <= 2'b00;
+    else
+      release_stages <= {release_stages[0], 1'b1};
+  end
+
+  // the link refuses everything while the core is in reset
+  always @(posedge clk) begin
+    if (!release_stages[1]) begin
+      if (bus_resp_ready === 1'b1)
+        check::fail("bus: bus_resp_ready asserted in reset");
+      else if (bus_resp_valid)
+        refused_in_reset++;
+      if (bus_req_valid === 1'b1)
+        check::fail("bus: bus_req_valid asserted in reset");
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n || !release_stages[1]) begin
+      bus_req_ready <= 0;
+      bus_resp_valid <= probe_after_reset && !(rst_n && release_stages == 2'b01);
+      cycles_out_of_reset = 0;
+      bus_resp_id <= 0;
+      bus_resp_data <= '0;
+      bus_resp_last <= 1;
+      bus_resp_error <= 0;
+      pending.delete();
+      foreach (read_busy[id])
+        read_busy[id] = 0;
+      writeback_busy = 0;
+      writeback_beats = 0;
+      uncached_busy = 0;
+      request_held = 0;
+      presented = -1;
+    end else begin
+      cycle++;
+
+      if ($isunknown({bus_req_valid, bus_resp_ready}))
+        check::fail("bus: unknown bus_req_valid or bus_resp_ready");
+
+      // a request that was refused must be offered again unchanged
+      if (request_held && (!bus_req_valid || {bus_req_write, bus_req_id, bus_req_addr, bus_req_data, bus_req_strobe, bus_req_last} != request_fields))
+        check::fail("bus: request changed or withdrawn while bus_req_ready was low");
+      request_held = bus_req_valid && !bus_req_ready;
+      request_fields = {bus_req_write, bus_req_id, bus_req_addr, bus_req_data, bus_req_strobe, bus_req_last};
+
+      // request
+      if (bus_req_valid && bus_req_ready) begin
+        if (bus_req_id == 3'(UNCACHED_ID))
+          uncached_access();
+        else if (bus_req_write && bus_req_id == 3'(WRITEBACK_ID))
+          line_write();
+        else if (!bus_req_write)
+          line_read();
+        else
+          check::fail($sformatf("bus: write with id %0d", bus_req_id));
+      end
+      if (bus_req_valid && !bus_req_ready && bus_req_write && bus_req_id == 3'(WRITEBACK_ID))
+        writeback_beats_refused++;
+
+      // a registered ready can rise only at the first edge that the logic sees out of reset
+      cycles_out_of_reset++;
+      if (cycles_out_of_reset == 2 && bus_resp_ready !== 1'b1)
+        check::fail("bus: bus_resp_ready is not 1 in the second cycle after reset");
+
+      // response
+      if (bus_resp_valid && bus_resp_ready) begin
+        retire(pending[presented]);
+        pending.delete(presented);
+        presented = -1;
+      end
+      if (presented < 0) begin
+        presented = choose();
+        if (presented >= 0) begin
+          bus_resp_valid <= 1;
+          bus_resp_id <= 3'(pending[presented].id);
+          bus_resp_data <= pending[presented].data;
+          bus_resp_last <= pending[presented].last;
+          bus_resp_error <= pending[presented].error;
+        end else begin
+          bus_resp_valid <= 0;
+        end
+      end
+
+      bus_req_ready <= check::chance(random_state, ready_percent);
+    end
+  end
+
+endmodule

@@ -1,0 +1,773 @@
+`timescale 1ns / 1ps
+
+module core_tb;
+
+  import memory_image_pkg::*;
+  import device_model_pkg::*;
+  import ref_model_pkg::*;
+  import program_builder_pkg::*;
+
+  localparam int THREADS = 2;
+
+  // ring registers
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] THREAD_COUNT = 8'h01;
+  localparam logic [7:0] STATUS = 8'h10;
+  localparam logic [7:0] PC = 8'h14;
+  localparam logic [7:0] CTRL = 8'h18;
+  localparam logic [7:0] REG_SELECT = 8'h20;
+  localparam logic [7:0] REG_DATA = 8'h21;
+  localparam logic [7:0] CYCLES = 8'h30;
+  localparam logic [7:0] ISSUED = 8'h31;
+  localparam logic [7:0] LOAD_MISSES = 8'h38;
+  localparam logic [7:0] CACHE_CTRL = 8'h40;
+  localparam logic [31:0] ID_VALUE = 32'h4c56_4b01;
+
+  real period_ns = 7.8125;
+  real ring_period_ns = 50.0;
+  longint cycle_limit = 200000;
+
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic               fetch_valid;
+  logic [THREADS-1:0] fetch_ready;
+  logic [1:0]         fetch_thread;
+  logic [31:0]        fetch_pc;
+  logic [31:0]        fetch_instr0;
+  logic [31:0]        fetch_instr1;
+  logic [2:0]         fetch_pred;
+  logic               redirect_valid;
+  logic [1:0]         redirect_thread;
+  logic [31:0]        redirect_pc;
+  logic               bus_req_valid;
+  logic               bus_req_ready;
+  logic               bus_req_write;
+  logic [2:0]         bus_req_id;
+  logic [31:0]        bus_req_addr;
+  logic [63:0]        bus_req_data;
+  logic [7:0]         bus_req_strobe;
+  logic               bus_req_last;
+  logic               bus_resp_valid;
+  logic               bus_resp_ready;
+  logic [2:0]         bus_resp_id;
+  logic [63:0]        bus_resp_data;
+  logic               bus_resp_last;
+  logic               bus_resp_error;
+  logic               ring_in_valid;
+  logic [7:0]         ring_in_data;
+  logic               ring_out_valid;
+  logic [7:0]         ring_out_data;
+
+  core dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .fetch_valid     (fetch_valid),
+    .fetch_ready     (fetch_ready),
+    .fetch_thread    (fetch_thread),
+    .fetch_pc        (fetch_pc),
+    .fetch_instr0    (fetch_instr0),
+    .fetch_instr1    (fetch_instr1),
+    .fetch_pred      (fetch_pred),
+    .redirect_valid  (redirect_valid),
+    .redirect_thread (redirect_thread),
+    .redirect_pc     (redirect_pc),
+    .bus_req_valid   (bus_req_valid),
+    .bus_req_ready   (bus_req_ready),
+    .bus_req_write   (bus_req_write),
+    .bus_req_id      (bus_req_id),
+    .bus_req_addr    (bus_req_addr),
+    .bus_req_data    (bus_req_data),
+    .bus_req_strobe  (bus_req_strobe),
+    .bus_req_last    (bus_req_last),
+    .bus_resp_valid  (bus_resp_valid),
+    .bus_resp_ready  (bus_resp_ready),
+    .bus_resp_id     (bus_resp_id),
+    .bus_resp_data   (bus_resp_data),
+    .bus_resp_last   (bus_resp_last),
+    .bus_resp_error  (bus_resp_error),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  fetch_model #(.THREADS(THREADS)) fetch (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .fetch_valid     (fetch_valid),
+    .fetch_ready     (fetch_ready),
+    .fetch_thread    (fetch_thread),
+    .fetch_pc        (fetch_pc),
+    .fetch_instr0    (fetch_instr0),
+    .fetch_instr1    (fetch_instr1),
+    .fetch_pred      (fetch_pred),
+    .redirect_valid  (redirect_valid),
+    .redirect_thread (redirect_thread),
+    .redirect_pc     (redirect_pc)
+  );
+
+  bus_model bus (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .bus_req_valid  (bus_req_valid),
+    .bus_req_ready  (bus_req_ready),
+    .bus_req_write  (bus_req_write),
+    .bus_req_id     (bus_req_id),
+    .bus_req_addr   (bus_req_addr),
+    .bus_req_data   (bus_req_data),
+    .bus_req_strobe (bus_req_strobe),
+    .bus_req_last   (bus_req_last),
+    .bus_resp_valid (bus_resp_valid),
+    .bus_resp_ready (bus_resp_ready),
+    .bus_resp_id    (bus_resp_id),
+    .bus_resp_data  (bus_resp_data),
+    .bus_resp_last  (bus_resp_last),
+    .bus_resp_error (bus_resp_error)
+  );
+
+  ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    #(ring_period_ns / 3.0);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // watchdog and port checks
+  longint cycle = 0;
+  logic [1:0] core_release;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      core_release <= 2'b00;
+    else
+      core_release <= {core_release[0], 1'b1};
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > cycle_limit) begin
+      check::fail($sformatf("watchdog: %0d cycles", cycle));
+      finish();
+    end
+    if (core_release[1] && $isunknown({fetch_ready, redirect_valid, bus_req_valid, bus_resp_ready}))
+      check::fail("ports: unknown control output after reset");
+    if (!core_release[1] && redirect_valid === 1'b1)
+      check::fail("ports: redirect_valid asserted in reset");
+  end
+
+  memory_image image;
+  ref_model reference [THREADS];
+  bit [31:0] skip [THREADS];
+
+  task automatic finish();
+    $display("checks passed %0d, failed %0d", check::passes, check::failures);
+    if (check::failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic void say(string text);
+    $display("CHECK %s", text);
+  endfunction
+
+  function automatic program_builder builder(int thread);
+    program_builder p;
+    logic [31:0] origin = programs::boot_pc(thread);
+    p = new(image, origin);
+    return p;
+  endfunction
+
+  // models and references from one image
+  function automatic void prepare(int steps);
+    bus.memory = image.copy();
+    bus.device = new();
+    fetch.code = image;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      device_model own;
+      memory_image own_memory = image.copy();
+      logic [31:0] start = programs::boot_pc(thread);
+      own = new();
+      reference[thread] = new(own_memory, own, start);
+      reference[thread].error_base = bus.error_base;
+      reference[thread].error_limit = bus.error_limit;
+      reference[thread].run(steps);
+      skip[thread] = '0;
+    end
+  endfunction
+
+  task automatic power_up();
+    rst_n = 0;
+    ring_rst_n = 0;
+    #(4 * ring_period_ns + 0.3 * period_ns);
+    ring_rst_n = 1;
+    #(1.7 * period_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic read(logic [7:0] address, output logic [31:0] value);
+    ring.read(address, value);
+  endtask
+
+  task automatic identify();
+    logic [31:0] value;
+    read(ID, value);
+    check::equal("ID", value, ID_VALUE);
+    read(THREAD_COUNT, value);
+    check::equal("THREADS", value, THREADS);
+  endtask
+
+  task automatic wait_halted(bit [THREADS-1:0] mask, int polls);
+    logic [31:0] status;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (!mask[thread])
+        continue;
+      for (int poll = 0; poll < polls; poll++) begin
+        read(STATUS + 8'(thread), status);
+        if (status[0] === 1'b1)
+          break;
+        repeat (50) @(posedge clk);
+      end
+      if (status[0] !== 1'b1)
+        check::fail($sformatf("thread %0d did not halt, STATUS %h, reference ran %0d instructions",
+                              thread, status, reference[thread].executed));
+    end
+  endtask
+
+  task automatic read_register(int thread, int index, output logic [31:0] value);
+    ring.write(REG_SELECT, 32'(thread) << 8 | 32'(index));
+    read(REG_DATA, value);
+  endtask
+
+  // halt state and every register that the reference wrote
+  task automatic check_thread(int thread, bit compare_pc);
+    logic [31:0] value;
+    int compared = 0;
+    read(STATUS + 8'(thread), value);
+    check::equal($sformatf("thread %0d STATUS", thread), value[3:0], {3'(reference[thread].cause), 1'b1});
+    if (compare_pc) begin
+      read(PC + 8'(thread), value);
+      check::equal($sformatf("thread %0d PC", thread), value, reference[thread].halt_pc);
+    end
+    for (int index = 1; index < 32; index++) begin
+      if (!reference[thread].written[index] || skip[thread][index])
+        continue;
+      read_register(thread, index, value);
+      check::equal($sformatf("thread %0d x%0d", thread, index), value, reference[thread].regs[index]);
+      compared++;
+    end
+    if (compare_pc)
+      say($sformatf("thread %0d halted with cause %0d at its PC, %0d registers against the reference", thread,
+                    reference[thread].cause, compared));
+    else
+      say($sformatf("thread %0d halted with cause %0d, %0d registers against the reference", thread,
+                    reference[thread].cause, compared));
+  endtask
+
+  task automatic clean();
+    logic [31:0] value;
+    ring.write(CACHE_CTRL, 1);
+    for (int poll = 0; poll < 200; poll++) begin
+      read(CACHE_CTRL, value);
+      if (value[0] === 1'b0)
+        return;
+    end
+    check::fail("clean and invalidate did not finish");
+  endtask
+
+  // memory after a clean against the merged references
+  function automatic void check_memory(logic [31:0] skip_base = 0, logic [31:0] skip_limit = 0);
+    bit indexes [int unsigned];
+    int compared = 0;
+    foreach (bus.memory.written[index])
+      indexes[index] = 1;
+    for (int thread = 0; thread < THREADS; thread++)
+      foreach (reference[thread].memory.written[index])
+        indexes[index] = 1;
+    foreach (indexes[index]) begin
+      logic [31:0] address = index << 3;
+      logic [63:0] expected = image.read64(address);
+      int writers = 0;
+      if (address >= skip_base && address < skip_limit)
+        continue;
+      for (int thread = 0; thread < THREADS; thread++)
+        if (reference[thread].memory.written.exists(index)) begin
+          expected = reference[thread].memory.read64(address);
+          writers++;
+        end
+      if (writers > 1)
+        continue;
+      check::equal($sformatf("memory %h", address), bus.memory.read64(address), expected);
+      compared++;
+    end
+    say($sformatf("memory after clean and invalidate, %0d double words, %0d write-backs", compared, bus.writebacks));
+  endfunction
+
+  // every device access in order, block by block
+  function automatic void check_device();
+    for (int thread = 0; thread < THREADS; thread++) begin
+      device_access_t actual [$] = bus.device.log[thread];
+      device_access_t expected [$] = reference[thread].device.log[thread];
+      check::equal($sformatf("device block %0d accesses", thread), actual.size(), expected.size());
+      for (int index = 0; index < actual.size() && index < expected.size(); index++) begin
+        if (actual[index] != expected[index])
+          check::fail($sformatf("device block %0d access %0d: %s %h strobe %b data %h, expected %s %h strobe %b data %h",
+                                thread, index, actual[index].write ? "write" : "read", actual[index].address,
+                                actual[index].strobe, actual[index].data, expected[index].write ? "write" : "read",
+                                expected[index].address, expected[index].strobe, expected[index].data));
+        else
+          check::passes++;
+      end
+      say($sformatf("device block %0d, %0d accesses in order with their strobes", thread, expected.size()));
+    end
+  endfunction
+
+  task automatic restart(int thread, logic [31:0] address);
+    ring.write(PC + 8'(thread), address);
+    ring.write(CTRL + 8'(thread), 1);
+  endtask
+
+  task automatic finish_threads(bit compare_pc = 1);
+    wait_halted('1, 2000);
+    for (int thread = 0; thread < THREADS; thread++)
+      check_thread(thread, compare_pc);
+    clean();
+    check_memory();
+    check_device();
+  endtask
+
+  // sustained workload and load-hit latency
+  task automatic run_workload();
+    program_builder p;
+    logic [31:0] issued [THREADS];
+    logic [31:0] cycles;
+    logic [31:0] misses;
+    logic [31:0] marks [4];
+    logic [31:0] value;
+    real ipc;
+    real per_load;
+    int loads = 0;
+    int instructions = 0;
+
+    for (int thread = 0; thread < THREADS; thread++) begin
+      p = builder(thread);
+      programs::workload(p, thread);
+    end
+    p.org(programs::CHAIN_CODE);
+    programs::chain(p, 16);
+    p.org(programs::CHAIN_CODE + 32'h400);
+    programs::chain(p, 16);
+    p.org(programs::CHAIN_CODE + 32'h800);
+    programs::chain(p, 80);
+    programs::chain_data(p);
+    prepare(100000);
+    power_up();
+    identify();
+    finish_threads();
+
+    read(CYCLES, cycles);
+    read(LOAD_MISSES, misses);
+    for (int thread = 0; thread < THREADS; thread++) begin
+      read(ISSUED + 8'(thread), issued[thread]);
+      check::equal($sformatf("thread %0d ISSUED", thread), issued[thread], reference[thread].executed);
+      instructions += issued[thread];
+      loads += reference[thread].loads;
+    end
+    ipc = real'(instructions) / real'(cycles);
+    $display("workload: %0d instructions in %0d cycles, %0d of %0d loads missed", instructions, cycles, misses, loads);
+    $display("FIGURE ipc %.3f", ipc);
+    check::truth($sformatf("ipc %.3f below 1.3", ipc), ipc >= 1.3);
+    check::truth($sformatf("load miss rate %0d of %0d is not near 5%%", misses, loads),
+                 misses * 100 >= loads * 3 && misses * 100 <= loads * 8);
+
+    // two chain lengths, so that restart and halt cancel out
+    read(CYCLES, marks[0]);
+    for (int segment = 0; segment < 3; segment++) begin
+      restart(0, programs::CHAIN_CODE + 32'h400 * segment);
+      wait_halted(1, 100);
+      read(CYCLES, marks[segment + 1]);
+    end
+    read_register(0, 5, value);
+    check::equal("chain end x5", value, programs::CHAIN_BASE);
+    per_load = real'((marks[3] - marks[2]) - (marks[2] - marks[1])) / 64.0;
+    $display("chain of 16 loads %0d cycles, of 80 loads %0d cycles", marks[2] - marks[1], marks[3] - marks[2]);
+    $display("FIGURE load_hit_cycles %.2f", per_load);
+    check::truth($sformatf("load hit %.2f cycles, more than 4", per_load), per_load <= 4.0);
+    say("sustained two-thread workload and dependent load-hit chain");
+  endtask
+
+
+  task automatic wait_for_traffic(int fills);
+    while (bus.fills < fills)
+      @(posedge clk);
+  endtask
+
+  // clk domain reset alone, with the ring running
+  task automatic run_reset_core();
+    program_builder p;
+    logic [31:0] value;
+    logic [31:0] cycles;
+    bit done;
+    longint released;
+    int refused;
+
+    for (int thread = 0; thread < THREADS; thread++) begin
+      p = builder(thread);
+      programs::traffic(p, thread, 80);
+    end
+    prepare(100000);
+    power_up();
+    identify();
+    wait_for_traffic(12);
+
+    fetch.probe_after_reset = 1;
+    bus.probe_after_reset = 1;
+    @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 0;
+    $display("clk domain reset asserted at cycle %0d with %0d fills done", cycle, bus.fills);
+    read(ID, value);
+    check::equal("ID during clk reset", value, ID_VALUE);
+    ring.access(0, STATUS, '0, value, done);
+    check::truth("STATUS during clk reset answered done", !done);
+    ring.access(1, PC, 32'h100, value, done);
+    check::truth("PC write during clk reset answered done", !done);
+
+    // every thread and line is lost, so the program starts again from its image
+    bus.memory = image.copy();
+    bus.device = new();
+    fork
+      ring.access(0, STATUS, '0, value, done);
+      begin
+        #(5.5 * ring_period_ns);
+        rst_n = 1;
+      end
+    join
+    $display("STATUS read crossing the end of the clk reset answered %s", done ? "done" : "not done");
+    released = cycle;
+    read(STATUS, value);
+    check::equal("STATUS after clk reset", value[3:0], 4'b0000);
+    read(CYCLES, cycles);
+    check::truth($sformatf("CYCLES %0d not cleared by the clk reset", cycles), cycles <= cycle - released + 2);
+    refused = bus.refused_in_reset;
+    check::truth("bus response offered in reset", refused > 0);
+    fetch.probe_after_reset = 0;
+    bus.probe_after_reset = 0;
+    say($sformatf("clk reset alone: ring answered ID and refused clk registers, %0d response beats refused in reset, pair in the first cycle after reset not taken", refused));
+    finish_threads();
+  endtask
+
+  // ring reset alone, with the core running
+  task automatic run_reset_ring();
+    program_builder p;
+    logic [31:0] value;
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    logic [7:0] packet [7];
+    bit answered;
+    bit done;
+    int unsigned fills;
+    int unsigned pairs;
+    int unsigned first_cycle;
+
+    for (int thread = 0; thread < THREADS; thread++) begin
+      p = builder(thread);
+      programs::traffic(p, thread, 200);
+    end
+    prepare(100000);
+    power_up();
+    identify();
+    wait_for_traffic(8);
+    read(CYCLES, start_count);
+
+    fork
+      ring.transfer(8'd0, 8'h01, CYCLES, '0, packet, answered);
+      begin
+        repeat (3) @(posedge ring_clk);
+        #(0.3 * ring_period_ns);
+        ring_rst_n = 0;
+      end
+    join
+    check::truth("access in flight at the ring reset was answered", !answered);
+
+    // a halt request sent while the ring is in reset must be ignored
+    fills = bus.fills;
+    pairs = fetch.pairs_accepted;
+    ring.send_raw('{8'd0, 8'h02, CTRL, 8'h02, 8'h00, 8'h00, 8'h00});
+    repeat (4) @(posedge ring_clk);
+    check::truth("core stopped during the ring reset", bus.fills > fills && fetch.pairs_accepted > pairs);
+    #(0.3 * ring_period_ns);
+    ring_rst_n = 1;
+
+    first_cycle = ring.first_cycle_accesses;
+    ring.access(0, STATUS, '0, value, done);
+    check::truth("first access after the ring reset answered done", done);
+    check::truth("first access was not sent in the first cycle after the ring reset", ring.first_cycle_accesses == first_cycle + 1);
+    check::truth($sformatf("halt request sent in ring reset was taken, STATUS %h", value), value[3:1] != 3'd7);
+    read(CYCLES, end_count);
+    check::truth($sformatf("CYCLES went from %0d to %0d across the ring reset", start_count, end_count), end_count > start_count);
+    say("ring reset alone: access in flight lost, bytes in reset ignored, core kept running, access in the first cycle after reset answered");
+    finish_threads();
+  endtask
+
+  // sequence numbers that wrap while a write is outstanding
+  task automatic run_sequence();
+    program_builder p;
+    logic [31:0] stretched = programs::data_base(0) + 32'h600;
+    logic [31:0] held = programs::data_base(0) + 32'h700;
+
+    p = builder(0);
+    programs::sequence_first(p, stretched, held);
+    p = builder(1);
+    programs::sequence_second(p, programs::data_base(1) + 32'h600);
+    bus.stretch[stretched] = 250;
+    prepare(100000);
+    power_up();
+    identify();
+    finish_threads();
+    check::equal("stretched fills", bus.stretched, 1);
+    say("DR-1: write, 280 unrelated instructions, write; fill held 280 cycles under 300 instructions; store held 300 instructions, then a load of its word");
+    say("second review case 1: ALU write at sequence 10, 300 instructions, then a missing load and a slipped multiply to the same register");
+  endtask
+
+  task automatic run_slip();
+    program_builder p;
+    logic [31:0] array = programs::data_base(0) + 32'h2000;
+    logic [31:0] base = programs::data_base(1);
+
+    p = builder(0);
+    for (int index = 0; index < 64; index++)
+      p.word(array + 4 * index, 3 * index + 1);
+    programs::slip_first(p, array, 64);
+    p = builder(1);
+    programs::slip_second(p, base + 32'h2000, base + 32'h2800, base + 32'h2900, base + 32'h2a00);
+    prepare(100000);
+    power_up();
+    identify();
+    finish_threads();
+    say("DR-2: cold-array sum with every load slipping its write, then the same on cached lines");
+    say("DR-3: slli and a dependent add in one row, multiply and divide with slipped and ready readers, load-ALU-ALU chains");
+    say("DR-4: store with slipped data and a load of its word one cycle later, on a present and on a missing line");
+  endtask
+
+  task automatic run_uncached();
+    program_builder p;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      p = builder(thread);
+      programs::uncached(p, thread, programs::data_base(thread) + 32'h2000);
+    end
+    prepare(100000);
+    power_up();
+    identify();
+    finish_threads();
+    check::truth("uncached reads and writes seen", bus.uncached_reads >= 30 && bus.uncached_writes >= 12);
+    say("DR-5: device store then load, control write behind a store miss then status read, pop-counter reads in one block, single-beat responses");
+    say("second review case 3: byte, half and word device accesses checked by strobe");
+  endtask
+
+  task automatic run_redirect();
+    program_builder p;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      logic [31:0] array = programs::data_base(thread) + 32'h2800;
+      p = builder(thread);
+      for (int index = 0; index < 32; index++)
+        p.word(array + 4 * index, (index * 7 + thread) % 3 == 0 ? 0 : index + 1);
+      programs::redirect(p, thread, array, 32);
+    end
+    fetch.stall_percent = 10;
+    fetch.offer_unready = 1;
+    prepare(100000);
+    power_up();
+    identify();
+    finish_threads();
+    $display("redirects: thread 0 %0d, thread 1 %0d, %0d times one thread right after the other",
+             fetch.redirects[0], fetch.redirects[1], fetch.redirects_back_to_back);
+    say("DR-6: mispredictions resolved in A1 and E1 on both threads with wrong-path stores and device writes, fetch streaming and stalling");
+  endtask
+
+  task automatic run_backpressure();
+    program_builder p;
+    p = builder(0);
+    programs::sweep(p, 32'h0004_0000, 384);
+    p = builder(1);
+    programs::sweep(p, 32'h0005_0000, 384);
+    bus.ready_percent = 50;
+    bus.late_percent = 30;
+    bus.late_max = 8;
+    bus.interleave = 1;
+    fetch.stall_percent = 20;
+    prepare(100000);
+    power_up();
+    identify();
+    while (bus.writebacks < 20)
+      @(posedge clk);
+    clean();
+    $display("clean and invalidate during the store loops finished after %0d write-backs", bus.writebacks);
+    finish_threads();
+    check::truth("no write-back beat was refused", bus.writeback_beats_refused > 0);
+    $display("%0d write-backs, %0d write-back beats refused, at most %0d line reads outstanding",
+             bus.writebacks, bus.writeback_beats_refused, bus.most_reads);
+    say("DR-7: write-backs under a random bus_req_ready, late and interleaved responses; DR-13: clean command during store loops");
+  endtask
+
+  task automatic run_bus_error();
+    program_builder p;
+    logic [31:0] recovery [THREADS];
+
+    bus.error_base = programs::ERROR_BASE;
+    bus.error_limit = programs::ERROR_LIMIT;
+    bus.stretch[programs::ERROR_BASE] = 200;
+    p = builder(0);
+    programs::error_stores(p);
+    p = builder(1);
+    programs::error_neighbour(p, programs::data_base(1) + 32'h800, 64);
+    for (int thread = 0; thread < THREADS; thread++) begin
+      recovery[thread] = programs::boot_pc(thread) + 32'h4000;
+      p.org(recovery[thread]);
+      programs::recovery(p, thread);
+    end
+    prepare(100000);
+    skip[0][30] = 1;
+    skip[1][5] = 1;
+    skip[1][30] = 1;
+    power_up();
+    identify();
+    wait_halted('1, 2000);
+    for (int thread = 0; thread < THREADS; thread++)
+      check_thread(thread, 0);
+    clean();
+    check_memory();
+    check::truth("the failing fill was not seen", bus.error_fills > 0);
+
+    // both threads restart after the error
+    for (int thread = 0; thread < THREADS; thread++) begin
+      restart(thread, recovery[thread]);
+      reference[thread].restart(recovery[thread]);
+      reference[thread].run(100);
+      skip[thread] = ~32'h0000_040e;
+    end
+    finish_threads();
+    say("DR-8: thread 0 stores to a failing line, thread 1 stores on and then loads from it; both halt with cause 6 and restart");
+  endtask
+
+  task automatic run_memory_order();
+    program_builder p;
+    p = builder(0);
+    programs::store_wait(p, programs::data_base(0) + 32'h200);
+    p = builder(1);
+    programs::victim(p, programs::data_base(1) + 32'h1000, 5);
+    prepare(100000);
+    power_up();
+    identify();
+    finish_threads();
+    say("second review case 2: byte store then word load of one word, and three lines of one set behind a store waiting on a divide");
+    say("second review case 4: dirty victim refetched 0 to 4 instructions after its eviction, and a store to it while it is replaced");
+    say("DR-11 and DR-12: two and three misses to one set between hits, a load miss followed by a store to its word");
+  endtask
+
+  task automatic run_fence();
+    program_builder p;
+    logic [31:0] first;
+    logic [31:0] second;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      p = builder(thread);
+      programs::fence_pair(p, thread);
+    end
+    programs::fence_data(p);
+    prepare(100000);
+    for (int thread = 0; thread < THREADS; thread++)
+      skip[thread] = 32'h0003_fe00;
+    power_up();
+    identify();
+    finish_threads();
+    for (int round = 0; round < programs::FENCE_ROUNDS; round++) begin
+      read_register(0, 10 + round, first);
+      read_register(1, 10 + round, second);
+      check::truth($sformatf("round %0d: loads after the fences returned %h and %h", round, first, second),
+                   first <= 1 && second <= 1 && (first == 1 || second == 1));
+    end
+    say("second review case 5: sw X; fence; lw Y against sw Y; fence; lw X in eight rounds, never both old");
+  endtask
+
+  task automatic run_random(int unsigned seed);
+    program_builder p;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      p = builder(thread);
+      programs::random_program(p, thread, seed, 160);
+    end
+    bus.ready_percent = 80;
+    bus.late_percent = 20;
+    bus.late_max = 5;
+    bus.interleave = 1;
+    fetch.stall_percent = 5;
+    fetch.offer_unready = 1;
+    prepare(100000);
+    power_up();
+    identify();
+    finish_threads();
+    say($sformatf("random programs of seed %0d on both threads under back-pressure and fetch stalls", seed));
+  endtask
+
+  task automatic run_test(string test, int unsigned seed);
+    case (test)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "sequence": run_sequence();
+      "slip": run_slip();
+      "uncached": run_uncached();
+      "redirect": run_redirect();
+      "backpressure": run_backpressure();
+      "bus_error": run_bus_error();
+      "memory_order": run_memory_order();
+      "fence": run_fence();
+      "random": run_random(seed);
+      default: check::fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  initial begin
+    string test = "workload";
+    int unsigned seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    fetch.random_state ^= seed * 32'h9e37_79b9;
+    bus.random_state ^= seed * 32'h85eb_ca6b;
+    ring.random_state ^= seed * 32'hc2b2_ae35;
+    image = new();
+    $timeformat(-9, 1, " ns", 12);
+    $display("test %s, seed %0d, clk %.4f ns, ring_clk %.1f ns", test, seed, period_ns, ring_period_ns);
+    run_test(test, seed);
+    finish();
+  end
+
+endmodule

@@ -1,0 +1,618 @@
+`timescale 1ns / 1ps
+
+package programs;
+
+  import rv32::*;
+  import memory_image_pkg::*;
+  import program_builder_pkg::*;
+
+  localparam logic [31:0] DEVICE_BASE = 32'hf000_0000;
+  localparam logic [31:0] ERROR_BASE = 32'h000e_0000;
+  localparam logic [31:0] ERROR_LIMIT = 32'h000e_1000;
+  localparam logic [31:0] SHARED_BASE = 32'h0006_0000;
+  localparam int WORKLOAD_ITERATIONS = 50;
+  localparam int CHAIN_NODES = 8;
+  localparam logic [31:0] CHAIN_BASE = 32'h0002_2100;
+  localparam logic [31:0] CHAIN_CODE = 32'h0000_7000;
+  localparam int FENCE_ROUNDS = 8;
+
+  function automatic logic [31:0] boot_pc(int thread);
+    return 32'h0001_0000 * thread;
+  endfunction
+
+  function automatic logic [31:0] data_base(int thread);
+    return 32'h0002_0000 + 32'h0001_0000 * thread;
+  endfunction
+
+  function automatic logic [31:0] device_block(int thread);
+    return DEVICE_BASE + 32'h100 * thread;
+  endfunction
+
+  // the next instruction goes to slot 0 of a fetch pair
+  function automatic void align(program_builder p);
+    if (p.here[2])
+      p.put(nop());
+  endfunction
+
+  function automatic void loop_back(program_builder p, int rs1, int rs2, logic [31:0] target);
+    p.put(bne(rs1, rs2, p.offset_to(p.here, target)));
+  endfunction
+
+  // four groups of ten pairs per iteration with five loads each, of which only the first
+  // group's third load streams, one line per iteration, so that one load in twenty misses
+  function automatic void workload(program_builder p, int thread);
+    logic [31:0] top;
+    p.li(1, data_base(thread) + 32'h1000);
+    p.li(2, data_base(thread) + 32'h4000);
+    p.li(3, WORKLOAD_ITERATIONS);
+    for (int index = 10; index <= 23; index++)
+      p.put(addi(index, 0, index));
+    align(p);
+    top = p.here;
+    for (int group = 0; group < 4; group++) begin
+      p.put(lw(5, 1, 0));
+      p.put(addi(10, 10, 1));
+      p.put(lw(6, 1, 4));
+      p.put(xor_(11, 11, 3));
+      if (group == 0)
+        p.put(lw(7, 2, 0));
+      else
+        p.put(lw(7, 1, 20));
+      p.put(add(12, 12, 5));
+      p.put(lw(8, 1, 8));
+      p.put(add(13, 13, 6));
+      p.put(lw(9, 1, 12));
+      if (group == 0)
+        p.put(addi(2, 2, 32));
+      else
+        p.put(addi(21, 21, 1));
+      p.put(sw(12, 1, 16));
+      p.put(add(15, 15, 8));
+      p.put(mul(17, 3, 10));
+      p.put(add(16, 16, 9));
+      p.put(add(14, 14, 7));
+      p.put(slli(18, 10, 1));
+      p.put(xor_(19, 19, 17));
+      p.put(or_(20, 20, 18));
+      if (group < 3) begin
+        p.put(addi(22, 22, group));
+        p.put(addi(23, 23, 1));
+      end
+    end
+    p.put(addi(3, 3, -1));
+    loop_back(p, 3, 0, top);
+    p.put(ebreak());
+  endfunction
+
+  // dependent loads around a ring of eight lines
+  function automatic void chain_data(program_builder p);
+    for (int node = 0; node < CHAIN_NODES; node++)
+      p.word(CHAIN_BASE + 32'h40 * node, CHAIN_BASE + 32'h40 * ((node + 1) % CHAIN_NODES));
+  endfunction
+
+  function automatic void chain(program_builder p, int loads);
+    p.li(5, CHAIN_BASE);
+    for (int index = 0; index < loads; index++)
+      p.put(lw(5, 5, 0));
+    p.put(ebreak());
+  endfunction
+
+  // two threads of loads, stores, multiplies and branches for the reset runs
+  function automatic void traffic(program_builder p, int thread, int iterations);
+    logic [31:0] top;
+    p.li(10, data_base(thread) + 32'h3000);
+    p.li(11, iterations);
+    p.li(12, 32'h100 * (thread + 1));
+    p.li(13, 0);
+    p.li(15, 0);
+    align(p);
+    top = p.here;
+    p.put(lw(5, 10, 0));
+    p.put(addi(12, 12, 3));
+    p.put(sw(12, 10, 4));
+    p.put(mul(14, 12, 11));
+    p.put(add(13, 13, 5));
+    p.put(addi(10, 10, 24));
+    p.put(xor_(15, 15, 14));
+    p.put(addi(11, 11, -1));
+    loop_back(p, 11, 0, top);
+    p.put(sw(13, 10, 0));
+    p.put(ebreak());
+  endfunction
+
+  // independent writes of x9 to x14 that read nothing
+  function automatic void long_gap(program_builder p, int gap);
+    for (int index = 0; index < gap; index++)
+      p.put(addi(9 + index % 6, 0, index));
+  endfunction
+
+  function automatic void sequence_first(program_builder p, logic [31:0] stretched_line, logic [31:0] held_line);
+    p.nops(3);
+    p.put(addi(8, 0, 1));
+    long_gap(p, 280);
+    p.put(addi(8, 8, 4));
+    p.put(sw(8, 0, 0));
+
+    // a fill held past 200 cycles and a store held behind it
+    p.li(20, stretched_line);
+    p.li(21, held_line);
+    p.put(lw(7, 20, 0));
+    p.put(sw(7, 21, 8));
+    long_gap(p, 300);
+    p.put(addi(7, 0, 5));
+    p.put(lw(22, 21, 8));
+    p.put(add(23, 22, 7));
+    p.put(sw(23, 21, 12));
+    p.put(ebreak());
+  endfunction
+
+  function automatic void sequence_second(program_builder p, logic [31:0] cold_line);
+    p.nops(10);
+    p.put(addi(5, 0, 77));
+    long_gap(p, 300);
+    p.li(20, cold_line);
+    p.put(lw(5, 20, 0));
+    p.put(addi(6, 5, 1));
+    p.put(sw(6, 20, 4));
+
+    // the same with a slipped multiply as the late writer
+    p.put(addi(24, 0, 9));
+    long_gap(p, 300);
+    p.put(lw(25, 20, 32));
+    p.put(mul(24, 25, 25));
+    p.put(add(26, 24, 0));
+    p.put(ebreak());
+  endfunction
+
+  // cold-array sum in which every load slips its register write
+  function automatic void slip_first(program_builder p, logic [31:0] array, int length);
+    logic [31:0] top;
+    p.li(10, array);
+    p.li(11, length);
+    p.li(6, 0);
+    align(p);
+    top = p.here;
+    p.put(lw(5, 10, 0));
+    p.put(addi(10, 10, 4));
+    p.put(add(6, 6, 5));
+    p.put(addi(11, 11, -1));
+    loop_back(p, 11, 0, top);
+    p.put(sw(6, 10, 0));
+
+    // the same loop again, now on cached lines
+    p.li(10, array);
+    p.li(11, length);
+    p.li(7, 0);
+    align(p);
+    top = p.here;
+    p.put(lw(5, 10, 0));
+    p.put(addi(10, 10, 4));
+    p.put(add(7, 7, 5));
+    p.put(addi(11, 11, -1));
+    loop_back(p, 11, 0, top);
+    p.put(ebreak());
+  endfunction
+
+  function automatic void slip_second(program_builder p, logic [31:0] cold, logic [31:0] hot, logic [31:0] cold_store, logic [31:0] cold_data);
+    p.li(1, 6);
+    p.li(2, 7);
+    p.li(4, 3);
+    p.li(12, 100);
+    p.li(20, cold);
+    p.li(21, hot);
+    p.li(22, cold_store);
+    p.li(23, cold_data);
+    p.put(lw(31, 21, 4));
+    p.nops(8);
+
+    // slli and its consumer in one row, both slipping behind a miss
+    p.put(lw(7, 20, 0));
+    align(p);
+    p.put(slli(8, 7, 2));
+    p.put(add(9, 8, 12));
+
+    // multiply and divide followed by a slipped reader
+    p.put(lw(3, 20, 64));
+    align(p);
+    p.put(mul(5, 1, 2));
+    p.put(add(6, 5, 3));
+    p.put(div(15, 12, 2));
+    p.put(add(16, 15, 3));
+
+    // back to back with ready operands
+    p.put(mul(17, 1, 2));
+    p.put(add(18, 17, 4));
+    p.put(div(19, 12, 2));
+    p.put(add(24, 19, 4));
+    p.put(rem(25, 12, 2));
+    p.put(sub(26, 25, 4));
+
+    // load, then two dependent ALU operations
+    align(p);
+    p.put(lw(27, 21, 0));
+    p.put(addi(28, 27, 1));
+    p.put(addi(29, 28, 1));
+    p.put(lw(30, 21, 4));
+    p.put(add(13, 30, 29));
+    p.put(xor_(14, 13, 30));
+
+    // store with slipped data, then a load of the same word
+    p.put(mul(10, 1, 2));
+    align(p);
+    p.put(nop());
+    p.put(sw(10, 21, 8));
+    p.put(lw(11, 21, 8));
+    p.put(lw(5, 22, 0));
+    p.put(mul(10, 10, 2));
+    p.put(nop());
+    p.put(sw(10, 22, 4));
+    p.put(lw(6, 22, 4));
+    p.put(lw(15, 23, 0));
+    p.put(addi(16, 15, 5));
+    p.put(nop());
+    p.put(sw(16, 21, 12));
+    p.put(lw(17, 21, 12));
+    p.put(ebreak());
+  endfunction
+
+  // uncached accesses to the own device block
+  function automatic void uncached(program_builder p, int thread, logic [31:0] cold_line);
+    p.li(10, device_block(thread));
+    p.li(1, 32'h1122_3344 + thread);
+    p.li(2, 32'ha0b0_c0d0);
+    p.li(20, cold_line);
+
+    // a store and a load of one register, which must reach the device
+    p.put(sw(1, 10, 0));
+    p.put(lw(3, 10, 0));
+
+    // a control write behind a cached store miss, then a status read
+    p.put(sw(2, 20, 0));
+    p.put(sw(2, 10, 20));
+    p.put(lw(4, 10, 16));
+
+    // reads with side effects inside one block
+    p.put(lw(5, 10, 8));
+    p.put(lw(6, 10, 8));
+    p.put(lw(7, 10, 12));
+    p.put(lw(8, 10, 8));
+
+    // byte, half and word accesses by strobe
+    p.put(sb(2, 10, 1));
+    p.put(sh(2, 10, 2));
+    p.put(sb(1, 10, 7));
+    p.put(sh(1, 10, 4));
+    p.put(lb(11, 10, 1));
+    p.put(lbu(12, 10, 3));
+    p.put(lh(13, 10, 2));
+    p.put(lhu(14, 10, 6));
+    p.put(lw(15, 10, 4));
+    p.put(lh(16, 10, 14));
+    p.put(lbu(17, 10, 9));
+    p.put(lw(18, 10, 0));
+    p.put(lhu(19, 10, 22));
+    p.put(ebreak());
+  endfunction
+
+  // forward branches taken, a slipped branch, a return through JALR and a loop exit,
+  // each with poisoned instructions on the wrong path
+  function automatic void redirect(program_builder p, int thread, logic [31:0] array, int length);
+    logic [31:0] top;
+    logic [31:0] skip_first;
+    logic [31:0] skip_second;
+    logic [31:0] call;
+    logic [31:0] function_entry;
+    p.li(10, array);
+    p.li(11, length);
+    p.li(13, device_block(thread));
+    p.li(15, data_base(thread) + 32'h3800);
+    p.li(12, 0);
+    p.li(16, 0);
+    p.li(17, 0);
+    p.li(31, 0);
+    align(p);
+    top = p.here;
+    p.put(lw(5, 10, 0));
+    p.put(addi(10, 10, 4));
+    skip_first = p.hole();
+    p.put(addi(12, 12, 1));
+    p.put(sw(12, 15, 0));
+    p.patch(skip_first, beq(5, 0, p.offset_to(skip_first, p.here)));
+    p.put(andi(14, 11, 1));
+    skip_second = p.hole();
+    p.put(addi(16, 16, 3));
+    p.put(sw(16, 13, 24));
+    p.patch(skip_second, bne(14, 0, p.offset_to(skip_second, p.here)));
+    call = p.hole();
+    p.put(addi(11, 11, -1));
+    loop_back(p, 11, 0, top);
+    p.put(sw(12, 15, 4));
+    p.put(ebreak());
+    p.put(addi(31, 31, 1));
+    p.put(sw(31, 15, 8));
+    function_entry = p.here;
+    p.patch(call, jal(1, p.offset_to(call, function_entry)));
+    p.put(addi(17, 17, 1));
+    p.put(jalr(0, 1, 0));
+    p.put(addi(31, 31, 7));
+    p.put(sw(31, 15, 12));
+    p.put(sw(31, 13, 24));
+  endfunction
+
+  // stores to every line of a region larger than the thread's share of the cache,
+  // then a sum over the same lines
+  function automatic void sweep(program_builder p, logic [31:0] region, int lines);
+    logic [31:0] top;
+    p.li(10, region);
+    p.li(11, lines);
+    p.li(12, 32'h1000);
+    align(p);
+    top = p.here;
+    p.put(sw(12, 10, 0));
+    p.put(addi(12, 12, 7));
+    p.put(sb(12, 10, 9));
+    p.put(addi(10, 10, 32));
+    p.put(addi(11, 11, -1));
+    loop_back(p, 11, 0, top);
+    p.li(10, region);
+    p.li(11, lines);
+    p.li(13, 0);
+    p.li(14, 0);
+    align(p);
+    top = p.here;
+    p.put(lw(5, 10, 0));
+    p.put(addi(10, 10, 32));
+    p.put(lw(6, 10, -24));
+    p.put(add(13, 13, 5));
+    p.put(xor_(14, 14, 6));
+    p.put(addi(11, 11, -1));
+    loop_back(p, 11, 0, top);
+    p.put(ebreak());
+  endfunction
+
+  // stores to a line whose fill fails
+  function automatic void error_stores(program_builder p);
+    p.li(10, ERROR_BASE);
+    p.li(1, 32'h55);
+    for (int index = 0; index < 8; index++)
+      p.put(sw(1, 10, 4 * index));
+    p.put(addi(30, 0, 1));
+    p.put(ebreak());
+  endfunction
+
+  function automatic void error_neighbour(program_builder p, logic [31:0] region, int stores);
+    logic [31:0] top;
+    p.li(10, region);
+    p.li(11, stores);
+    p.li(12, 1);
+    align(p);
+    top = p.here;
+    p.put(sw(12, 10, 0));
+    p.put(addi(10, 10, 4));
+    p.put(addi(12, 12, 3));
+    p.put(addi(11, 11, -1));
+    loop_back(p, 11, 0, top);
+    p.li(20, ERROR_BASE);
+    p.put(lw(5, 20, 8));
+    p.put(addi(30, 0, 1));
+    p.put(ebreak());
+  endfunction
+
+  // restart after a bus error halt
+  function automatic void recovery(program_builder p, int thread);
+    p.li(10, data_base(thread) + 32'h3c00);
+    p.li(1, 32'h7700 + thread);
+    p.put(sw(1, 10, 0));
+    p.put(lw(2, 10, 0));
+    p.put(addi(3, 2, 1));
+    p.put(ebreak());
+  endfunction
+
+  // sets S, S + 0x2000 and S + 0x4000 share one set of the cache
+  function automatic void store_wait(program_builder p, logic [31:0] base);
+    logic [31:0] x_line = base;
+    logic [31:0] y_line = base + 32'h2000;
+    logic [31:0] z_line = base + 32'h4000;
+    logic [31:0] hot = base + 32'h0100;
+    logic [31:0] late = base + 32'h0140;
+    logic [31:0] l0 = base + 32'h0180;
+
+    p.li(1, 32'hab);
+    p.li(7, 1000);
+    p.li(8, 7);
+    p.li(20, hot);
+    p.put(lw(3, 20, 0));
+
+    // byte store, then a word load that it does not cover
+    p.li(10, x_line + 32'h40);
+    p.put(sb(1, 10, 0));
+    p.put(lw(2, 10, 0));
+    p.put(sb(1, 20, 1));
+    p.put(lw(4, 20, 0));
+
+    // three lines of one set with a store waiting on a divide
+    p.li(10, x_line);
+    p.li(11, y_line);
+    p.li(12, z_line);
+    p.put(div(9, 7, 8));
+    p.put(sw(9, 12, 0));
+    p.put(sb(1, 10, 0));
+    p.put(sb(1, 11, 0));
+    p.put(lw(13, 10, 0));
+    p.put(lw(14, 11, 0));
+
+    // a load miss, then a store to the same word whose data comes after the fill
+    p.li(10, late);
+    p.put(lw(15, 10, 0));
+    p.put(div(16, 7, 8));
+    p.put(div(16, 16, 8));
+    p.put(sw(16, 10, 0));
+    p.put(lw(17, 10, 0));
+
+    // two and three misses to one set between hits
+    p.li(10, l0);
+    p.li(27, l0 + 32'h2000);
+    p.li(28, l0 + 32'h4000);
+    p.put(lw(18, 10, 0));
+    p.put(lw(19, 20, 4));
+    p.put(lw(21, 27, 0));
+    p.put(lw(22, 20, 8));
+    p.put(lw(23, 28, 0));
+    p.put(lw(24, 20, 12));
+    p.put(add(25, 18, 21));
+    p.put(add(26, 25, 23));
+    p.put(ebreak());
+  endfunction
+
+  // a dirty victim refetched right after eviction, and a store to it while it is replaced
+  function automatic void victim(program_builder p, logic [31:0] base, int variants);
+    p.li(3, 32'h3333_0000);
+    p.li(7, 32'h7777_0000);
+    p.li(13, 0);
+    p.li(14, 0);
+    for (int gap = 0; gap < variants; gap++) begin
+      logic [31:0] v_line = base + 32'h80 * gap;
+      p.li(10, v_line);
+      p.li(11, v_line + 32'h2000);
+      p.li(12, v_line + 32'h4000);
+      p.put(lw(1, 10, 0));
+      p.put(lw(2, 11, 0));
+      p.put(addi(3, 3, 1));
+      p.put(sw(3, 10, 8));
+      p.put(lw(4, 11, 4));
+      p.put(lw(5, 12, 0));
+      p.nops(gap);
+      p.put(lw(6, 10, 8));
+      p.put(add(13, 13, 6));
+
+      p.li(10, v_line + 32'h20);
+      p.li(11, v_line + 32'h2020);
+      p.li(12, v_line + 32'h4020);
+      p.put(lw(1, 10, 0));
+      p.put(lw(2, 11, 0));
+      p.put(sw(3, 10, 8));
+      p.put(lw(4, 11, 4));
+      p.put(lw(5, 12, 0));
+      p.nops(gap);
+      p.put(addi(7, 7, 1));
+      p.put(sw(7, 10, 0));
+      p.put(lw(8, 10, 0));
+      p.put(add(14, 14, 8));
+    end
+    p.put(ebreak());
+  endfunction
+
+  // store, fence, load of the line that the other thread stores
+  function automatic void fence_pair(program_builder p, int thread);
+    logic [31:0] mine = SHARED_BASE + 32'h1000 * thread;
+    logic [31:0] theirs = SHARED_BASE + 32'h1000 * (1 - thread);
+    logic [31:0] top;
+    p.li(20, mine);
+    p.li(21, theirs);
+    for (int round = 0; round < FENCE_ROUNDS; round++) begin
+      p.put(lw(9, 20, 64 * round));
+      p.put(lw(9, 21, 64 * round));
+    end
+    p.li(1, 1);
+    p.li(3, 20);
+    align(p);
+    top = p.here;
+    p.put(addi(3, 3, -1));
+    loop_back(p, 3, 0, top);
+    for (int round = 0; round < FENCE_ROUNDS; round++) begin
+      p.put(sw(1, 20, 64 * round));
+      p.put(fence());
+      p.put(lw(10 + round, 21, 64 * round));
+      p.nops(round % 3);
+    end
+    p.put(ebreak());
+  endfunction
+
+  function automatic void fence_data(program_builder p);
+    for (int thread = 0; thread < 2; thread++)
+      for (int round = 0; round < FENCE_ROUNDS; round++)
+        p.word(SHARED_BASE + 32'h1000 * thread + 64 * round, 0);
+  endfunction
+
+  // random instructions over 32 lines that share eight sets, repeated three times
+  function automatic void random_program(program_builder p, int thread, int unsigned seed, int length);
+    int unsigned state = seed * 32'h2545_f491 + thread + 1;
+    logic [31:0] region = data_base(thread) + 32'h6000;
+    logic [31:0] top;
+
+    for (int rd = 1; rd <= 26; rd++)
+      p.li(rd, check::next_random(state));
+    for (int way = 0; way < 4; way++)
+      p.li(28 + way, region + 32'h2000 * way);
+    p.li(27, 3);
+    align(p);
+    top = p.here;
+    for (int index = 0; index < length; index++) begin
+      int unsigned pick = check::next_random(state) % 100;
+      int rd = 1 + check::next_random(state) % 26;
+      int rs1 = 1 + check::next_random(state) % 26;
+      int rs2 = 1 + check::next_random(state) % 26;
+      int base = 28 + check::next_random(state) % 4;
+      int offset = check::next_random(state) % 256;
+      int kind = check::next_random(state) % 8;
+      if (pick < 40) begin
+        case (kind)
+          0: p.put(add(rd, rs1, rs2));
+          1: p.put(sub(rd, rs1, rs2));
+          2: p.put(xor_(rd, rs1, rs2));
+          3: p.put(sll(rd, rs1, rs2));
+          4: p.put(sra(rd, rs1, rs2));
+          5: p.put(sltu(rd, rs1, rs2));
+          6: p.put(addi(rd, rs1, offset - 128));
+          default: p.put(srli(rd, rs1, offset % 32));
+        endcase
+      end else if (pick < 65) begin
+        case (kind % 5)
+          0: p.put(lb(rd, base, offset));
+          1: p.put(lh(rd, base, offset & ~1));
+          2: p.put(lbu(rd, base, offset));
+          3: p.put(lhu(rd, base, offset & ~1));
+          default: p.put(lw(rd, base, offset & ~3));
+        endcase
+      end else if (pick < 80) begin
+        case (kind % 3)
+          0: p.put(sb(rs2, base, offset));
+          1: p.put(sh(rs2, base, offset & ~1));
+          default: p.put(sw(rs2, base, offset & ~3));
+        endcase
+      end else if (pick < 88) begin
+        case (kind % 4)
+          0: p.put(mul(rd, rs1, rs2));
+          1: p.put(mulh(rd, rs1, rs2));
+          2: p.put(mulhsu(rd, rs1, rs2));
+          default: p.put(mulhu(rd, rs1, rs2));
+        endcase
+      end else if (pick < 92) begin
+        case (kind % 4)
+          0: p.put(div(rd, rs1, rs2));
+          1: p.put(divu(rd, rs1, rs2));
+          2: p.put(rem(rd, rs1, rs2));
+          default: p.put(remu(rd, rs1, rs2));
+        endcase
+      end else if (pick < 97) begin
+        int skip = 1 + kind % 3;
+        case (kind % 4)
+          0: p.put(beq(rs1, rs2, 4 * (skip + 1)));
+          1: p.put(bne(rs1, rs2, 4 * (skip + 1)));
+          2: p.put(blt(rs1, rs2, 4 * (skip + 1)));
+          default: p.put(bgeu(rs1, rs2, 4 * (skip + 1)));
+        endcase
+      end else begin
+        p.li(rd, device_block(thread));
+        if (kind % 2 == 0)
+          p.put(sw(rs2, rd, offset % 2 * 4));
+        else
+          p.put(lw(rd, rd, 8));
+      end
+    end
+    p.put(addi(27, 27, -1));
+    loop_back(p, 27, 0, top);
+    p.put(ebreak());
+  endfunction
+
+endpackage
