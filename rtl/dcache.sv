@@ -70,12 +70,11 @@ module dcache
   input  logic        bus_resp_error
 );
 
-  localparam logic [2:0] KIND_RETRY = 3'd0;
-  localparam logic [2:0] KIND_MISS = 3'd1;
-  localparam logic [2:0] KIND_STORE = 3'd2;
-  localparam logic [2:0] KIND_WRITE_BACK = 3'd3;
-  localparam logic [2:0] KIND_FULL = 3'd4;
-  localparam logic [2:0] KIND_UNCACHED = 3'd5;
+  localparam logic [2:0] KIND_MISS = 3'd0;
+  localparam logic [2:0] KIND_STORE = 3'd1;
+  localparam logic [2:0] KIND_WRITE_BACK = 3'd2;
+  localparam logic [2:0] KIND_FULL = 3'd3;
+  localparam logic [2:0] KIND_UNCACHED = 3'd4;
 
   typedef enum logic [2:0] {
     STAGE_NONE,
@@ -98,9 +97,9 @@ module dcache
   } drain_t;
 
   typedef enum logic [1:0] {
-    UC_IDLE,
-    UC_REQUEST,
-    UC_WAIT
+    UNCACHED_IDLE,
+    UNCACHED_REQUEST,
+    UNCACHED_WAIT
   } uncached_t;
 
   typedef enum logic [2:0] {
@@ -230,7 +229,7 @@ module dcache
   logic        mb_op_capture;
   logic        mb_op_way;
   logic [7:0]  mb_op_set;
-  logic [1:0]  mb_op_dw;
+  logic [1:0]  mb_op_dword;
   logic        mb_op_tag_read;
   logic        mb_op_tag_write;
   logic [31:0] mb_op_tag_wdata;
@@ -247,11 +246,11 @@ module dcache
   logic        clean_copy_taken;
   logic        copy_busy;
   logic        wb_busy;
-  logic        uc_req_valid;
-  logic        uc_req_taken;
-  logic        uc_resp_valid;
-  logic [63:0] uc_resp_data;
-  logic        uc_resp_error;
+  logic        uncached_req_valid;
+  logic        uncached_req_taken;
+  logic        uncached_resp_valid;
+  logic [63:0] uncached_resp_data;
+  logic        uncached_resp_error;
   logic        mb_error_valid;
   logic [2:0]  mb_error_entry;
   logic [26:0] mb_error_line;
@@ -269,7 +268,7 @@ module dcache
   logic [2:0]  a2_slot;
   logic        a2_counted;
   logic        a2_way;
-  logic [1:0]  a2_dw;
+  logic [1:0]  a2_dword;
   logic [7:0]  a2_stores;
 
   stage_t      a3_kind;
@@ -284,7 +283,7 @@ module dcache
   logic [2:0]  a3_slot;
   logic        a3_counted;
   logic        a3_way;
-  logic [1:0]  a3_dw;
+  logic [1:0]  a3_dword;
   logic        a3_forward;
   logic [31:0] a3_forward_word;
   logic        a3_sb_match;
@@ -306,18 +305,18 @@ module dcache
   logic [THREADS-1:0]         drain_dirty;
   logic [THREADS-1:0][2:0]    drain_entry;
   logic [THREADS-1:0][2:0]    drain_wait_entry;
-  uncached_t                  uc_state;
-  logic                       uc_load;
-  logic                       uc_dropped;
-  logic [2:0]                 uc_slot;
-  logic [1:0]                 uc_thread;
-  logic [2:0]                 uc_entry;
-  logic                       uc_write;
-  logic [31:0]                uc_addr;
-  logic [63:0]                uc_wdata;
-  logic [7:0]                 uc_strobe;
-  logic                       uc_held;
-  logic [31:0]                uc_word;
+  uncached_t                  uncached_state;
+  logic                       uncached_load;
+  logic                       uncached_dropped;
+  logic [2:0]                 uncached_slot;
+  logic [1:0]                 uncached_thread;
+  logic [2:0]                 uncached_entry;
+  logic                       uncached_write;
+  logic [31:0]                uncached_addr;
+  logic [63:0]                uncached_wdata;
+  logic [7:0]                 uncached_strobe;
+  logic                       uncached_held;
+  logic [31:0]                uncached_word;
   clean_t                     clean_state;
   logic                       clean_request;
   logic [7:0]                 clean_set;
@@ -326,7 +325,36 @@ module dcache
   logic                       clean_way;
   logic [THREADS-1:0]         kill_late;
 
-  // port arbitration, A1
+  // port register
+  op_t         port_kind;
+  logic        port_valid;
+  logic        port_tag_read;
+  logic [1:0]  port_tag_write;
+  logic [31:0] port_tag_wdata;
+  logic [1:0]  port_data_enable;
+  logic        port_data_write;
+  logic [63:0] port_data_wdata;
+  logic [63:0] port_data_wmask;
+  logic [7:0]  port_op_set;
+  logic [1:0]  port_op_dword;
+  logic        port_check;
+  logic        port_capture;
+  logic        port_way;
+  logic [1:0]  port_thread;
+  logic [2:0]  port_entry;
+  logic [31:0] port_addr;
+  logic [2:0]  port_slot;
+  logic        port_uncached;
+  logic        port_counted;
+  logic [8:0]  port_seq;
+  logic [4:0]  port_rd;
+  logic        port_to_ldb;
+  logic [2:0]  port_ldb_idx;
+  logic [1:0]  port_size;
+  logic        port_unsigned;
+  logic [7:0]  port_stores;
+
+  // port arbitration in A1
   logic        load_a1;
   op_t         pick;
   logic        pick_load;
@@ -360,7 +388,7 @@ module dcache
     return result;
   endfunction
 
-  // A new load of a thread in A3 may still park, so a store of that thread does not write in the next cycle.
+  // a store does not write while a new load of its thread is in A3, because that load may still park
   always_comb begin
     write_ready = '0;
     write_abort = '0;
@@ -425,7 +453,7 @@ module dcache
   logic [63:0] pick_data_wdata;
   logic [63:0] pick_data_wmask;
   logic [7:0]  pick_set;
-  logic [1:0]  pick_dw;
+  logic [1:0]  pick_dword;
   logic [31:2] write_addr;
 
   assign write_addr = sb_addr[write_entry][31:2];
@@ -439,7 +467,7 @@ module dcache
     pick_data_wdata = {sb_data[write_entry], sb_data[write_entry]};
     pick_data_wmask = bit_mask(lane_strobe(sb_mask[write_entry], write_addr[2]));
     pick_set = '0;
-    pick_dw = '0;
+    pick_dword = '0;
     case (pick)
       OP_INIT: begin
         pick_tag_write = 2'b11;
@@ -459,7 +487,7 @@ module dcache
         pick_data_wdata = mb_op_data_wdata;
         pick_data_wmask = '1;
         pick_set = mb_op_set;
-        pick_dw = mb_op_dw;
+        pick_dword = mb_op_dword;
       end
       OP_WRITE: begin
         pick_tag_write = write_dirty ? (write_way ? 2'b10 : 2'b01) : 2'b00;
@@ -467,13 +495,13 @@ module dcache
         pick_data_enable = write_way ? 2'b10 : 2'b01;
         pick_data_write = 1'b1;
         pick_set = write_addr[12:5];
-        pick_dw = write_addr[4:3];
+        pick_dword = write_addr[4:3];
       end
       OP_RETRY: begin
         pick_tag_read = !retry_uncached;
         pick_data_enable = retry_uncached ? 2'b00 : 2'b11;
         pick_set = retry_addr[12:5];
-        pick_dw = retry_addr[4:3];
+        pick_dword = retry_addr[4:3];
       end
       OP_LOOKUP: begin
         pick_tag_read = 1'b1;
@@ -484,36 +512,9 @@ module dcache
     endcase
   end
 
-  // The chosen operation is registered a cycle ahead, so only a 2:1 select stands between the
-  // request from A1 and the macro pins. A source whose operation is granted in this cycle is left
-  // out of the next choice, because its state is being updated.
-  op_t         port_kind;
-  logic        port_valid;
-  logic        port_tag_read;
-  logic [1:0]  port_tag_write;
-  logic [31:0] port_tag_wdata;
-  logic [1:0]  port_data_enable;
-  logic        port_data_write;
-  logic [63:0] port_data_wdata;
-  logic [63:0] port_data_wmask;
-  logic [7:0]  port_op_set;
-  logic [1:0]  port_op_dw;
-  logic        port_check;
-  logic        port_capture;
-  logic        port_way;
-  logic [1:0]  port_thread;
-  logic [2:0]  port_entry;
-  logic [31:0] port_addr;
-  logic [2:0]  port_slot;
-  logic        port_uncached;
-  logic        port_counted;
-  logic [8:0]  port_seq;
-  logic [4:0]  port_rd;
-  logic        port_to_ldb;
-  logic [2:0]  port_ldb_idx;
-  logic [1:0]  port_size;
-  logic        port_unsigned;
-  logic [7:0]  port_stores;
+  // the chosen operation is registered a cycle ahead, so that only a 2:1 select stands between
+  // mreq and the macro pins. a source whose operation is granted now is left out of the next
+  // choice, because its state is still being updated.
 
   assign grant = port_valid && !load_a1;
   assign pick_load = pick != OP_NONE && (!port_valid || grant);
@@ -551,7 +552,7 @@ module dcache
       port_data_wdata <= pick_data_wdata;
       port_data_wmask <= pick_data_wmask;
       port_op_set <= pick_set;
-      port_op_dw <= pick_dw;
+      port_op_dword <= pick_dword;
       port_check <= mb_op_check;
       port_capture <= mb_op_capture;
       port_way <= mb_op_way;
@@ -573,7 +574,7 @@ module dcache
 
   // SRAM pins
   logic [7:0] port_set;
-  logic [1:0] port_dw;
+  logic [1:0] port_dword;
   logic [1:0] tag_enable;
   logic [1:0] tag_write;
   logic [1:0][1:0] data_enable;
@@ -583,7 +584,7 @@ module dcache
   logic [63:0] op_data_wmask;
 
   assign port_set = load_a1 ? mreq_addr[12:5] : port_op_set;
-  assign port_dw = load_a1 ? mreq_addr[4:3] : port_op_dw;
+  assign port_dword = load_a1 ? mreq_addr[4:3] : port_op_dword;
   assign data_write = grant && port_data_write;
   assign op_tag_wdata = port_tag_wdata;
   assign op_data_wdata = port_data_wdata;
@@ -621,7 +622,7 @@ module dcache
     .clk    (clk),
     .enable (data_enable[0][0]),
     .write  (data_write),
-    .addr   ({port_set[6:0], port_dw}),
+    .addr   ({port_set[6:0], port_dword}),
     .wdata  (op_data_wdata),
     .wmask  (op_data_wmask),
     .rdata  (data_rdata[0][0])
@@ -631,7 +632,7 @@ module dcache
     .clk    (clk),
     .enable (data_enable[0][1]),
     .write  (data_write),
-    .addr   ({port_set[6:0], port_dw}),
+    .addr   ({port_set[6:0], port_dword}),
     .wdata  (op_data_wdata),
     .wmask  (op_data_wmask),
     .rdata  (data_rdata[0][1])
@@ -641,7 +642,7 @@ module dcache
     .clk    (clk),
     .enable (data_enable[1][0]),
     .write  (data_write),
-    .addr   ({port_set[6:0], port_dw}),
+    .addr   ({port_set[6:0], port_dword}),
     .wdata  (op_data_wdata),
     .wmask  (op_data_wmask),
     .rdata  (data_rdata[1][0])
@@ -651,7 +652,7 @@ module dcache
     .clk    (clk),
     .enable (data_enable[1][1]),
     .write  (data_write),
-    .addr   ({port_set[6:0], port_dw}),
+    .addr   ({port_set[6:0], port_dword}),
     .wdata  (op_data_wdata),
     .wmask  (op_data_wmask),
     .rdata  (data_rdata[1][1])
@@ -724,11 +725,11 @@ module dcache
     end
     a2_slot <= port_slot;
     a2_way <= port_way;
-    a2_dw <= port_op_dw;
+    a2_dword <= port_op_dword;
     a2_stores <= port_stores;
   end
 
-  // A2: store buffer match
+  // store buffer match in A2
   logic a2_loads;
   logic a2_killed;
 
@@ -756,21 +757,21 @@ module dcache
     a3_slot <= a2_slot;
     a3_counted <= a2_counted;
     a3_way <= a2_way;
-    a3_dw <= a2_dw;
+    a3_dword <= a2_dword;
     a3_sb_match <= a2_loads && sb_query_match;
     a3_sb_covers <= sb_query_covers;
     a3_sb_index <= sb_query_index;
     a3_sb_older <= sb_query_older;
     if (a2_kind == STAGE_RETURN) begin
       a3_forward <= 1'b1;
-      a3_forward_word <= uc_word;
+      a3_forward_word <= uncached_word;
     end else begin
       a3_forward <= a2_loads && sb_query_match && sb_query_covers && sb_query_ready;
       a3_forward_word <= sb_query_data;
     end
   end
 
-  // A3: compare, select, align
+  // compare, select and align in A3
   logic [1:0]  hit_way;
   logic        hit;
   logic [1:0][63:0] way_data;
@@ -806,7 +807,7 @@ module dcache
   assign a3_is_load = a3_kind == STAGE_LOAD || a3_kind == STAGE_RETRY || a3_kind == STAGE_RETURN;
   assign a3_killed = a3_is_load && thread_in(kill, a3_thread);
 
-  // A3 outcome of a load
+  // load outcome in A3
   logic       complete;
   logic       parked;
   logic [2:0] park_kind;
@@ -816,7 +817,7 @@ module dcache
 
   always_comb begin
     complete = 1'b0;
-    park_kind = KIND_RETRY;
+    park_kind = KIND_MISS;
     park_index = '0;
     park_miss = 1'b0;
     joins_entry = 1'b0;
@@ -998,103 +999,103 @@ module dcache
   end
 
   // uncached accesses, one on the bus at a time
-  logic [THREADS-1:0] uc_store_ready;
-  logic               uc_store_start;
-  logic [1:0]         uc_store_thread;
-  logic               uc_load_start;
-  logic [2:0]         uc_store_entry;
+  logic [THREADS-1:0] uncached_store_ready;
+  logic               uncached_store_start;
+  logic [1:0]         uncached_store_thread;
+  logic               uncached_load_start;
+  logic [2:0]         uncached_store_entry;
 
   always_comb begin
-    uc_store_ready = '0;
+    uncached_store_ready = '0;
     for (int t = 0; t < THREADS; t++) begin
-      uc_store_ready[t] = (sb_head[t] & sb_ready & sb_uncached & ~store_block) != 8'b0
+      uncached_store_ready[t] = (sb_head[t] & sb_ready & sb_uncached & ~store_block) != 8'b0
                           && !(a3_kind == STAGE_LOAD && a3_thread == 2'(t));
     end
   end
 
   always_comb begin
-    uc_store_thread = '0;
+    uncached_store_thread = '0;
     for (int t = THREADS - 1; t >= 0; t--) begin
-      if (uc_store_ready[t]) begin
-        uc_store_thread = 2'(t);
+      if (uncached_store_ready[t]) begin
+        uncached_store_thread = 2'(t);
       end
     end
   end
 
   always_comb begin
-    uc_store_entry = '0;
+    uncached_store_entry = '0;
     for (int t = 0; t < THREADS; t++) begin
-      if (uc_store_thread == 2'(t)) begin
-        uc_store_entry = encode(sb_head[t]);
+      if (uncached_store_thread == 2'(t)) begin
+        uncached_store_entry = encode(sb_head[t]);
       end
     end
   end
-  assign uc_store_start = uc_state == UC_IDLE && uc_store_ready != '0;
-  assign uc_load_start = uc_state == UC_IDLE && uc_store_ready == '0 && slot_uncached_valid && !uc_held;
-  assign slot_uncached_take = uc_load_start;
-  assign uc_req_valid = uc_state == UC_REQUEST;
+  assign uncached_store_start = uncached_state == UNCACHED_IDLE && uncached_store_ready != '0;
+  assign uncached_load_start = uncached_state == UNCACHED_IDLE && uncached_store_ready == '0 && slot_uncached_valid && !uncached_held;
+  assign slot_uncached_take = uncached_load_start;
+  assign uncached_req_valid = uncached_state == UNCACHED_REQUEST;
 
-  logic uc_response;
-  logic uc_response_error;
+  logic uncached_response;
+  logic uncached_response_error;
 
-  assign uc_response = uc_state == UC_WAIT && uc_resp_valid;
-  assign uc_response_error = uc_response && uc_resp_error && !(uc_load && uc_dropped);
-  assign slot_uncached_data = uc_response && uc_load && !uc_dropped && !uc_resp_error && !thread_in(kill, uc_thread);
+  assign uncached_response = uncached_state == UNCACHED_WAIT && uncached_resp_valid;
+  assign uncached_response_error = uncached_response && uncached_resp_error && !(uncached_load && uncached_dropped);
+  assign slot_uncached_data = uncached_response && uncached_load && !uncached_dropped && !uncached_resp_error && !thread_in(kill, uncached_thread);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      uc_state <= UC_IDLE;
-      uc_dropped <= 1'b0;
-      uc_held <= 1'b0;
+      uncached_state <= UNCACHED_IDLE;
+      uncached_dropped <= 1'b0;
+      uncached_held <= 1'b0;
     end else begin
-      case (uc_state)
-        UC_IDLE: begin
-          if (uc_store_start || uc_load_start) begin
-            uc_state <= UC_REQUEST;
-            uc_dropped <= 1'b0;
+      case (uncached_state)
+        UNCACHED_IDLE: begin
+          if (uncached_store_start || uncached_load_start) begin
+            uncached_state <= UNCACHED_REQUEST;
+            uncached_dropped <= 1'b0;
           end
         end
-        UC_REQUEST: begin
-          if (uc_req_taken) begin
-            uc_state <= UC_WAIT;
+        UNCACHED_REQUEST: begin
+          if (uncached_req_taken) begin
+            uncached_state <= UNCACHED_WAIT;
           end
         end
         default: begin
-          if (uc_resp_valid) begin
-            uc_state <= UC_IDLE;
+          if (uncached_resp_valid) begin
+            uncached_state <= UNCACHED_IDLE;
           end
         end
       endcase
-      if (uc_state != UC_IDLE && uc_load && thread_in(kill, uc_thread)) begin
-        uc_dropped <= 1'b1;
+      if (uncached_state != UNCACHED_IDLE && uncached_load && thread_in(kill, uncached_thread)) begin
+        uncached_dropped <= 1'b1;
       end
       if (slot_uncached_data) begin
-        uc_held <= 1'b1;
-      end else if ((grant && port_kind == OP_RETRY && port_uncached) || thread_in(kill, uc_thread)) begin
-        uc_held <= 1'b0;
+        uncached_held <= 1'b1;
+      end else if ((grant && port_kind == OP_RETRY && port_uncached) || thread_in(kill, uncached_thread)) begin
+        uncached_held <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (uc_store_start) begin
-      uc_load <= 1'b0;
-      uc_thread <= sb_thread[uc_store_entry];
-      uc_entry <= uc_store_entry;
-      uc_write <= 1'b1;
-      uc_addr <= sb_addr[uc_store_entry];
-      uc_wdata <= {sb_data[uc_store_entry], sb_data[uc_store_entry]};
-      uc_strobe <= lane_strobe(sb_mask[uc_store_entry], sb_addr[uc_store_entry][2]);
-    end else if (uc_load_start) begin
-      uc_load <= 1'b1;
-      uc_slot <= slot_uncached_slot;
-      uc_thread <= slot_uncached_thread;
-      uc_write <= 1'b0;
-      uc_addr <= slot_uncached_addr;
-      uc_strobe <= lane_strobe(byte_mask(slot_uncached_size, slot_uncached_addr[1:0]), slot_uncached_addr[2]);
+    if (uncached_store_start) begin
+      uncached_load <= 1'b0;
+      uncached_thread <= sb_thread[uncached_store_entry];
+      uncached_entry <= uncached_store_entry;
+      uncached_write <= 1'b1;
+      uncached_addr <= sb_addr[uncached_store_entry];
+      uncached_wdata <= {sb_data[uncached_store_entry], sb_data[uncached_store_entry]};
+      uncached_strobe <= lane_strobe(sb_mask[uncached_store_entry], sb_addr[uncached_store_entry][2]);
+    end else if (uncached_load_start) begin
+      uncached_load <= 1'b1;
+      uncached_slot <= slot_uncached_slot;
+      uncached_thread <= slot_uncached_thread;
+      uncached_write <= 1'b0;
+      uncached_addr <= slot_uncached_addr;
+      uncached_strobe <= lane_strobe(byte_mask(slot_uncached_size, slot_uncached_addr[1:0]), slot_uncached_addr[2]);
     end
     if (slot_uncached_data) begin
-      uc_word <= uc_addr[2] ? uc_resp_data[63:32] : uc_resp_data[31:0];
+      uncached_word <= uncached_addr[2] ? uncached_resp_data[63:32] : uncached_resp_data[31:0];
     end
   end
 
@@ -1104,8 +1105,8 @@ module dcache
     if (write_retire) begin
       sb_retire[write_retire_entry] = 1'b1;
     end
-    if (uc_response && !uc_load) begin
-      sb_retire[uc_entry] = 1'b1;
+    if (uncached_response && !uncached_load) begin
+      sb_retire[uncached_entry] = 1'b1;
     end
   end
 
@@ -1118,7 +1119,7 @@ module dcache
           kill[t] = 1'b1;
         end
       end
-      if (uc_response_error && uc_thread == 2'(t)) begin
+      if (uncached_response_error && uncached_thread == 2'(t)) begin
         kill[t] = 1'b1;
       end
     end
@@ -1146,8 +1147,8 @@ module dcache
   // clean and invalidate
   logic clean_empty;
 
-  assign clean_empty = pipe_idle && sb_empty && mb_idle && slot_empty && uc_state == UC_IDLE
-                       && !uc_held && a2_kind == STAGE_NONE && a3_kind == STAGE_NONE
+  assign clean_empty = pipe_idle && sb_empty && mb_idle && slot_empty && uncached_state == UNCACHED_IDLE
+                       && !uncached_held && a2_kind == STAGE_NONE && a3_kind == STAGE_NONE
                        && !drains_busy;
   assign clean_copy_valid = clean_state == CLEAN_COPY && clean_dirty_ways[clean_way];
   assign clean_copy_tag = clean_tags[clean_way];
@@ -1308,7 +1309,7 @@ module dcache
     .retry_take_slot      (port_slot),
     .uncached_take        (slot_uncached_take),
     .uncached_data_valid  (slot_uncached_data),
-    .uncached_data_slot   (uc_slot),
+    .uncached_data_slot   (uncached_slot),
     .kill                 (kill),
     .sb_valid             (sb_valid),
     .sb_ready             (sb_ready),
@@ -1370,7 +1371,7 @@ module dcache
     .op_capture         (mb_op_capture),
     .op_way             (mb_op_way),
     .op_set             (mb_op_set),
-    .op_dw              (mb_op_dw),
+    .op_dword              (mb_op_dword),
     .op_tag_read        (mb_op_tag_read),
     .op_tag_write       (mb_op_tag_write),
     .op_tag_wdata       (mb_op_tag_wdata),
@@ -1382,7 +1383,7 @@ module dcache
     .check_valid        (mb_check_valid),
     .check_tags         (tag_out),
     .capture_valid      (mb_capture_valid),
-    .capture_dw         (a3_dw),
+    .capture_dword         (a3_dword),
     .capture_data       (mb_capture_data),
     .clean_copy_valid   (clean_copy_valid),
     .clean_copy_set     (clean_set),
@@ -1391,15 +1392,15 @@ module dcache
     .clean_copy_taken   (clean_copy_taken),
     .copy_busy          (copy_busy),
     .wb_busy            (wb_busy),
-    .uc_req_valid       (uc_req_valid),
-    .uc_req_write       (uc_write),
-    .uc_req_addr        (uc_addr),
-    .uc_req_data        (uc_wdata),
-    .uc_req_strobe      (uc_strobe),
-    .uc_req_taken       (uc_req_taken),
-    .uc_resp_valid      (uc_resp_valid),
-    .uc_resp_data       (uc_resp_data),
-    .uc_resp_error      (uc_resp_error),
+    .uncached_req_valid       (uncached_req_valid),
+    .uncached_req_write       (uncached_write),
+    .uncached_req_addr        (uncached_addr),
+    .uncached_req_data        (uncached_wdata),
+    .uncached_req_strobe      (uncached_strobe),
+    .uncached_req_taken       (uncached_req_taken),
+    .uncached_resp_valid      (uncached_resp_valid),
+    .uncached_resp_data       (uncached_resp_data),
+    .uncached_resp_error      (uncached_resp_error),
     .error_valid        (mb_error_valid),
     .error_entry        (mb_error_entry),
     .error_line         (mb_error_line),

@@ -68,14 +68,13 @@ module mem_wait_slots #(
   output logic [THREADS-1:0] error_threads
 );
 
-  localparam logic [2:0] KIND_RETRY = 3'd0;
-  localparam logic [2:0] KIND_MISS = 3'd1;
-  localparam logic [2:0] KIND_STORE = 3'd2;
-  localparam logic [2:0] KIND_WRITE_BACK = 3'd3;
-  localparam logic [2:0] KIND_FULL = 3'd4;
-  localparam logic [2:0] KIND_UNCACHED = 3'd5;
-  localparam logic [2:0] KIND_SENT = 3'd6;
-  localparam logic [2:0] KIND_DATA = 3'd7;
+  localparam logic [2:0] KIND_MISS = 3'd0;
+  localparam logic [2:0] KIND_STORE = 3'd1;
+  localparam logic [2:0] KIND_WRITE_BACK = 3'd2;
+  localparam logic [2:0] KIND_FULL = 3'd3;
+  localparam logic [2:0] KIND_UNCACHED = 3'd4;
+  localparam logic [2:0] KIND_SENT = 3'd5;
+  localparam logic [2:0] KIND_DATA = 3'd6;
 
   logic [7:0]       valid;
   logic [7:0]       ready;
@@ -145,7 +144,6 @@ module mem_wait_slots #(
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       case (kind[i])
-        KIND_RETRY: wake[i] = 1'b1;
         KIND_MISS: wake[i] = done_entries[index[i]];
         KIND_STORE: wake[i] = !sb_valid[index[i]] || (covers[i] && sb_ready[index[i]]);
         KIND_WRITE_BACK: wake[i] = !wb_busy;
@@ -235,7 +233,7 @@ module mem_wait_slots #(
         end else if (put_onehot[i]) begin
           valid[i] <= 1'b1;
           inflight[i] <= 1'b0;
-          ready[i] <= put_kind == KIND_RETRY;
+          ready[i] <= 1'b0;
           kind[i] <= put_kind;
         end else begin
           if (retry_take && retry_take_slot == 3'(i)) begin

@@ -30,7 +30,7 @@ module miss_buffer (
   output logic        op_capture,
   output logic        op_way,
   output logic [7:0]  op_set,
-  output logic [1:0]  op_dw,
+  output logic [1:0]  op_dword,
   output logic        op_tag_read,
   output logic        op_tag_write,
   output logic [31:0] op_tag_wdata,
@@ -43,7 +43,7 @@ module miss_buffer (
   input  logic        check_valid,
   input  logic [1:0][31:0] check_tags,
   input  logic        capture_valid,
-  input  logic [1:0]  capture_dw,
+  input  logic [1:0]  capture_dword,
   input  logic [63:0] capture_data,
 
   input  logic        clean_copy_valid,
@@ -54,15 +54,15 @@ module miss_buffer (
   output logic        copy_busy,
   output logic        wb_busy,
 
-  input  logic        uc_req_valid,
-  input  logic        uc_req_write,
-  input  logic [31:0] uc_req_addr,
-  input  logic [63:0] uc_req_data,
-  input  logic [7:0]  uc_req_strobe,
-  output logic        uc_req_taken,
-  output logic        uc_resp_valid,
-  output logic [63:0] uc_resp_data,
-  output logic        uc_resp_error,
+  input  logic        uncached_req_valid,
+  input  logic        uncached_req_write,
+  input  logic [31:0] uncached_req_addr,
+  input  logic [63:0] uncached_req_data,
+  input  logic [7:0]  uncached_req_strobe,
+  output logic        uncached_req_taken,
+  output logic        uncached_resp_valid,
+  output logic [63:0] uncached_resp_data,
+  output logic        uncached_resp_error,
 
   output logic        error_valid,
   output logic [2:0]  error_entry,
@@ -195,8 +195,8 @@ module miss_buffer (
     end
   end
 
-  // The victim is chosen over two cycles, one entry at a time: the entry and its claims are
-  // registered first, then the set's LRU bit is read.
+  // the victim is chosen over two cycles, one entry at a time, to keep the LRU read apart from
+  // the claim compare
   logic       select_valid;
   logic [2:0] select_entry;
   logic       choose_valid;
@@ -353,7 +353,7 @@ module miss_buffer (
     op_capture = 1'b0;
     op_way = 1'b0;
     op_set = '0;
-    op_dw = '0;
+    op_dword = '0;
     op_tag_read = 1'b0;
     op_tag_write = 1'b0;
     op_tag_wdata = '0;
@@ -364,7 +364,7 @@ module miss_buffer (
       PICK_FILL: begin
         op_way = fill_way;
         op_set = fill_line[7:0];
-        op_dw = fill_beat;
+        op_dword = fill_beat;
         op_data_enable = 1'b1;
         op_data_write = 1'b1;
         op_tag_write = fill_last && fill_good;
@@ -380,7 +380,7 @@ module miss_buffer (
       PICK_READ: begin
         op_way = copy_way;
         op_set = copy_set;
-        op_dw = copy_next;
+        op_dword = copy_next;
         op_data_enable = 1'b1;
         op_capture = 1'b1;
       end
@@ -402,7 +402,7 @@ module miss_buffer (
     endcase
   end
 
-  // the operation in the port register; its entry cannot change before the grant
+  // operation held in the port register
   pick_t      pick_held;
   logic [2:0] check_held;
   logic taken_fill;
@@ -428,7 +428,6 @@ module miss_buffer (
   assign taken_check = op_grant && pick_held == PICK_CHECK;
   assign clean_copy_taken = taken_clean;
 
-  // check result of the entry holding the lock
   // only one entry at a time is between its check and its invalidation
   logic [20:0] checked_word;
 
@@ -466,8 +465,8 @@ module miss_buffer (
 
   assign request_load = !bus_req_valid || bus_req_ready;
   assign send_write_back = wb_state == WB_SEND;
-  assign send_uncached = !send_write_back && uc_req_valid;
-  assign uc_req_taken = request_load && send_uncached;
+  assign send_uncached = !send_write_back && uncached_req_valid;
+  assign uncached_req_taken = request_load && send_uncached;
 
   logic line_taken;
 
@@ -483,7 +482,7 @@ module miss_buffer (
       bus_req_strobe <= '0;
       bus_req_last <= 1'b0;
     end else if (request_load) begin
-      bus_req_valid <= send_write_back || uc_req_valid || send_line;
+      bus_req_valid <= send_write_back || uncached_req_valid || send_line;
       if (send_write_back) begin
         bus_req_write <= 1'b1;
         bus_req_id <= 3'd6;
@@ -491,12 +490,12 @@ module miss_buffer (
         bus_req_data <= wb_data[wb_beat];
         bus_req_strobe <= 8'hFF;
         bus_req_last <= wb_beat == 2'd3;
-      end else if (uc_req_valid) begin
-        bus_req_write <= uc_req_write;
+      end else if (uncached_req_valid) begin
+        bus_req_write <= uncached_req_write;
         bus_req_id <= 3'd7;
-        bus_req_addr <= uc_req_addr;
-        bus_req_data <= uc_req_data;
-        bus_req_strobe <= uc_req_strobe;
+        bus_req_addr <= uncached_req_addr;
+        bus_req_data <= uncached_req_data;
+        bus_req_strobe <= uncached_req_strobe;
         bus_req_last <= 1'b1;
       end else begin
         bus_req_write <= 1'b0;
@@ -508,7 +507,7 @@ module miss_buffer (
     end
   end
 
-  // response channel: input register, then a four-beat queue
+  // response input register and queue
   logic        in_valid;
   logic [2:0]  in_id;
   logic [63:0] in_data;
@@ -562,9 +561,9 @@ module miss_buffer (
     end
   end
 
-  assign uc_resp_valid = head_valid && head_id == 3'd7;
-  assign uc_resp_data = queue_data[queue_head];
-  assign uc_resp_error = head_error;
+  assign uncached_resp_valid = head_valid && head_id == 3'd7;
+  assign uncached_resp_data = queue_data[queue_head];
+  assign uncached_resp_error = head_error;
 
   // entries
   always_ff @(posedge clk or negedge rst_n) begin
@@ -700,7 +699,7 @@ module miss_buffer (
           end
         end
         WB_COLLECT: begin
-          if (capture_valid && capture_dw == 2'd3) begin
+          if (capture_valid && capture_dword == 2'd3) begin
             wb_state <= WB_SEND;
             wb_beat <= '0;
           end
@@ -724,7 +723,7 @@ module miss_buffer (
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
-      wb_data[capture_dw] <= capture_data;
+      wb_data[capture_dword] <= capture_data;
     end
   end
 

@@ -86,8 +86,8 @@ module store_buffer #(
   assign alloc_onehot = alloc_valid ? (8'b1 << alloc_index) : 8'b0;
   assign data_onehot = data_valid ? (8'b1 << data_index) : 8'b0;
 
-  // A discarded store whose data is still to come from E1 is reported only when the data arrives,
-  // so that its index cannot be given to a new store before then.
+  // a discarded store still waiting for its data from E1 is reported only when the data arrives,
+  // so that issue cannot give its index to a new store before then
   logic [7:0] arriving;
 
   assign arriving = ready | data_onehot;
