@@ -45,24 +45,24 @@ set_output_delay {*}$ring_edge -max 25.0 $ring_out
 set_output_delay {*}$ring_edge -min 0.0 $ring_out
 
 # resets
-# Both resets are asserted asynchronously and released through two-flop synchronizers.
-# Bound each to one core period and drop its hold check, which has no meaning for an unclocked input.
+# both resets assert asynchronously and release through two-flop synchronizers, so each is bounded
+# to one core period and keeps no hold check
 set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
-# Every crossing is a request and acknowledge handshake with held data behind a two-flop synchronizer.
-# Bound it to one core period so the held data settle before the synchronized request can sample them,
-# and drop hold, because the two clocks have no phase relation.
+# every crossing is a request and acknowledge handshake with held data behind a two-flop synchronizer.
+# one core period lets the held data settle before the synchronized request samples them, and hold
+# has no meaning between clocks without a phase relation.
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# The same bound holds for the acknowledge and the read data that return from the ring node.
+# the acknowledge and the read data return from the ring node under the same bound
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # scan ports, west
-# The chains carry no data while scan_en is low, but their ports still get the bus link's budget, so
-# that the last flop of each chain stays near the west edge.
+# the chains carry no data while scan_en is low, but their ports keep the bus link's budget so that
+# every chain ends near the west edge
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay {*}$core_edge -max 3.5 $core_scan_in
 set_input_delay {*}$core_edge -min 0.0 $core_scan_in

@@ -53,16 +53,16 @@ set_output_delay {*}$ring_edge -max 20.0 $ring_out
 set_output_delay {*}$ring_edge -min 0.0 $ring_out
 
 # resets
-# With test_mode high both resets reach their registers straight from the ports, so they are bounded
-# like any asynchronous input and keep no hold check.
+# with test_mode high both resets reach their registers straight from the ports, so they are bounded
+# like any asynchronous input and keep no hold check
 set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
-# The tester runs both clocks at 25 MHz, but the functional crossings still pass through synchronizers
-# and are never captured while scan_en is high. Keep the functional bound and drop hold.
+# the tester runs both clocks at 25 MHz, but the functional crossings still pass through synchronizers
+# and capture nothing while scan_en is high, so they keep the functional bound and no hold check
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# The same holds for the paths that return from the ring node.
+# the paths that return from the ring node are bounded alike
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

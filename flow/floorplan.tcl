@@ -24,7 +24,7 @@ proc macro_size {block inst} {
     list [expr {[[$inst getMaster] getWidth] / $dbu}] [expr {[[$inst getMaster] getHeight] / $dbu}]
 }
 
-# North macros stand on the highest row edge that keeps them inside the core, south ones on the core's edge.
+# north macros stand on the highest row edge inside the core
 proc strip_y {edge height} {
     global core_y0 core_y1 row_height
     if {$edge eq "south"} {
@@ -33,10 +33,9 @@ proc strip_y {edge height} {
     expr {$core_y0 + floor(($core_y1 - $core_y0 - $height) / $row_height) * $row_height}
 }
 
-# Places one strip: the group before the gap from the west edge, the group after it from the east edge.
-# Returns the instances in order from west to east with the gap's edges between the groups.
+# the group before the gap starts at the west edge and the group after it at the east edge
 proc place_strip {block strip edge orientation} {
-    global core_x0 core_y0 core_x1 core_y1 macro_spacing site_width row_height
+    global core_x0 core_x1 macro_spacing site_width
     set west {}
     set east {}
     set group west
@@ -87,7 +86,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core is sized from the cells as they will be after scan insertion, so each flop counts as its scan twin.
+# each flop counts as its scan twin, because the core must hold the netlist after scan insertion
 set twins [dict create {*}$scan_pairs]
 set cell_area 0.0
 set macro_area 0.0
@@ -115,7 +114,7 @@ set die_height [expr {$core_y1 + $die_margin_y}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # tracks
-# The cells sit on a 0.48 by 0.42 grid, which the kit's own track pitches miss on Metal1, Metal3 and Metal5.
+# the cells sit on a 0.48 by 0.42 grid, which the platform's track pitches miss on Metal1, Metal3 and Metal5
 foreach layer $track_layers {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
@@ -134,9 +133,7 @@ foreach {side west east} [list north $north_gap_west $north_gap_east south $sout
 }
 
 # keep-outs
-# Rows stop a halo short of every macro, so that no rail runs into a macro's Metal1 and every rail
-# has a via up to the grid. A hard blockage marks the same halo, and the rest of each channel between
-# neighbours gets a soft blockage, which keeps it for routing and for the buffers that repair puts there.
+# rows stop a halo short of every macro, so that no rail runs into a macro's Metal1 obstruction
 cut_rows -halo_width_x $halo -halo_width_y $halo
 set macros {}
 foreach inst [$block getInsts] {
@@ -231,9 +228,8 @@ if {[llength $unplaced]} {
 }
 
 # scan flops
-# Every flop is rebuilt as its scan twin now, while the core still has the room that the outline counted.
-# The twins have two pins more, which swapMaster refuses, so each flop is recreated under its own name.
-# Scan data inputs stay open until the chains are stitched after global placement.
+# the scan twins have two pins more, which swapMaster refuses, so each flop is rebuilt under its own name.
+# scan data inputs stay open until the chains are stitched after global placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {

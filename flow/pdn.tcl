@@ -14,18 +14,16 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # core grid
-# Metal1 rails run east to west like Metal5, so they reach the TopMetal1 straps through stacked vias.
-# The TopMetal1 pitch is kept under the macro spacing, so that the rails in every channel between
-# macros are crossed by both supplies.
+# the rails reach TopMetal1 through stacked vias, and the strap pitch stays under the macro spacing
+# so that both supplies cross the rails in every channel between macros
 define_pdn_grid -name core -pins $top_layer
 add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $top_layer -width $top_width -pitch $top_pitch -offset [expr {$top_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers [list $rail_layer $top_layer]
 
 # memories
-# Their supply pins stand upright on Metal4, so Metal5 straps cross them and carry the supply
-# up to TopMetal1. Over the logic Metal5 stays free, because pdngen cannot stack the rails'
-# vias through straps of the same direction.
+# Metal5 straps run only over the macros, where they cross the upright Metal4 supply pins.
+# over the logic they would lie parallel to the rails, and pdngen cannot stack the rails' vias through them.
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
 add_pdn_stripe -grid memories -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 add_pdn_connect -grid memories -layers [list Metal4 $strap_layer]

@@ -2,7 +2,7 @@ source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $cpu_threads
 
-# Follows a clock pin back through buffers, inverters and clock gates to the port that drives it.
+# the port behind a clock pin, through buffers, inverters and clock gates
 proc clock_port {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -27,8 +27,8 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Orders one band of flops as a loop that runs east along its upper half and back west along its lower half,
-# so that the chain starts and ends near the west edge where its ports are.
+# a band runs east along its upper half and back west along its lower half, so that the chain
+# starts and ends near its ports on the west edge
 proc order_band {flops} {
     set by_height [lsort -real -decreasing -index 2 $flops]
     set half [expr {[llength $by_height] / 2}]
@@ -60,8 +60,8 @@ proc port_net {block name} {
     return $net
 }
 
-# Stitches one chain from scan_in[index] through the flops to scan_out[index]. The port's tie-off from
-# synthesis is removed, and a buffer drives the port so that the last flop keeps its own output net.
+# the tie-off of scan_out from synthesis is removed, and a buffer drives the port so that the last
+# flop keeps its own output net
 proc stitch_chain {block index flops} {
     set previous [port_net $block "scan_in\[$index\]"]
     set count 0
@@ -124,8 +124,7 @@ proc stitch_chain {block index flops} {
     return $count
 }
 
-# Seats the registers that a macro's outputs drive directly in the rows just outside its halo, at their pins,
-# and fixes them there. Each goes to the first of a few rows where it fits beside its neighbours.
+# registers that a macro output drives directly are fixed in the first free row outside the halo, at their pins
 proc seat_output_registers {block macro} {
     global halo row_height site_width
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -174,13 +173,13 @@ foreach memory $memories {
     read_liberty [glob $kit/lib/${memory}_slow_*.lib]
 }
 read_sdc constraints/func.sdc
-# The flow leaves the test inputs free, so that repair also sees the shift paths; sign-off holds them per mode.
+# the test inputs stay free in the flow, so that repair also sees the shift paths
 unset_case_analysis [get_ports {scan_en test_mode}]
 source $kit/rc/setRC.tcl
 set block [ord::get_db_block]
 
 # macro output registers
-# The read paths leave no time for wire or buffers between a macro and its output register.
+# the read paths leave no time for wire or buffers between a macro and its output register
 set seated 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -222,6 +221,7 @@ puts [exec cat $flow_dir/scan_chains.rpt]
 # placement repair
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -7,7 +7,7 @@ set row_height 3.78
 set site_width 0.48
 
 # floorplan
-# Standard cells, counted with their scan flops, and macros over the core.
+# cells with their scan flops and macros over the core
 set utilization 0.62
 set aspect_ratio 4.0
 # whole sites across and whole rows up, so the core needs no snapping
@@ -18,8 +18,7 @@ set macro_spacing 60.0
 set min_pin_gap 200.0
 
 # macro strips, west to east
-# Each entry is an instance name substring, the master, and how many instances match it.
-# The gap marks where the strip leaves room for the edge's pins.
+# each entry gives an instance name substring, its master and how many instances match it
 set north_strip {
     {lane0 RM_IHPSG13_2P_256x32_c2_bm_bist 2}
     {tag_way0 RM_IHPSG13_1P_256x32_c2_bm_bist 1}

@@ -199,7 +199,7 @@ result "signal layers" [expr {$top_level == 5 && [string match Metal* [lindex [s
 
 if {$stage eq "place"} {
     # scan chains
-    # Returns the scan data pins and ports that a net reaches directly or through buffers.
+    # scan data pins and scan outputs that a net reaches, through buffers and inverters too
     proc reached {net} {
         set found {}
         set nets [list $net]
@@ -218,6 +218,8 @@ if {$stage eq "place"} {
                     lappend found $iterm
                 } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
                     lappend nets [[[$iterm getInst] findITerm X] getNet]
+                } elseif {[string match sg13g2_inv_* [$master getName]]} {
+                    lappend nets [[[$iterm getInst] findITerm Y] getNet]
                 }
             }
         }

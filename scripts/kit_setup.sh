@@ -17,8 +17,8 @@ rm -rf "$kit"
 mkdir -p "$kit"/{lef,lib,gds,verilog,cdl,rc}
 
 # standard cells
-# The technology LEF is the flow platform's, whose via rules sign-off reads the layout against.
-# The kit's own copy names its top via rules differently, so a grid built with it cannot be read there.
+# the technology LEF is the flow platform's, because sign-off reads the layout against its via rules
+# and the kit's own copy names the top via rules differently
 cells=$pdk/libs.ref/sg13g2_stdcell
 ln -s "$platform/lef/sg13g2_tech.lef" "$kit/lef/"
 ln -s "$cells/lef/sg13g2_stdcell.lef" "$kit/lef/"
