@@ -3,6 +3,9 @@ FLOW_DIR ?= build/flow/core
 CI_DIR ?= build/ci
 SIGNOFF_CONFIG := signoff/core.toml
 
+# inputs whose content is unchanged keep their old dates, so only real changes redo a stage
+CONTENT_DATES := $(shell python3 scripts/restamp.py build/content_dates.json)
+
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include tools/tools.mk

@@ -59,24 +59,35 @@
   "bench": {
     "top": "core_tb",
     "files": [
-      "tb/rv32.sv",
       "tb/check.sv",
+      "tb/rv32.sv",
       "tb/memory_image.sv",
       "tb/device_model.sv",
+      "tb/ref_model.sv",
       "tb/program_builder.sv",
       "tb/programs.sv",
-      "tb/ref_model.sv",
-      "tb/bus_model.sv",
       "tb/fetch_model.sv",
+      "tb/bus_model.sv",
       "tb/ring_master.sv",
       "tb/core_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=sequence",
+      "+test=slip",
+      "+test=uncached",
+      "+test=redirect",
+      "+test=backpressure",
+      "+test=bus_error",
+      "+test=memory_order",
+      "+test=fence",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
