@@ -6,7 +6,7 @@ set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM
 file mkdir $out
 
 # libraries
-# The first Liberty file sets the units, so the memories come last.
+# the first Liberty file sets the units, so the memories come last
 read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach memory $memories {
     read_liberty [glob $kit/lib/${memory}_slow_*.lib]
@@ -19,8 +19,7 @@ foreach memory $memories {
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*}
 
 # registers stay as written
-# Without these, registers that are constant or equal from reset are joined, which the
-# sign-off netlist check cannot follow, and a register could hold its complement.
+# joined or inverted registers would defeat the sign-off netlist check, which pairs them with the RTL by name
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

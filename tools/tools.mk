@@ -5,7 +5,7 @@ LAYOUT_TOOL ?= laypnr
 THREADS ?= 2
 FLOW_DIR ?= build/flow
 KIT_DIR := build/kit
-RTL_FILES ?= rtl/core_pkg.sv $(filter-out rtl/core_pkg.sv,$(wildcard rtl/*.sv))
+RTL_FILES ?= rtl/core_pkg.sv $(filter-out rtl/core_pkg.sv,$(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 LAYOUT_SETTINGS := flow/settings.tcl
 
 define run_logged
