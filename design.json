@@ -79,8 +79,8 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=sequence",
-      "+test=slip",
+      "+test=hazards",
+      "+test=halts",
       "+test=uncached",
       "+test=redirect",
       "+test=backpressure",

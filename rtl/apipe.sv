@@ -54,7 +54,7 @@ module apipe
   output logic                             resolve_mispredict,
   output logic [31:0]                      resolve_next_pc,
 
-  // misaligned access and what it takes down with it
+  // misaligned access and the instructions killed behind it
   output logic                             misalign_valid,
   output logic [1:0]                       misalign_thread,
   output logic [31:0]                      misalign_pc,
@@ -164,15 +164,29 @@ module apipe
       result[index] = (op.kind == CLASS_JUMP) ? link[index] : sum[index];
 
       memory[index] = (op.kind == CLASS_LOAD) || (op.kind == CLASS_STORE);
-      case (op.size)
-        2'd1:    misaligned[index] = memory[index] && sum[index][0];
-        2'd2:    misaligned[index] = memory[index] && (sum[index][1:0] != 2'b00);
-        default: misaligned[index] = 1'b0;
-      endcase
-      misaligned[index] = misaligned[index] && lane[index].valid && !lane_killed[index];
 
       taken[index] = (op.kind == CLASS_JUMP) ||
                      ((op.kind == CLASS_BRANCH) && branch_taken(value_rs1[index], value_rs2[index], op.func[2:0]));
+    end
+  end
+
+  // address generation on its own adder, off the ALU result select
+  logic        memory_lane;
+  logic [31:0] address;
+  logic        address_misaligned;
+
+  assign memory_lane = lane[1].valid && memory[1];
+  assign address     = (memory_lane ? value_rs1[1] : value_rs1[0]) + (memory_lane ? lane[1].op.imm : lane[0].op.imm);
+
+  always_comb begin
+    case (memory_lane ? lane[1].op.size : lane[0].op.size)
+      2'd1:    address_misaligned = address[0];
+      2'd2:    address_misaligned = address[1:0] != 2'b00;
+      default: address_misaligned = 1'b0;
+    endcase
+    for (int index = 0; index < 2; index++) begin
+      misaligned[index] = address_misaligned && lane[index].valid && memory[index] && !lane_killed[index] &&
+                          ((index == 1) == memory_lane);
     end
   end
 
@@ -295,14 +309,14 @@ module apipe
   // memory request
   always_comb begin
     int index;
-    index = (lane[1].valid && memory[1]) ? 1 : 0;
+    index = memory_lane ? 1 : 0;
     mreq_valid       = lane[index].valid && memory[index] && !dead[index];
     mreq_thread      = lane[index].thread;
     mreq_seq         = lane[index].seq;
     mreq_store       = lane[index].op.kind == CLASS_STORE;
     mreq_size        = lane[index].op.size;
     mreq_unsigned    = lane[index].op.load_unsigned;
-    mreq_addr        = sum[index];
+    mreq_addr        = address;
     mreq_rd          = lane[index].op.rd;
     mreq_to_ldb      = lane[index].to_ldb;
     mreq_ldb_idx     = lane[index].ldb_index;

@@ -12,6 +12,7 @@ module delay_queue
   input  logic                             row_reserve,
   input  logic [1:0]                       row_reserve_thread,
   output logic [THREADS-1:0]               queue_available,
+  output logic [THREADS-1:0]               queue_empty,
   input  logic                             row_write,
   input  logic [1:0]                       row_thread,
   input  queue_entry_t                     row_lane0,
@@ -63,6 +64,7 @@ module delay_queue
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
       queue_available[thread] = used[thread] < ROW_W'(ROWS);
+      queue_empty[thread]     = used[thread] == '0;
     end
   end
 
@@ -271,17 +273,14 @@ module delay_queue
     end
   end
 
-  // a head lane may take its load data in the same cycle the result arrives
+  // load data of the head lanes
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
       for (int index = 0; index < 2; index++) begin
         logic [2:0] entry;
-        logic       arriving_now;
         entry = (index == 0) ? head_lane0[thread].rs_b[2:0] : head_lane1[thread].rs_b[2:0];
-        arriving_now = lres_valid && lres_to_ldb && (lres_thread == 2'(thread)) &&
-                       (lres_ldb_idx == entry) && ldb_busy[thread][entry];
-        head_ldb_ready[thread][index] = ldb_valid[thread][entry] || arriving_now;
-        head_ldb_data[thread][index]  = ldb_valid[thread][entry] ? ldb_data[thread][entry] : lres_data;
+        head_ldb_ready[thread][index] = ldb_valid[thread][entry];
+        head_ldb_data[thread][index]  = ldb_data[thread][entry];
       end
     end
   end

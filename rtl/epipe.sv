@@ -7,6 +7,7 @@ module epipe
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic [THREADS-1:0]               clear,
+  input  logic [THREADS-1:0]               flushing,
 
   // queue heads
   input  logic [THREADS-1:0]               head_valid,
@@ -24,7 +25,7 @@ module epipe
   output logic [THREADS-1:0][3:0][4:0]     read_index,
   input  logic [THREADS-1:0][3:0][31:0]    read_data,
 
-  // scoreboard views and the load result of this cycle
+  // loads still owed to each register, and the load result of this cycle
   input  logic [THREADS-1:0][31:1]         fill_pending,
   input  logic [THREADS-1:0][31:1]         owner_load,
   input  logic [THREADS-1:0]               load_accept,
@@ -130,23 +131,29 @@ module epipe
   assign md_write_index  = md_done_rd;
   assign md_write_seq    = md_done_seq;
 
-  // readiness of every thread's head row
-  logic [THREADS-1:0]      row_ready;
-  logic [THREADS-1:0][31:0] load_now;
-  logic [THREADS-1:0][31:0] md_now;
+  // readiness of every thread's head row. Everything but the load result of this cycle comes from
+  // registers, and lres only meets a compare with each source at the end.
+  logic [THREADS-1:0]       row_ready;
+  logic [THREADS-1:0][31:0] waiting;
   logic [THREADS-1:0][31:0] fill_full;
-  logic [THREADS-1:0][31:0] owner_load_full;
   logic [THREADS-1:0][31:0] md_full;
+  logic [THREADS-1:0][31:0] owner_load_full;
+
+  // multiply results are due exactly three cycles after the start, so their arrival is known a cycle ahead
+  logic [1:0]               mul_due;
+  logic [1:0][1:0]          mul_due_thread;
+  logic [1:0][4:0]          mul_due_rd;
+  logic [THREADS-1:0][31:0] mul_now;
 
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
-      fill_full[thread]       = {fill_pending[thread], 1'b0};
-      owner_load_full[thread] = {owner_load[thread], 1'b0};
       md_full[thread]         = {md_pending[thread], 1'b0};
-      for (int index = 0; index < 32; index++) begin
-        load_now[thread][index] = (index != 0) && load_accept[thread] && (lres_rd == 5'(index));
-        md_now[thread][index]   = (index != 0) && md_write_enable && (md_write_thread == 2'(thread)) &&
-                                  (md_write_index == 5'(index));
+      owner_load_full[thread] = {owner_load[thread], 1'b0};
+      // a thread halted by a bus error never gets its dropped loads, so its rows stop waiting for them
+      fill_full[thread] = flushing[thread] ? '0 : {fill_pending[thread], 1'b0};
+      waiting[thread]   = '0;
+      for (int index = 1; index < 32; index++) begin
+        waiting[thread][index] = md_pending[thread][index] && !mul_now[thread][index];
       end
     end
   end
@@ -154,56 +161,50 @@ module epipe
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
       queue_entry_t entry [2];
+      logic         blocked;
       entry[0] = head_lane0[thread];
       entry[1] = head_lane1[thread];
       read_index[thread][0] = entry[0].rs_a;
       read_index[thread][1] = entry[0].rs_b;
       read_index[thread][2] = entry[1].rs_a;
       read_index[thread][3] = entry[1].rs_b;
-      row_ready[thread] = head_valid[thread];
+      blocked = 1'b0;
       for (int index = 0; index < 2; index++) begin
-        logic need_a;
-        logic need_b;
-        logic writes;
-        logic ok;
-        logic [4:0] rs_a;
-        logic [4:0] rs_b;
-        logic [4:0] rd;
-        rs_a   = entry[index].rs_a;
-        rs_b   = entry[index].rs_b;
-        rd     = entry[index].rd;
+        logic       need_a;
+        logic       need_b;
+        logic       writes;
+        logic [1:0] need;
+        logic [1:0][4:0] source;
         need_a = (entry[index].kind == QUEUE_ALU) || (entry[index].kind == QUEUE_BRANCH) ||
                  (entry[index].kind == QUEUE_MULDIV);
         need_b = need_a || (entry[index].kind == QUEUE_STORE);
-        writes = ((entry[index].kind == QUEUE_ALU) || (entry[index].kind == QUEUE_WRITE) ||
-                  (entry[index].kind == QUEUE_LDB) || (entry[index].kind == QUEUE_MULDIV)) && (rd != 5'd0);
-        ok = 1'b1;
-        if (need_a && fill_full[thread][rs_a] && !(load_now[thread][rs_a] && owner_load_full[thread][rs_a])) begin
-          ok = 1'b0;
-        end
-        if (need_a && md_full[thread][rs_a] && !md_now[thread][rs_a]) begin
-          ok = 1'b0;
-        end
-        if (need_b && fill_full[thread][rs_b] && !(load_now[thread][rs_b] && owner_load_full[thread][rs_b])) begin
-          ok = 1'b0;
-        end
-        if (need_b && md_full[thread][rs_b] && !md_now[thread][rs_b]) begin
-          ok = 1'b0;
+        writes = (entry[index].kind == QUEUE_ALU) || (entry[index].kind == QUEUE_WRITE) ||
+                 (entry[index].kind == QUEUE_LDB) || (entry[index].kind == QUEUE_MULDIV);
+        need   = {need_b, need_a} & {2{entry[index].valid}};
+        source = {entry[index].rs_b, entry[index].rs_a};
+        for (int operand = 0; operand < 2; operand++) begin
+          if (need[operand] && waiting[thread][source[operand]]) begin
+            blocked = 1'b1;
+          end
+          // every source still owed by a load must be the register that lres writes now
+          if (need[operand] && fill_full[thread][source[operand]] &&
+              !(owner_load_full[thread][source[operand]] && load_accept[thread] && (lres_rd == source[operand]))) begin
+            blocked = 1'b1;
+          end
         end
         // a write waits behind an older multiply or divide to the same register
-        if (writes && md_full[thread][rd]) begin
-          ok = 1'b0;
+        if (entry[index].valid && writes && md_full[thread][entry[index].rd]) begin
+          blocked = 1'b1;
         end
-        if ((entry[index].kind == QUEUE_LDB) && !head_ldb_ready[thread][index]) begin
-          ok = 1'b0;
+        if (entry[index].valid && (entry[index].kind == QUEUE_LDB) && !head_ldb_ready[thread][index] &&
+            !flushing[thread]) begin
+          blocked = 1'b1;
         end
-        if ((entry[index].kind == QUEUE_MULDIV) && entry[index].func[2] && div_busy) begin
-          ok = 1'b0;
-        end
-        if (entry[index].valid && !ok) begin
-          row_ready[thread] = 1'b0;
+        if (entry[index].valid && (entry[index].kind == QUEUE_MULDIV) && entry[index].func[2] && div_busy) begin
+          blocked = 1'b1;
         end
       end
+      row_ready[thread] = head_valid[thread] && !blocked;
     end
   end
 
@@ -236,76 +237,99 @@ module epipe
   assign pop        = picked;
   assign pop_thread = pick;
 
-  // selected row
-  queue_entry_t            row [2];
-  logic [3:0][31:0]        row_read;
-  logic [31:0]             row_fill;
-  logic [31:0]             row_md;
-  logic [1:0][31:0]        row_ldb;
+  // operands of every thread's head row, ahead of the pick
+  logic [THREADS-1:0][1:0][31:0] thread_a;
+  logic [THREADS-1:0][1:0][31:0] thread_b;
 
   always_comb begin
-    row[0]   = head_lane0[0];
-    row[1]   = head_lane1[0];
-    row_read = read_data[0];
-    row_fill = fill_full[0];
-    row_md   = md_full[0];
-    row_ldb  = head_ldb_data[0];
-    for (int thread = 1; thread < THREADS; thread++) begin
-      if (pick == 2'(thread)) begin
-        row[0]   = head_lane0[thread];
-        row[1]   = head_lane1[thread];
-        row_read = read_data[thread];
-        row_fill = fill_full[thread];
-        row_md   = md_full[thread];
-        row_ldb  = head_ldb_data[thread];
+    for (int thread = 0; thread < THREADS; thread++) begin
+      queue_entry_t entry [2];
+      entry[0] = head_lane0[thread];
+      entry[1] = head_lane1[thread];
+      for (int index = 0; index < 2; index++) begin
+        logic [31:0] register_a;
+        logic [31:0] register_b;
+        if (mul_now[thread][entry[index].rs_a]) begin
+          register_a = mul_result;
+        end else if (fill_full[thread][entry[index].rs_a]) begin
+          register_a = lres_data;
+        end else begin
+          register_a = read_data[thread][2 * index];
+        end
+        if (mul_now[thread][entry[index].rs_b]) begin
+          register_b = mul_result;
+        end else if (fill_full[thread][entry[index].rs_b]) begin
+          register_b = lres_data;
+        end else begin
+          register_b = read_data[thread][2 * index + 1];
+        end
+        if ((entry[index].kind == QUEUE_BRANCH) || (entry[index].rs_a != 5'd0)) begin
+          thread_a[thread][index] = register_a;
+        end else begin
+          thread_a[thread][index] = entry[index].value;
+        end
+        if ((entry[index].kind == QUEUE_BRANCH) || (entry[index].kind == QUEUE_STORE) || (entry[index].rs_b != 5'd0)) begin
+          thread_b[thread][index] = register_b;
+        end else if (entry[index].kind == QUEUE_MULDIV) begin
+          thread_b[thread][index] = entry[1].value;
+        end else begin
+          thread_b[thread][index] = entry[index].value;
+        end
       end
     end
   end
 
-  // two ALU lanes
+  // selected row
+  queue_entry_t     row [2];
+  logic [1:0][31:0] row_ldb;
   logic [1:0][31:0] operand_a;
   logic [1:0][31:0] operand_b;
+
+  always_comb begin
+    row[0]    = head_lane0[0];
+    row[1]    = head_lane1[0];
+    row_ldb   = head_ldb_data[0];
+    operand_a = thread_a[0];
+    operand_b = thread_b[0];
+    for (int thread = 1; thread < THREADS; thread++) begin
+      if (pick == 2'(thread)) begin
+        row[0]    = head_lane0[thread];
+        row[1]    = head_lane1[thread];
+        row_ldb   = head_ldb_data[thread];
+        operand_a = thread_a[thread];
+        operand_b = thread_b[thread];
+      end
+    end
+  end
+
+  // multiply shadow
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_due <= '0;
+      mul_now <= '0;
+    end else begin
+      mul_due <= {mul_due[0], mul_start};
+      for (int thread = 0; thread < THREADS; thread++) begin
+        for (int index = 0; index < 32; index++) begin
+          mul_now[thread][index] <= mul_due[1] && (mul_due_thread[1] == 2'(thread)) &&
+                                   (mul_due_rd[1] == 5'(index)) && (index != 0);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mul_due_thread <= {mul_due_thread[0], pick};
+    mul_due_rd     <= {mul_due_rd[0], row[0].rd};
+  end
+
+  // two ALU lanes
   logic [1:0][31:0] result;
   logic [1:0]       taken;
   logic [1:0]       lane_valid;
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
-      logic [31:0] register_a;
-      logic [31:0] register_b;
-      logic [4:0]  rs_a;
-      logic [4:0]  rs_b;
-      rs_a = row[index].rs_a;
-      rs_b = row[index].rs_b;
-
-      if (row_md[rs_a]) begin
-        register_a = md_write_data;
-      end else if (row_fill[rs_a]) begin
-        register_a = lres_data;
-      end else begin
-        register_a = row_read[2 * index];
-      end
-      if (row_md[rs_b]) begin
-        register_b = md_write_data;
-      end else if (row_fill[rs_b]) begin
-        register_b = lres_data;
-      end else begin
-        register_b = row_read[2 * index + 1];
-      end
-
-      if ((row[index].kind == QUEUE_BRANCH) || (rs_a != 5'd0)) begin
-        operand_a[index] = register_a;
-      end else begin
-        operand_a[index] = row[index].value;
-      end
-      if ((row[index].kind == QUEUE_BRANCH) || (row[index].kind == QUEUE_STORE) || (rs_b != 5'd0)) begin
-        operand_b[index] = register_b;
-      end else if (row[index].kind == QUEUE_MULDIV) begin
-        operand_b[index] = row[1].value;
-      end else begin
-        operand_b[index] = row[index].value;
-      end
-
       case (row[index].kind)
         QUEUE_WRITE: result[index] = row[index].value;
         QUEUE_LDB:   result[index] = row_ldb[index];

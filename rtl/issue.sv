@@ -40,6 +40,7 @@ module issue
 
   // queue rows and load data buffers
   input  logic [THREADS-1:0]               queue_available,
+  input  logic [THREADS-1:0]               queue_empty,
   input  logic [THREADS-1:0]               ldb_available,
   input  logic [THREADS-1:0][2:0]          ldb_index,
   output logic                             row_reserve,
@@ -105,7 +106,7 @@ module issue
   input  logic [THREADS-1:0]               thr_restart,
   input  logic [31:0]                      thr_restart_pc,
   input  logic [THREADS-1:0]               thr_halt_req,
-  output logic [THREADS-1:0]               window_empty
+  output logic [THREADS-1:0]               flushing
 );
 
   // input register, nothing ahead of it
@@ -297,6 +298,7 @@ module issue
       .error_halt            (err_halt[thread]),
       .restart               (thr_restart[thread]),
       .restart_pc            (thr_restart_pc),
+      .queue_empty           (queue_empty[thread]),
       .halt_request          (thr_halt_req[thread]),
       .redirect_sent         (redirect_sent[thread]),
       .redirect_request      (redirect_request[thread]),
@@ -307,14 +309,21 @@ module issue
       .cause                 (thr_cause[thread]),
       .halt_pc               (halt_pc[thread]),
       .running               (thr_running[thread]),
-      .window_empty          (window_empty[thread]),
+      .flushing              (flushing[thread]),
       .live                  (live[thread]),
       .fill_pending          (fill_pending[thread]),
       .owner_load            (owner_load[thread])
     );
 
-    assign thr_pc[thread]     = halt_pc[thread];
-    assign cnt_issued[thread] = selected[thread] ? issue_count[thread] : 2'd0;
+    assign thr_pc[thread] = halt_pc[thread];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cnt_issued[thread] <= '0;
+      end else begin
+        cnt_issued[thread] <= selected[thread] ? issue_count[thread] : 2'd0;
+      end
+    end
   end
 
   // fetch ready counts the pair in the input register and one more that may be on the link

@@ -33,12 +33,32 @@ module pipe_pair_buffer
     head_second.valid = slot_valid[1];
   end
 
-  // shift out the issued slots and append the new pair behind the rest
-  logic [COUNT_W-1:0] remaining;
+  // the next contents for each possible pop are formed from the count alone, and the pop,
+  // known late in the issue cycle, only picks one of them
   logic [1:0]         pushed;
+  logic [COUNT_W-1:0] count_next [3];
+  decoded_t [SLOTS-1:0] slots_next [3];
+  logic     [SLOTS-1:0] valid_next [3];
 
-  assign remaining = count - COUNT_W'(pop);
-  assign pushed    = !push ? 2'd0 : (push_second.valid ? 2'd2 : 2'd1);
+  assign pushed = !push ? 2'd0 : (push_second.valid ? 2'd2 : 2'd1);
+
+  always_comb begin
+    for (int shift = 0; shift < 3; shift++) begin
+      logic [COUNT_W-1:0] remaining;
+      remaining         = count - COUNT_W'(shift);
+      count_next[shift] = remaining + COUNT_W'(pushed);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (COUNT_W'(slot) < remaining) begin
+          slots_next[shift][slot] = shift_source[slot + shift];
+        end else if (COUNT_W'(slot) == remaining) begin
+          slots_next[shift][slot] = push_first;
+        end else begin
+          slots_next[shift][slot] = push_second;
+        end
+        valid_next[shift][slot] = COUNT_W'(slot) < count_next[shift];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,23 +68,20 @@ module pipe_pair_buffer
       count      <= '0;
       slot_valid <= '0;
     end else begin
-      count <= remaining + COUNT_W'(pushed);
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_valid[slot] <= COUNT_W'(slot) < remaining + COUNT_W'(pushed);
-      end
+      case (pop)
+        2'd0:    {count, slot_valid} <= {count_next[0], valid_next[0]};
+        2'd1:    {count, slot_valid} <= {count_next[1], valid_next[1]};
+        default: {count, slot_valid} <= {count_next[2], valid_next[2]};
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (COUNT_W'(slot) < remaining) begin
-        slots[slot] <= shift_source[slot + int'(pop)];
-      end else if (COUNT_W'(slot) == remaining) begin
-        slots[slot] <= push_first;
-      end else if (COUNT_W'(slot) == remaining + 1'b1) begin
-        slots[slot] <= push_second;
-      end
-    end
+    case (pop)
+      2'd0:    slots <= slots_next[0];
+      2'd1:    slots <= slots_next[1];
+      default: slots <= slots_next[2];
+    endcase
   end
 
 endmodule

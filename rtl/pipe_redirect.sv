@@ -26,7 +26,7 @@ module pipe_redirect #(
     end
   end
 
-  // oldest waiting request first, then the lowest thread; new requests go only when none waits
+  // oldest waiting request first, then the lowest thread, and a new request only when none waits
   logic                     choose_valid;
   logic [1:0]               choose_thread;
   logic [31:0]              choose_pc;

@@ -90,6 +90,7 @@ module pipe_thread
   input  logic                   error_halt,
   input  logic                   restart,
   input  logic [31:0]            restart_pc,
+  input  logic                   queue_empty,
   input  logic                   halt_request,
   input  logic                   redirect_sent,
   output logic                   redirect_request,
@@ -102,7 +103,7 @@ module pipe_thread
   output logic [2:0]             cause,
   output logic [31:0]            halt_pc,
   output logic                   running,
-  output logic                   window_empty,
+  output logic                   flushing,
 
   // scoreboard views
   output logic [31:1]            live,
@@ -154,9 +155,9 @@ module pipe_thread
   logic [31:0][SEQ_W-1:0] reader_seq;
 
   // window of outstanding sequence numbers
+  logic       window_empty;
   logic       full_first;
   logic       full_second;
-  logic       lres_outstanding;
   logic [6:0] window_clear;
   logic [6:0][SEQ_W-1:0] window_clear_seq;
   logic [1:0] window_set;
@@ -173,17 +174,13 @@ module pipe_thread
     .next_seq     (next_seq),
     .full_first   (full_first),
     .full_second  (full_second),
-    .probe_seq    (lres_seq),
-    .probe_set    (lres_outstanding),
     .empty        (window_empty)
   );
 
-  // a load result is taken only while its sequence number is outstanding, so a restart drops late fills
-  logic        lres_mine;
+  // a direct load result of this thread
   logic [31:0] load_now;
 
-  assign lres_mine   = lres_valid && (lres_thread == THREAD) && !lres_to_ldb;
-  assign load_accept = lres_mine && lres_outstanding;
+  assign load_accept = lres_valid && (lres_thread == THREAD) && !lres_to_ldb;
 
   always_comb begin
     load_now[0] = 1'b0;
@@ -214,7 +211,7 @@ module pipe_thread
 
   assign candidate[0] = head_first;
   assign candidate[1] = head_second;
-  assign eligible     = (state == STATE_RUN) && issue_enable && !control_block && !branch_wait;
+  assign eligible     = (state == STATE_RUN) && issue_enable && !control_block && !branch_wait && !error_halt;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -416,13 +413,18 @@ module pipe_thread
                          ((state == STATE_RUN) || (state == STATE_DRAIN));
   assign halt_trigger  = eligible && candidate[0].valid && (candidate[0].kind == CLASS_HALT);
 
-  assign clear = restart && (state == STATE_HALTED);
+  // after a bus error the E-pipe empties the thread's queue first, so every issued store gets its data
+  logic        restart_waiting;
+  logic [31:0] restart_target;
+
+
+  assign clear    = (restart || restart_waiting) && (state == STATE_HALTED) && queue_empty;
   assign flush = mispredict || clear || (state == STATE_HALTED) || (state == STATE_BOOT);
 
   assign redirect_request = mispredict || clear || (boot && !boot_requested && (state == STATE_BOOT));
   always_comb begin
     if (clear) begin
-      redirect_target = restart_pc;
+      redirect_target = restart_waiting ? restart_target : restart_pc;
     end else if (state == STATE_BOOT) begin
       redirect_target = {14'd0, THREAD, 16'd0};
     end else if (a1_mine) begin
@@ -440,14 +442,18 @@ module pipe_thread
   logic [31:0] issued_next_pc;
 
   // the predicted path, so that a late branch resolved as predicted leaves it correct
+  logic [1:0][31:0] predicted_next;
+
   always_comb begin
-    decoded_t last;
-    last = take_second ? candidate[1] : candidate[0];
-    if (last.predicted && ((last.kind == CLASS_BRANCH) || ((last.kind == CLASS_JUMP) && !last.jalr))) begin
-      issued_next_pc = last.pc + last.imm;
-    end else begin
-      issued_next_pc = last.pc + 32'd4;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (candidate[lane].predicted &&
+          ((candidate[lane].kind == CLASS_BRANCH) || ((candidate[lane].kind == CLASS_JUMP) && !candidate[lane].jalr))) begin
+        predicted_next[lane] = candidate[lane].pc + candidate[lane].imm;
+      end else begin
+        predicted_next[lane] = candidate[lane].pc + 32'd4;
+      end
     end
+    issued_next_pc = take_second ? predicted_next[1] : predicted_next[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -460,7 +466,11 @@ module pipe_thread
       next_pc        <= '0;
       cause          <= CAUSE_NONE;
       halt_pc        <= '0;
+      restart_waiting <= 1'b0;
+      restart_target  <= '0;
+      flushing        <= 1'b0;
     end else begin
+      flushing <= (state == STATE_HALTED) && (cause == CAUSE_BUS_ERROR) && !clear;
       control_block <= selected && ((take_first && packet[0].resolve) || (take_second && packet[1].resolve));
 
       if (selected && take_first) begin
@@ -524,10 +534,14 @@ module pipe_thread
         end
         default: begin
           if (clear) begin
-            state       <= STATE_RUN;
-            cause       <= CAUSE_NONE;
-            next_pc     <= restart_pc;
-            branch_wait <= 1'b0;
+            state           <= STATE_RUN;
+            cause           <= CAUSE_NONE;
+            next_pc         <= redirect_target;
+            branch_wait     <= 1'b0;
+            restart_waiting <= 1'b0;
+          end else if (restart) begin
+            restart_waiting <= 1'b1;
+            restart_target  <= restart_pc;
           end
         end
       endcase

@@ -16,9 +16,6 @@ module pipe_window
   output logic                         full_first,
   output logic                         full_second,
 
-  input  logic [SEQ_W-1:0]             probe_seq,
-  output logic                         probe_set,
-
   output logic                         empty
 );
 
@@ -31,7 +28,6 @@ module pipe_window
   assign second_index = next_seq[SEQ_W-2:0] + 1'b1;
   assign full_first   = outstanding[next_seq[SEQ_W-2:0]];
   assign full_second  = outstanding[second_index];
-  assign probe_set    = outstanding[probe_seq[SEQ_W-2:0]];
   assign empty        = !(|outstanding);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -82,6 +82,8 @@ module pipeline
   issue_t                          issue_lane1;
   logic [THREADS-1:0]              load_accept;
   logic [THREADS-1:0]              queue_available;
+  logic [THREADS-1:0]              queue_empty;
+  logic [THREADS-1:0]              flushing;
   logic [THREADS-1:0]              ldb_available;
   logic [THREADS-1:0][2:0]         ldb_index;
   logic                            row_reserve;
@@ -94,7 +96,6 @@ module pipeline
   logic [THREADS-1:0][31:1]        live;
   logic [THREADS-1:0][31:1]        fill_pending;
   logic [THREADS-1:0][31:1]        owner_load;
-  logic [THREADS-1:0]              window_empty;
 
   // A-pipe
   logic [1:0]                      a1_valid;
@@ -195,6 +196,7 @@ module pipeline
     .lres_to_ldb           (lres_to_ldb),
     .load_accept           (load_accept),
     .queue_available       (queue_available),
+    .queue_empty           (queue_empty),
     .ldb_available         (ldb_available),
     .ldb_index             (ldb_index),
     .row_reserve           (row_reserve),
@@ -250,7 +252,7 @@ module pipeline
     .thr_restart           (thr_restart),
     .thr_restart_pc        (thr_restart_pc),
     .thr_halt_req          (thr_halt_req),
-    .window_empty          (window_empty)
+    .flushing              (flushing)
   );
 
   apipe #(.THREADS(THREADS)) u_apipe (
@@ -309,6 +311,7 @@ module pipeline
     .row_reserve         (row_reserve),
     .row_reserve_thread  (row_reserve_thread),
     .queue_available     (queue_available),
+    .queue_empty         (queue_empty),
     .row_write           (row_write),
     .row_thread          (row_thread),
     .row_lane0           (row_lane0),
@@ -339,6 +342,7 @@ module pipeline
     .clk                (clk),
     .rst_n              (rst_n),
     .clear              (thread_clear),
+    .flushing           (flushing),
     .head_valid         (head_valid),
     .head_lane0         (head_lane0),
     .head_lane1         (head_lane1),
@@ -467,6 +471,7 @@ module pipeline
     regfile u_regfile (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .read_index   (read_index),
       .read_data    (read_data),
       .write_enable (write_enable),

@@ -6,6 +6,7 @@ module regfile
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [READS-1:0][4:0]        read_index,
   output logic [READS-1:0][31:0]       read_data,
@@ -22,7 +23,7 @@ module regfile
   input  logic [31:0]                  debug_data
 );
 
-  logic [31:1][31:0]      registers;
+  logic [31:0]            registers [1:31];
   logic [31:1][SEQ_W-1:0] last_seq;
   logic [31:1]            last_valid;
 
@@ -99,18 +100,16 @@ module regfile
     end
   end
 
+  // bookkeeping of the gating
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      registers  <= '0;
       last_seq   <= '0;
       last_valid <= '0;
     end else begin
       for (int index = 1; index < 32; index++) begin
         if (debug_write && (debug_index == 5'(index))) begin
-          registers[index]  <= debug_data;
           last_valid[index] <= 1'b0;
         end else if (applied[index]) begin
-          registers[index]  <= applied_data[index];
           last_seq[index]   <= applied_seq[index];
           last_valid[index] <= 1'b1;
         end else if (!live[index]) begin
@@ -118,6 +117,33 @@ module regfile
         end
       end
     end
+  end
+
+  // each register is clocked only when it is written, which saves its hold multiplexer
+  for (genvar index = 1; index < 32; index++) begin : g_register
+    logic debug_here;
+    logic gated_clock;
+
+    assign debug_here = debug_write && (debug_index == 5'(index));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (applied[index] || debug_here),
+      .test_en (scan_en),
+      .gclk    (gated_clock)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge gated_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= debug_here ? debug_data : applied_data[index];
+      end
+    end
+
+    assign registers[index] = value;
   end
 
 endmodule

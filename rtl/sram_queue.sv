@@ -10,7 +10,7 @@ module sram_queue (
   output logic [31:0] read_data
 );
 
-  // port A writes, port B reads; the output register belongs to the user
+  // port A writes and port B reads, and the output register belongs to the user
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (write_enable),
