@@ -48,6 +48,7 @@ module bus_model (
   int unsigned random_state = 32'h8765_4321;
   logic [31:0] error_base = 32'hffff_ffff;
   logic [31:0] error_limit = 32'hffff_ffff;
+  logic [31:0] device_error = 32'hffff_ffff;
   int stretch [logic [31:0]];
   bit probe_after_reset = 0;
 
@@ -74,6 +75,7 @@ module bus_model (
   int unsigned stretched = 0;
   int unsigned refused_in_reset = 0;
   int unsigned most_reads = 0;
+  longint last_request = 0;
 
   function automatic bit valid_strobe(logic [31:0] address, logic [7:0] strobe);
     for (int bytes = 1; bytes <= 4; bytes *= 2)
@@ -162,7 +164,8 @@ module bus_model (
       uncached_writes++;
     else
       uncached_reads++;
-    schedule(UNCACHED_ID, bus_req_write ? '0 : read_data, 1, 0, cycle + uncached_latency - 1);
+    schedule(UNCACHED_ID, bus_req_write ? '0 : read_data, 1, bus_req_addr[31:8] == device_error[31:8],
+             cycle + uncached_latency - 1);
   endfunction
 
   function automatic void retire(beat_t beat);
@@ -207,7 +210,7 @@ module bus_model (
 
   // the link refuses everything while the core is in reset
   always @(posedge clk) begin
-    if (!release_stages[1]) begin
+    if (release_stages[1] !== 1'b1) begin
       if (bus_resp_ready === 1'b1)
         check::fail("bus: bus_resp_ready asserted in reset");
       else if (bus_resp_valid)
@@ -218,7 +221,7 @@ module bus_model (
   end
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n || !release_stages[1]) begin
+    if (!rst_n || release_stages[1] !== 1'b1) begin
       bus_req_ready <= 0;
       bus_resp_valid <= probe_after_reset && !(rst_n && release_stages == 2'b01);
       cycles_out_of_reset = 0;
@@ -248,6 +251,7 @@ module bus_model (
 
       // request
       if (bus_req_valid && bus_req_ready) begin
+        last_request = cycle;
         if (bus_req_id == 3'(UNCACHED_ID))
           uncached_access();
         else if (bus_req_write && bus_req_id == 3'(WRITEBACK_ID))

@@ -25,12 +25,12 @@ module core_tb;
 
   real period_ns = 7.8125;
   real ring_period_ns = 50.0;
-  longint cycle_limit = 200000;
+  longint cycle_limit = 60000;
 
   logic clk = 0;
   logic ring_clk = 0;
-  logic rst_n = 0;
-  logic ring_rst_n = 0;
+  logic rst_n = 1;
+  logic ring_rst_n = 1;
   logic scan_en = 0;
   logic test_mode = 0;
   logic [15:0] scan_in = '0;
@@ -174,26 +174,40 @@ module core_tb;
     cycle++;
     if (cycle > cycle_limit) begin
       check::fail($sformatf("watchdog: %0d cycles", cycle));
+      report_state();
       finish();
     end
-    if (core_release[1] && $isunknown({fetch_ready, redirect_valid, bus_req_valid, bus_resp_ready}))
+    if (core_release[1] === 1'b1 && $isunknown({fetch_ready, redirect_valid, bus_req_valid, bus_resp_ready}))
       check::fail("ports: unknown control output after reset");
-    if (!core_release[1] && redirect_valid === 1'b1)
+    if (core_release[1] !== 1'b1 && redirect_valid === 1'b1)
       check::fail("ports: redirect_valid asserted in reset");
   end
 
   memory_image image;
   ref_model reference [THREADS];
+  bit exact_counts = 1;
   bit [31:0] skip [THREADS];
 
   task automatic finish();
-    $display("checks passed %0d, failed %0d", check::passes, check::failures);
+    $display("checks passed %0d, failed %0d, %0d cycles, %0d ring accesses of which %0d not done",
+             check::passes, check::failures, cycle, ring.accesses, ring.not_done);
     if (check::failures == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
     $finish;
   endtask
+
+  // what the ports last saw, for a run that hangs
+  function automatic void report_state();
+    for (int thread = 0; thread < THREADS; thread++)
+      $display("thread %0d: fetching at %h, last pair taken at cycle %0d, %0d redirects, reference %0d instructions to cause %0d",
+               thread, fetch.next_pc[thread], fetch.last_accept[thread], fetch.redirects[thread],
+               reference[thread].executed, reference[thread].cause);
+    $display("bus: last request at cycle %0d, %0d beats pending, reads in flight %b%b%b%b%b%b, write-back %b, uncached %b",
+             bus.last_request, bus.pending.size(), bus.read_busy[5], bus.read_busy[4], bus.read_busy[3],
+             bus.read_busy[2], bus.read_busy[1], bus.read_busy[0], bus.writeback_busy, bus.uncached_busy);
+  endfunction
 
   function automatic void say(string text);
     $display("CHECK %s", text);
@@ -219,12 +233,14 @@ module core_tb;
       reference[thread] = new(own_memory, own, start);
       reference[thread].error_base = bus.error_base;
       reference[thread].error_limit = bus.error_limit;
+      reference[thread].device_error = bus.device_error;
       reference[thread].run(steps);
       skip[thread] = '0;
     end
   endfunction
 
   task automatic power_up();
+    #1;
     rst_n = 0;
     ring_rst_n = 0;
     #(4 * ring_period_ns + 0.3 * period_ns);
@@ -355,10 +371,22 @@ module core_tb;
     ring.write(CTRL + 8'(thread), 1);
   endtask
 
+  // ISSUED_t counts every instruction issued, the halting EBREAK excluded
+  task automatic check_issued();
+    logic [31:0] issued;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      read(ISSUED + 8'(thread), issued);
+      check::equal($sformatf("thread %0d ISSUED", thread), issued, reference[thread].executed);
+    end
+    say("ISSUED of both threads against the reference instruction counts");
+  endtask
+
   task automatic finish_threads(bit compare_pc = 1);
     wait_halted('1, 2000);
     for (int thread = 0; thread < THREADS; thread++)
       check_thread(thread, compare_pc);
+    if (exact_counts)
+      check_issued();
     clean();
     check_memory();
     check_device();
@@ -370,7 +398,7 @@ module core_tb;
     logic [31:0] issued [THREADS];
     logic [31:0] cycles;
     logic [31:0] misses;
-    logic [31:0] marks [4];
+    logic [31:0] marks [3];
     logic [31:0] value;
     real ipc;
     real per_load;
@@ -397,7 +425,6 @@ module core_tb;
     read(LOAD_MISSES, misses);
     for (int thread = 0; thread < THREADS; thread++) begin
       read(ISSUED + 8'(thread), issued[thread]);
-      check::equal($sformatf("thread %0d ISSUED", thread), issued[thread], reference[thread].executed);
       instructions += issued[thread];
       loads += reference[thread].loads;
     end
@@ -408,22 +435,20 @@ module core_tb;
     check::truth($sformatf("load miss rate %0d of %0d is not near 5%%", misses, loads),
                  misses * 100 >= loads * 3 && misses * 100 <= loads * 8);
 
-    // two chain lengths, so that restart and halt cancel out
-    read(CYCLES, marks[0]);
+    // a warming pass, then two chain lengths, so that restart and halt cancel out
     for (int segment = 0; segment < 3; segment++) begin
       restart(0, programs::CHAIN_CODE + 32'h400 * segment);
       wait_halted(1, 100);
-      read(CYCLES, marks[segment + 1]);
+      read(CYCLES, marks[segment]);
     end
     read_register(0, 5, value);
     check::equal("chain end x5", value, programs::CHAIN_BASE);
-    per_load = real'((marks[3] - marks[2]) - (marks[2] - marks[1])) / 64.0;
-    $display("chain of 16 loads %0d cycles, of 80 loads %0d cycles", marks[2] - marks[1], marks[3] - marks[2]);
+    per_load = real'((marks[2] - marks[1]) - (marks[1] - marks[0])) / 64.0;
+    $display("chain of 16 loads %0d cycles, of 80 loads %0d cycles", marks[1] - marks[0], marks[2] - marks[1]);
     $display("FIGURE load_hit_cycles %.2f", per_load);
     check::truth($sformatf("load hit %.2f cycles, more than 4", per_load), per_load <= 4.0);
     say("sustained two-thread workload and dependent load-hit chain");
   endtask
-
 
   task automatic wait_for_traffic(int fills);
     while (bus.fills < fills)
@@ -538,44 +563,128 @@ module core_tb;
     finish_threads();
   endtask
 
-  // sequence numbers that wrap while a write is outstanding
-  task automatic run_sequence();
+  // sequence numbers that wrap while a write is outstanding, then the slip cases
+  task automatic run_hazards();
     program_builder p;
     logic [31:0] stretched = programs::data_base(0) + 32'h600;
     logic [31:0] held = programs::data_base(0) + 32'h700;
+    logic [31:0] array = programs::data_base(0) + 32'h2000;
+    logic [31:0] base = programs::data_base(1);
+    logic [31:0] second [THREADS];
 
     p = builder(0);
     programs::sequence_first(p, stretched, held);
+    second[0] = programs::boot_pc(0) + 32'h2000;
+    p.org(second[0]);
+    for (int index = 0; index < 64; index++)
+      p.word(array + 4 * index, 3 * index + 1);
+    programs::slip_first(p, array, 64);
     p = builder(1);
-    programs::sequence_second(p, programs::data_base(1) + 32'h600);
+    programs::sequence_second(p, base + 32'h600);
+    second[1] = programs::boot_pc(1) + 32'h2000;
+    p.org(second[1]);
+    programs::slip_second(p, base + 32'h2000, base + 32'h2800, base + 32'h2900, base + 32'h2a00);
     bus.stretch[stretched] = 250;
     prepare(100000);
     power_up();
     identify();
     finish_threads();
     check::equal("stretched fills", bus.stretched, 1);
-    say("DR-1: write, 280 unrelated instructions, write; fill held 280 cycles under 300 instructions; store held 300 instructions, then a load of its word");
+    say("DR-1: write, 300 unrelated instructions, write; fill held 280 cycles under 300 instructions; store held 300 instructions, then a load of its word");
     say("second review case 1: ALU write at sequence 10, 300 instructions, then a missing load and a slipped multiply to the same register");
-  endtask
 
-  task automatic run_slip();
-    program_builder p;
-    logic [31:0] array = programs::data_base(0) + 32'h2000;
-    logic [31:0] base = programs::data_base(1);
-
-    p = builder(0);
-    for (int index = 0; index < 64; index++)
-      p.word(array + 4 * index, 3 * index + 1);
-    programs::slip_first(p, array, 64);
-    p = builder(1);
-    programs::slip_second(p, base + 32'h2000, base + 32'h2800, base + 32'h2900, base + 32'h2a00);
-    prepare(100000);
-    power_up();
-    identify();
+    for (int thread = 0; thread < THREADS; thread++) begin
+      restart(thread, second[thread]);
+      reference[thread].restart(second[thread]);
+      reference[thread].run(100000);
+    end
     finish_threads();
     say("DR-2: cold-array sum with every load slipping its write, then the same on cached lines");
     say("DR-3: slli and a dependent add in one row, multiply and divide with slipped and ready readers, load-ALU-ALU chains");
     say("DR-4: store with slipped data and a load of its word one cycle later, on a present and on a missing line");
+  endtask
+
+  // precise halts, halt request, restarts, register writes over the ring, ring forwarding
+  task automatic run_halts();
+    program_builder p;
+    logic [31:0] origin = programs::boot_pc(0);
+    logic [31:0] value;
+    logic [7:0] packet [7];
+    bit answered;
+    bit done;
+    ref_model first;
+
+    exact_counts = 0;
+    p = builder(0);
+    programs::halt_segments(p);
+    p = builder(1);
+    programs::corners(p);
+    prepare(1000);
+    first = reference[0];
+    power_up();
+    identify();
+
+    // forwarding by hop count, and an answer passed on unchanged
+    ring.transfer(8'd1, 8'h01, ID, 32'h1234_5678, packet, answered);
+    check::truth("request with hop count 1 came back", answered);
+    check::truth($sformatf("request with hop count 1 came back as %h %h %h", packet[0], packet[1], packet[2]),
+                 packet[0] == 0 && packet[1] == 8'h01 && packet[2] == ID && {packet[6], packet[5], packet[4], packet[3]} == 32'h1234_5678);
+    ring.transfer(8'd0, 8'h81, 8'h77, 32'hcafe_0001, packet, answered);
+    check::truth($sformatf("answer passed on as %h %h %h", packet[0], packet[1], packet[2]),
+                 answered && packet[0] == 0 && packet[1] == 8'h81 && packet[2] == 8'h77 && {packet[6], packet[5], packet[4], packet[3]} == 32'hcafe_0001);
+    ring.access(0, 8'h7f, '0, value, done);
+    check::truth("read of an unknown register answered done", !done);
+    ring.access(1, ID, 32'h1, value, done);
+    check::truth("write of ID answered done", !done);
+
+    // misaligned load, misaligned store, illegal instruction, ECALL, CSR access
+    for (int segment = 0; segment < 5; segment++) begin
+      if (segment > 0) begin
+        restart(0, origin + programs::HALT_SEGMENT * segment);
+        first.restart(origin + programs::HALT_SEGMENT * segment);
+        first.run(1000);
+      end
+      wait_halted(1, 100);
+      check_thread(0, 1);
+    end
+
+    // a restart to a running thread is refused, and the PC written then is used at the next one
+    restart(0, origin + 5 * programs::HALT_SEGMENT);
+    repeat (200) @(posedge clk);
+    ring.write(PC, origin + 6 * programs::HALT_SEGMENT);
+    ring.access(1, CTRL, 1, value, done);
+    check::truth("restart of a running thread answered done", !done);
+    ring.transfer(8'd0, 8'h05, STATUS, '0, packet, answered);
+    check::truth($sformatf("unknown command answered %h", packet[1]), answered && packet[1] == 8'hc5);
+    ring.access(0, REG_DATA, '0, value, done);
+    check::truth("REG_DATA of a running thread answered done", !done);
+    read(STATUS, value);
+    check::equal("STATUS of the spinning thread", value[4:0], 5'b10000);
+    ring.write(CTRL, 2);
+    wait_halted(1, 100);
+    read(STATUS, value);
+    check::equal("STATUS after the halt request", value[3:0], {3'd7, 1'b1});
+
+    // a register written over the ring is used after the restart
+    ring.write(REG_SELECT, 32'd20);
+    ring.write(REG_DATA, 32'h0001_2345);
+    read_register(0, 20, value);
+    check::equal("x20 written over the ring", value, 32'h0001_2345);
+    ring.write(REG_SELECT, 32'd0);
+    ring.write(REG_DATA, 32'hffff_ffff);
+    read_register(0, 0, value);
+    check::equal("x0 after a write over the ring", value, 0);
+    ring.write(CTRL, 1);
+    first.regs[6] = 'x;
+    first.set_reg(20, 32'h0001_2345);
+    first.restart(origin + 6 * programs::HALT_SEGMENT);
+    first.run(1000);
+    skip[0][6] = 1;
+    finish_threads();
+    $display("slowest ring answer %0d ring_clk cycles after the request", ring.most_latency);
+    say("misaligned load and store, illegal instruction, ECALL, CSR access, each halted at its PC and restarted");
+    say("halt request, restart of a running thread ignored, PC and register written over the ring, ring forwarding");
+    say("M extension corner values and every branch both ways on thread 1");
   endtask
 
   task automatic run_uncached();
@@ -602,7 +711,6 @@ module core_tb;
         p.word(array + 4 * index, (index * 7 + thread) % 3 == 0 ? 0 : index + 1);
       programs::redirect(p, thread, array, 32);
     end
-    fetch.stall_percent = 10;
     fetch.offer_unready = 1;
     prepare(100000);
     power_up();
@@ -610,6 +718,7 @@ module core_tb;
     finish_threads();
     $display("redirects: thread 0 %0d, thread 1 %0d, %0d times one thread right after the other",
              fetch.redirects[0], fetch.redirects[1], fetch.redirects_back_to_back);
+    $display("old-path pairs taken in the cycle of their redirect: %0d", fetch.stale_pairs_taken);
     say("DR-6: mispredictions resolved in A1 and E1 on both threads with wrong-path stores and device writes, fetch streaming and stalling");
   endtask
 
@@ -624,6 +733,7 @@ module core_tb;
     bus.late_max = 8;
     bus.interleave = 1;
     fetch.stall_percent = 20;
+    ring.gap_percent = 30;
     prepare(100000);
     power_up();
     identify();
@@ -642,8 +752,10 @@ module core_tb;
     program_builder p;
     logic [31:0] recovery [THREADS];
 
+    exact_counts = 0;
     bus.error_base = programs::ERROR_BASE;
     bus.error_limit = programs::ERROR_LIMIT;
+    bus.device_error = programs::DEVICE_ERROR;
     bus.stretch[programs::ERROR_BASE] = 200;
     p = builder(0);
     programs::error_stores(p);
@@ -676,6 +788,15 @@ module core_tb;
     end
     finish_threads();
     say("DR-8: thread 0 stores to a failing line, thread 1 stores on and then loads from it; both halt with cause 6 and restart");
+
+    // an uncached read that fails halts only its own thread
+    restart(0, reference[0].halt_pc + 4);
+    reference[0].restart(reference[0].halt_pc + 4);
+    reference[0].run(100);
+    skip[0] = ~32'h0000_0800;
+    wait_halted(1, 100);
+    check_thread(0, 0);
+    say("uncached read answered with bus_resp_error halts its thread with cause 6");
   endtask
 
   task automatic run_memory_order();
@@ -729,6 +850,7 @@ module core_tb;
     bus.interleave = 1;
     fetch.stall_percent = 5;
     fetch.offer_unready = 1;
+    ring.gap_percent = 20;
     prepare(100000);
     power_up();
     identify();
@@ -741,8 +863,8 @@ module core_tb;
       "workload": run_workload();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
-      "sequence": run_sequence();
-      "slip": run_slip();
+      "hazards": run_hazards();
+      "halts": run_halts();
       "uncached": run_uncached();
       "redirect": run_redirect();
       "backpressure": run_backpressure();
@@ -755,10 +877,14 @@ module core_tb;
   endtask
 
   initial begin
-    string test = "workload";
-    int unsigned seed = 1;
+    string test;
+    int unsigned seed;
+    test = "workload";
+    seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    if (test == "backpressure")
+      cycle_limit = 150000;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     fetch.random_state ^= seed * 32'h9e37_79b9;
     bus.random_state ^= seed * 32'h85eb_ca6b;

@@ -36,7 +36,10 @@ module fetch_model #(
   int unsigned pairs_offered = 0;
   int unsigned pairs_accepted = 0;
   int unsigned redirects [THREADS];
+  longint last_accept [THREADS];
+  longint cycle = 0;
   int unsigned redirects_back_to_back = 0;
+  int unsigned stale_pairs_taken = 0;
   int unsigned cycles_since_redirect = 1000;
   int last_redirect_thread = 0;
   bit ready_before_boot_seen = 0;
@@ -92,11 +95,11 @@ module fetch_model #(
   end
 
   always @(posedge clk)
-    if (!release_stages[1] && (|fetch_ready) === 1'b1)
+    if (release_stages[1] !== 1'b1 && (|fetch_ready) === 1'b1)
       check::fail("fetch: fetch_ready asserted in reset");
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n || !release_stages[1]) begin
+    if (!rst_n || release_stages[1] !== 1'b1) begin
       fetch_valid <= probe_after_reset;
       fetch_thread <= 0;
       fetch_pc <= 32'h0000_fff0;
@@ -110,8 +113,12 @@ module fetch_model #(
     end else begin
 
       // accepted pair
+      cycle++;
       if (fetch_valid && fetch_thread < THREADS && fetch_ready[fetch_thread]) begin
         pairs_accepted++;
+        last_accept[fetch_thread] = cycle;
+        if (redirect_valid && redirect_thread == fetch_thread)
+          stale_pairs_taken++;
         if (fetch_instr0 == probe_instruction && fetch_pc == 32'h0000_fff0)
           check::fail("fetch: the pair offered in the first cycle after reset was accepted");
         else

@@ -9,6 +9,7 @@ package programs;
   localparam logic [31:0] DEVICE_BASE = 32'hf000_0000;
   localparam logic [31:0] ERROR_BASE = 32'h000e_0000;
   localparam logic [31:0] ERROR_LIMIT = 32'h000e_1000;
+  localparam logic [31:0] DEVICE_ERROR = 32'hf000_0f00;
   localparam logic [31:0] SHARED_BASE = 32'h0006_0000;
   localparam int WORKLOAD_ITERATIONS = 50;
   localparam int CHAIN_NODES = 8;
@@ -129,13 +130,13 @@ package programs;
   function automatic void sequence_first(program_builder p, logic [31:0] stretched_line, logic [31:0] held_line);
     p.nops(3);
     p.put(addi(8, 0, 1));
-    long_gap(p, 280);
+    long_gap(p, 300);
     p.put(addi(8, 8, 4));
-    p.put(sw(8, 0, 0));
 
     // a fill held past 200 cycles and a store held behind it
     p.li(20, stretched_line);
     p.li(21, held_line);
+    p.put(sw(8, 21, 16));
     p.put(lw(7, 20, 0));
     p.put(sw(7, 21, 8));
     long_gap(p, 300);
@@ -398,13 +399,16 @@ package programs;
     p.put(ebreak());
   endfunction
 
-  // restart after a bus error halt
+  // restart after a bus error halt, then an uncached read that fails
   function automatic void recovery(program_builder p, int thread);
     p.li(10, data_base(thread) + 32'h3c00);
     p.li(1, 32'h7700 + thread);
     p.put(sw(1, 10, 0));
     p.put(lw(2, 10, 0));
     p.put(addi(3, 2, 1));
+    p.put(ebreak());
+    p.li(11, DEVICE_ERROR);
+    p.put(lw(4, 11, 0));
     p.put(ebreak());
   endfunction
 
@@ -448,6 +452,12 @@ package programs;
     p.put(div(16, 16, 8));
     p.put(sw(16, 10, 0));
     p.put(lw(17, 10, 0));
+
+    // the same with the store data ready, so the drain competes with the replay
+    p.li(29, base + 32'h01c0);
+    p.put(lw(30, 29, 0));
+    p.put(sw(7, 29, 0));
+    p.put(lw(31, 29, 0));
 
     // two and three misses to one set between hits
     p.li(10, l0);
@@ -534,14 +544,117 @@ package programs;
         p.word(SHARED_BASE + 32'h1000 * thread + 64 * round, 0);
   endfunction
 
+  // one precise halt per segment, each restarted over the ring at the next
+  localparam logic [31:0] HALT_SEGMENT = 32'h100;
+
+  function automatic void halt_segments(program_builder p);
+    logic [31:0] origin = p.here;
+    logic [31:0] spin;
+    p.li(10, data_base(0) + 32'h0400);
+    p.li(1, 32'h0bad_cafe);
+    p.put(lw(2, 10, 2));
+    p.put(addi(3, 0, 1));
+    p.put(ebreak());
+
+    p.org(origin + HALT_SEGMENT);
+    p.put(sw(1, 10, 0));
+    p.put(sh(1, 10, 5));
+    p.put(addi(3, 0, 2));
+    p.put(ebreak());
+
+    p.org(origin + 2 * HALT_SEGMENT);
+    p.put(lh(4, 10, 0));
+    p.put(32'hffff_ffff);
+    p.put(addi(3, 0, 3));
+    p.put(ebreak());
+
+    p.org(origin + 3 * HALT_SEGMENT);
+    p.put(lbu(5, 10, 3));
+    p.put(ecall());
+    p.put(addi(3, 0, 4));
+    p.put(ebreak());
+
+    // a CSR access, which this core does not implement
+    p.org(origin + 4 * HALT_SEGMENT);
+    p.put(lhu(7, 10, 2));
+    p.put(32'h3000_1073);
+    p.put(addi(3, 0, 5));
+    p.put(ebreak());
+
+    // spins until a halt request arrives
+    p.org(origin + 5 * HALT_SEGMENT);
+    p.put(addi(6, 0, 0));
+    spin = p.here;
+    p.put(addi(6, 6, 1));
+    p.put(jal(0, p.offset_to(p.here, spin)));
+
+    // x20 is written over the ring before this segment runs
+    p.org(origin + 6 * HALT_SEGMENT);
+    p.put(add(21, 20, 20));
+    p.put(sw(21, 10, 8));
+    p.put(ebreak());
+  endfunction
+
+  // corner values of the M extension, every branch both ways, upper immediates
+  function automatic void corners(program_builder p);
+    logic [31:0] skip;
+    p.li(1, 32'h8000_0000);
+    p.li(2, 32'hffff_ffff);
+    p.li(3, 0);
+    p.li(4, 7);
+    p.put(div(5, 1, 2));
+    p.put(rem(6, 1, 2));
+    p.put(div(7, 4, 3));
+    p.put(divu(8, 4, 3));
+    p.put(rem(9, 4, 3));
+    p.put(remu(10, 4, 3));
+    p.put(mulh(11, 1, 1));
+    p.put(mulhsu(12, 2, 2));
+    p.put(mulhu(13, 2, 2));
+    p.put(mul(14, 1, 2));
+    p.put(divu(15, 2, 4));
+    p.put(remu(16, 2, 4));
+    p.put(srai(17, 1, 31));
+    p.put(sra(18, 1, 4));
+    p.put(slti(19, 2, 0));
+    p.put(sltiu(20, 4, -1));
+    p.put(slt(21, 1, 4));
+    p.put(xori(22, 4, -1));
+    p.put(ori(23, 3, 32'h7ff));
+    p.put(andi(24, 2, 32'h555));
+    p.put(auipc(25, 32'h12345));
+    p.put(lui(26, 32'hfffff));
+    p.put(32'h0000_100f);
+    p.li(27, 0);
+    for (int kind = 0; kind < 6; kind++)
+      for (int variant = 0; variant < 2; variant++) begin
+        int first = kind < 2 ? 1 : (variant ? 4 : 1);
+        int second = kind < 2 ? (variant ? 4 : 1) : (variant ? 1 : 4);
+        int offset;
+        skip = p.hole();
+        p.put(addi(27, 27, 1 << (2 * kind + variant)));
+        offset = p.offset_to(skip, p.here);
+        case (kind)
+          0: p.patch(skip, beq(first, second, offset));
+          1: p.patch(skip, bne(first, second, offset));
+          2: p.patch(skip, blt(first, second, offset));
+          3: p.patch(skip, bge(first, second, offset));
+          4: p.patch(skip, bltu(first, second, offset));
+          default: p.patch(skip, bgeu(first, second, offset));
+        endcase
+      end
+    p.put(ebreak());
+  endfunction
+
   // random instructions over 32 lines that share eight sets, repeated three times
   function automatic void random_program(program_builder p, int thread, int unsigned seed, int length);
     int unsigned state = seed * 32'h2545_f491 + thread + 1;
     logic [31:0] region = data_base(thread) + 32'h6000;
     logic [31:0] top;
 
-    for (int rd = 1; rd <= 26; rd++)
+    for (int rd = 1; rd <= 25; rd++)
       p.li(rd, check::next_random(state));
+    p.li(26, device_block(thread));
     for (int way = 0; way < 4; way++)
       p.li(28 + way, region + 32'h2000 * way);
     p.li(27, 3);
@@ -549,7 +662,7 @@ package programs;
     top = p.here;
     for (int index = 0; index < length; index++) begin
       int unsigned pick = check::next_random(state) % 100;
-      int rd = 1 + check::next_random(state) % 26;
+      int rd = 1 + check::next_random(state) % 25;
       int rs1 = 1 + check::next_random(state) % 26;
       int rs2 = 1 + check::next_random(state) % 26;
       int base = 28 + check::next_random(state) % 4;
@@ -602,14 +715,15 @@ package programs;
           2: p.put(blt(rs1, rs2, 4 * (skip + 1)));
           default: p.put(bgeu(rs1, rs2, 4 * (skip + 1)));
         endcase
+      end else if (kind % 2 == 0) begin
+        p.put(sw(rs2, 26, offset % 2 * 4));
       end else begin
-        p.li(rd, device_block(thread));
-        if (kind % 2 == 0)
-          p.put(sw(rs2, rd, offset % 2 * 4));
-        else
-          p.put(lw(rd, rd, 8));
+        p.put(lw(rd, 26, 8));
       end
     end
+
+    // a forward branch at the end of the body lands here and never skips the loop control
+    p.nops(3);
     p.put(addi(27, 27, -1));
     loop_back(p, 27, 0, top);
     p.put(ebreak());

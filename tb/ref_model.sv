@@ -32,6 +32,7 @@ package ref_model_pkg;
     int unsigned loads;
     logic [31:0] error_base;
     logic [31:0] error_limit;
+    logic [31:0] device_error;
 
     function new(memory_image image, device_model device_copy, logic [31:0] start_pc);
       memory = image;
@@ -47,6 +48,7 @@ package ref_model_pkg;
       loads = 0;
       error_base = 32'hffff_ffff;
       error_limit = 32'hffff_ffff;
+      device_error = 32'hffff_ffff;
     endfunction
 
     function void restart(logic [31:0] start_pc);
@@ -69,10 +71,10 @@ package ref_model_pkg;
     endfunction
 
     function bit in_error_range(logic [31:0] address);
-      return address >= error_base && address < error_limit;
+      return address >= error_base && address < error_limit || address[31:8] == device_error[31:8];
     endfunction
 
-    virtual function logic [31:0] load(logic [31:0] address, int bytes);
+    function logic [31:0] load(logic [31:0] address, int bytes);
       if (address >= UNCACHED_BASE) begin
         logic [7:0] strobe = device_model::strobe_of(address, bytes);
         logic [63:0] lanes = device.access(0, address, strobe, '0);
@@ -82,7 +84,7 @@ package ref_model_pkg;
       return memory.read(address, bytes);
     endfunction
 
-    virtual function void store(logic [31:0] address, logic [31:0] value, int bytes);
+    function void store(logic [31:0] address, logic [31:0] value, int bytes);
       if (address >= UNCACHED_BASE) begin
         logic [7:0] strobe = device_model::strobe_of(address, bytes);
         logic [63:0] lanes = {32'b0, value} << (8 * address[2:0]);

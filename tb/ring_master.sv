@@ -18,12 +18,16 @@ module ring_master (
 
   // the master leaves reset through its own two-stage release, as the node does
   logic [1:0] release_stages;
-  wire in_reset = !release_stages[1];
+  wire in_reset = release_stages[1] !== 1'b1;
 
   logic [7:0] received [$];
   int unsigned accesses = 0;
   int unsigned not_done = 0;
   int unsigned first_cycle_accesses = 0;
+  longint edges = 0;
+  longint request_edge = 0;
+  longint answer_edge = 0;
+  longint most_latency = 0;
 
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n)
@@ -33,6 +37,7 @@ module ring_master (
   end
 
   always @(posedge ring_clk) begin
+    edges++;
     if (in_reset) begin
       received.delete();
       if (ring_out_valid === 1'b1)
@@ -40,8 +45,11 @@ module ring_master (
     end else begin
       if ($isunknown(ring_out_valid))
         check::fail("ring: unknown ring_out_valid");
-      else if (ring_out_valid)
+      else if (ring_out_valid) begin
         received.push_back(ring_out_data);
+        if (received.size() == 2)
+          answer_edge = edges;
+      end
     end
   end
 
@@ -67,8 +75,8 @@ module ring_master (
     ring_in_valid = 0;
   endtask
 
-  // returns just after the edge that releases the reset, so that the first byte goes out
-  // in the first cycle after the reset ends
+  // returns just after an edge, and in reset just after the edge that releases it, so that
+  // the first byte goes out in the first cycle after the reset ends
   task automatic wait_release();
     step();
     while (in_reset)
@@ -100,6 +108,7 @@ module ring_master (
       step();
     end
     ring_in_valid = 0;
+    request_edge = edges;
 
     while (received.size() < 7 && waited < timeout_cycles && !in_reset) begin
       step();
@@ -112,12 +121,13 @@ module ring_master (
       packet[index] = received.pop_front();
   endtask
 
-  // register access at hop count 0; done is 0 for a not-done answer
+  // register access at hop count 0, with done low for a not-done answer
   task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
                         output logic [31:0] result, output bit done);
     logic [7:0] packet [7];
     logic [7:0] command = write ? WRITE : READ;
     bit answered;
+    longint latency;
 
     transfer(8'd0, command, address, data, packet, answered);
     done = 0;
@@ -135,6 +145,15 @@ module ring_master (
     done = packet[1] == (command | 8'h80);
     if (!done)
       not_done++;
+    if (write && result != data || !write && !done && result != 0)
+      check::fail($sformatf("ring: %s of register %h returned %h", write ? "write" : "read", address, result));
+
+    // the node answers within 10 cycles, and the master samples one edge later
+    latency = answer_edge - request_edge;
+    if (latency > most_latency)
+      most_latency = latency;
+    if (latency > 11)
+      check::fail($sformatf("ring: answer to register %h after %0d cycles", address, latency));
   endtask
 
   task automatic read(input logic [7:0] address, output logic [31:0] result);
