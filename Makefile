@@ -9,10 +9,13 @@ CONTENT_DATES := $(shell python3 scripts/restamp.py build/content_dates.json)
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include tools/tools.mk
+include tools/route.mk
 include tools/xcheck.mk
+-include tools/eqcheck.mk
+-include tools/scan_shift.mk
 -include model/model.mk
 
-.PHONY: all kit synth floorplan place views ci function early check-withdrawn check-withdrawn-bad \
+.PHONY: all kit synth floorplan place cts route final views ci function early check-withdrawn check-withdrawn-bad \
         check-floorplan check-floorplan-bad layout-image signoff clean
 
 all: views
@@ -21,8 +24,11 @@ kit: build/kit/macros.list
 synth: $(FLOW_DIR)/synth/core.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.gds
 
-views: place layout-image
+views: $(ROUTE_VIEWS) layout-image
 
 # testbench, coverage and mutants through the sign-off command
 function:

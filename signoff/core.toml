@@ -132,3 +132,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the sixteen chains are stitched by location after global placement"
+
+# decks: the extra rules run only at a release for a block of this size
+[decks]
+extra_rules = false
+
+# crossings between clk and ring_clk, and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop synchronizers u_core_reset and u_ring_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so scan drives the resets straight from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_packet.request"]
+gated_by = ["u_ring_reset.stage2"]
+reason = "request of the ring-to-core handshake, cleared by the ring reset that drives it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_registers.acknowledge"]
+gated_by = ["u_core_reset.stage2"]
+reason = "acknowledge of the handshake, cleared by the core reset that drives it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_ring_reset.stage2"]
+reason = "each handshake synchronizer is cleared by the reset of its driving domain, whose D is 0 when it releases; u_core_up_sync carries the core reset state into ring_clk with D tied to 1"
