@@ -1,0 +1,57 @@
+source flow/settings.tcl
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $cpu_threads
+
+# libraries and design
+define_corners slow fast
+read_liberty -corner slow $kit/lib/sg13g2_stdcell_$slow_corner.lib
+read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach memory $memories {
+    read_liberty -corner slow [glob $kit/lib/${memory}_slow_*.lib]
+    read_liberty -corner fast [glob $kit/lib/${memory}_fast_*.lib]
+}
+read_db $flow_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+source $kit/rc/setRC.tcl
+if {[info exists ::env(ESTIMATES_HOOK)]} {
+    source $::env(ESTIMATES_HOOK)
+}
+
+# global route
+# lower capacity on Metal2 and Metal3 keeps pin access free beside the cells, which halves the
+# time of detailed routing on this kit
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 100 -congestion_report_file $flow_dir/congestion.rpt
+
+# timing repair on global routes
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup
+repair_timing -hold -hold_margin 0.10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
+
+# antennas
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement
+check_antennas -report_file $flow_dir/groute_antenna.rpt
+
+# reports
+estimate_parasitics -global_routing
+set reports $flow_dir/groute_timing.rpt
+report_clock_skew > $reports
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $reports
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports
+report_worst_slack -max >> $reports
+report_worst_slack -min >> $reports
+report_tns >> $reports
+report_design_area >> $reports
+
+write_db $flow_dir/groute.odb
