@@ -76,6 +76,9 @@ module bus_model (
   int unsigned refused_in_reset = 0;
   int unsigned most_reads = 0;
   longint last_request = 0;
+  longint first_error = -1;
+  longint last_uncached_write = -1;
+  logic [31:0] written_back [$];
 
   function automatic bit valid_strobe(logic [31:0] address, logic [7:0] strobe);
     for (int bytes = 1; bytes <= 4; bytes *= 2)
@@ -145,6 +148,7 @@ module bus_model (
     memory.write64(writeback_line + 8 * writeback_beats, bus_req_data, 8'hff);
     writeback_beats++;
     if (writeback_beats == 4) begin
+      written_back.push_back(writeback_line);
       writeback_beats = 0;
       writeback_busy = 1;
       writebacks++;
@@ -160,8 +164,10 @@ module bus_model (
       check::fail("bus: second outstanding uncached access");
     uncached_busy = 1;
     read_data = device.access(bus_req_write, bus_req_addr, bus_req_strobe, bus_req_data);
-    if (bus_req_write)
+    if (bus_req_write) begin
       uncached_writes++;
+      last_uncached_write = cycle;
+    end
     else
       uncached_reads++;
     schedule(UNCACHED_ID, bus_req_write ? '0 : read_data, 1, bus_req_addr[31:8] == device_error[31:8],
@@ -271,6 +277,8 @@ module bus_model (
 
       // response
       if (bus_resp_valid && bus_resp_ready) begin
+        if (bus_resp_error && first_error < 0)
+          first_error = cycle;
         retire(pending[presented]);
         pending.delete(presented);
         presented = -1;

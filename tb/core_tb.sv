@@ -416,6 +416,10 @@ module core_tb;
     p.org(programs::CHAIN_CODE + 32'h800);
     programs::chain(p, 80);
     programs::chain_data(p);
+    for (int block = 0; block < 4; block++) begin
+      p.org(programs::CHAIN_CODE + 32'hc00 + 32'h400 * block);
+      programs::alu_block(p, block % 2 ? 160 : 32, block >= 2);
+    end
     prepare(100000);
     power_up();
     identify();
@@ -447,7 +451,28 @@ module core_tb;
     $display("chain of 16 loads %0d cycles, of 80 loads %0d cycles", marks[1] - marks[0], marks[2] - marks[1]);
     $display("FIGURE load_hit_cycles %.2f", per_load);
     check::truth($sformatf("load hit %.2f cycles, more than 4", per_load), per_load <= 4.0);
-    say("sustained two-thread workload and dependent load-hit chain");
+
+    // one thread alone issues two independent instructions a cycle, and a dependent one each cycle
+    for (int dependent = 0; dependent < 2; dependent++) begin
+      logic [31:0] start;
+      logic [31:0] short_end;
+      logic [31:0] long_end;
+      real rate;
+      read(CYCLES, start);
+      restart(0, programs::CHAIN_CODE + 32'hc00 + 32'h800 * dependent);
+      wait_halted(1, 100);
+      read(CYCLES, short_end);
+      restart(0, programs::CHAIN_CODE + 32'h1000 + 32'h800 * dependent);
+      wait_halted(1, 100);
+      read(CYCLES, long_end);
+      rate = real'((long_end - short_end) - (short_end - start)) / 128.0;
+      $display("%s ALU instructions of one thread: %.2f cycles each", dependent ? "dependent" : "independent", rate);
+      if (dependent)
+        check::truth($sformatf("dependent ALU operations take %.2f cycles each", rate), rate <= 1.05);
+      else
+        check::truth($sformatf("independent ALU pairs take %.2f cycles per instruction", rate), rate <= 0.55);
+    end
+    say("sustained two-thread workload, dependent load-hit chain, single-thread issue rates");
   endtask
 
   task automatic wait_for_traffic(int fills);
@@ -618,8 +643,9 @@ module core_tb;
     p = builder(0);
     programs::halt_segments(p);
     p = builder(1);
+    programs::conflict_loop(p, programs::data_base(1) + 32'h0e00, 150);
     programs::corners(p);
-    prepare(1000);
+    prepare(10000);
     first = reference[0];
     power_up();
     identify();
@@ -756,7 +782,7 @@ module core_tb;
     bus.error_base = programs::ERROR_BASE;
     bus.error_limit = programs::ERROR_LIMIT;
     bus.device_error = programs::DEVICE_ERROR;
-    bus.stretch[programs::ERROR_BASE] = 200;
+    bus.stretch[programs::ERROR_BASE] = 1500;
     p = builder(0);
     programs::error_stores(p);
     p = builder(1);
@@ -775,6 +801,9 @@ module core_tb;
     wait_halted('1, 2000);
     for (int thread = 0; thread < THREADS; thread++)
       check_thread(thread, 0);
+    check::truth($sformatf("thread 1 finished its stores at cycle %0d, after the failing fill at %0d",
+                           bus.last_uncached_write, bus.first_error),
+                 bus.last_uncached_write > 0 && bus.last_uncached_write < bus.first_error);
     clean();
     check_memory();
     check::truth("the failing fill was not seen", bus.error_fills > 0);
@@ -787,7 +816,7 @@ module core_tb;
       skip[thread] = ~32'h0000_040e;
     end
     finish_threads();
-    say("DR-8: thread 0 stores to a failing line, thread 1 stores on and then loads from it; both halt with cause 6 and restart");
+    say("DR-8: thread 0 stores to a failing line, thread 1 stores on past it and then loads from it; both halt with cause 6 and restart");
 
     // an uncached read that fails halts only its own thread
     restart(0, reference[0].halt_pc + 4);
@@ -801,6 +830,7 @@ module core_tb;
 
   task automatic run_memory_order();
     program_builder p;
+    logic [31:0] recent;
     p = builder(0);
     programs::store_wait(p, programs::data_base(0) + 32'h200);
     p = builder(1);
@@ -808,10 +838,15 @@ module core_tb;
     prepare(100000);
     power_up();
     identify();
+    wait_halted('1, 2000);
+    recent = programs::data_base(1) + 32'h1f00;
+    check::truth("the line touched last was evicted", !(recent inside {bus.written_back}));
+    check::truth("the least recently used line was not evicted", (recent + 32'h2000) inside {bus.written_back});
     finish_threads();
     say("second review case 2: byte store then word load of one word, and three lines of one set behind a store waiting on a divide");
     say("second review case 4: dirty victim refetched 0 to 4 instructions after its eviction, and a store to it while it is replaced");
     say("DR-11 and DR-12: two and three misses to one set between hits, a load miss followed by a store to its word");
+    say("least recently used replacement, seen in the order of write-backs");
   endtask
 
   task automatic run_fence();

@@ -98,6 +98,16 @@ package programs;
     p.put(ebreak());
   endfunction
 
+  // independent ALU pairs, or one dependent chain
+  function automatic void alu_block(program_builder p, int instructions, bit dependent);
+    for (int index = 0; index < instructions; index++)
+      if (dependent)
+        p.put(addi(5, 5, 1));
+      else
+        p.put(addi(10 + index % 8, 10 + index % 8, 1));
+    p.put(ebreak());
+  endfunction
+
   // two threads of loads, stores, multiplies and branches for the reset runs
   function automatic void traffic(program_builder p, int thread, int iterations);
     logic [31:0] top;
@@ -253,6 +263,32 @@ package programs;
     p.put(nop());
     p.put(sw(16, 21, 12));
     p.put(lw(17, 21, 12));
+
+    // a younger write to the register of a missing load, which the fill must leave alone
+    p.li(24, cold_data + 32'h100);
+    p.put(lw(3, 24, 0));
+    p.put(addi(3, 0, 11));
+
+    // a replayed load and a younger slipped write to its register, zero to five cycles apart,
+    // with the two loads in either order
+    p.li(25, 0);
+    for (int variant = 0; variant < 12; variant++) begin
+      int delay = variant % 6;
+      p.li(24, cold_data + 32'h200 + 32'h40 * variant);
+      if (variant < 6) begin
+        p.put(lw(6, 24, 0));
+        p.put(lw(5, 24, 4));
+      end else begin
+        p.put(lw(5, 24, 4));
+        p.put(lw(6, 24, 0));
+      end
+      p.put(add(7, 6, 0));
+      for (int step = 0; step < delay; step++)
+        p.put(addi(7, 7, 1));
+      p.put(add(5, 7, 0));
+      p.nops(40);
+      p.put(add(25, 25, 5));
+    end
     p.put(ebreak());
   endfunction
 
@@ -393,6 +429,8 @@ package programs;
     p.put(addi(12, 12, 3));
     p.put(addi(11, 11, -1));
     loop_back(p, 11, 0, top);
+    p.li(21, device_block(1));
+    p.put(sw(12, 21, 0));
     p.li(20, ERROR_BASE);
     p.put(lw(5, 20, 8));
     p.put(addi(30, 0, 1));
@@ -474,8 +512,25 @@ package programs;
     p.put(ebreak());
   endfunction
 
+  // two dirty lines of one set, the first touched again, then a third line, which must evict
+  // the second
+  function automatic void least_recent(program_builder p, logic [31:0] first);
+    p.li(10, first);
+    p.li(11, first + 32'h2000);
+    p.li(12, first + 32'h4000);
+    p.li(1, 32'h600d);
+    p.put(sw(1, 10, 0));
+    p.put(sw(1, 11, 0));
+    p.nops(200);
+    p.put(lw(2, 10, 4));
+    p.nops(8);
+    p.put(lw(3, 12, 0));
+    p.nops(60);
+  endfunction
+
   // a dirty victim refetched right after eviction, and a store to it while it is replaced
   function automatic void victim(program_builder p, logic [31:0] base, int variants);
+    least_recent(p, base + 32'h0f00);
     p.li(3, 32'h3333_0000);
     p.li(7, 32'h7777_0000);
     p.li(13, 0);
@@ -550,6 +605,13 @@ package programs;
   function automatic void halt_segments(program_builder p);
     logic [31:0] origin = p.here;
     logic [31:0] spin;
+    logic [31:0] wait_loop;
+
+    // the first halt comes while the other thread has loads waiting for fills
+    p.li(11, 400);
+    wait_loop = p.here;
+    p.put(addi(11, 11, -1));
+    loop_back(p, 11, 0, wait_loop);
     p.li(10, data_base(0) + 32'h0400);
     p.li(1, 32'h0bad_cafe);
     p.put(lw(2, 10, 2));
@@ -595,9 +657,38 @@ package programs;
     p.put(ebreak());
   endfunction
 
-  // corner values of the M extension, every branch both ways, upper immediates
+  // three lines of one set loaded in turn, so that every load misses
+  function automatic void conflict_loop(program_builder p, logic [31:0] line, int iterations);
+    logic [31:0] top;
+    p.li(10, line);
+    p.li(11, line + 32'h2000);
+    p.li(12, line + 32'h4000);
+    p.li(13, iterations);
+    p.li(14, 0);
+    align(p);
+    top = p.here;
+    p.put(lw(5, 10, 0));
+    p.put(lw(6, 11, 4));
+    p.put(lw(7, 12, 8));
+    p.put(add(14, 14, 5));
+    p.put(add(14, 14, 6));
+    p.put(add(14, 14, 7));
+    p.put(addi(13, 13, -1));
+    loop_back(p, 13, 0, top);
+  endfunction
+
+  // corner values of the M extension, every branch both ways, upper immediates, and a return
+  // through code at two far addresses
+  localparam logic [31:0] FAR_CODE = 32'h5555_5540;
+  localparam logic [31:0] OTHER_FAR_CODE = 32'h2aaa_aaa0;
+
   function automatic void corners(program_builder p);
     logic [31:0] skip;
+    p.li(28, FAR_CODE);
+    p.put(jalr(29, 28, 0));
+    p.put(ebreak());
+    p.put(ebreak());
+    p.put(sw(29, 28, 64));
     p.li(1, 32'h8000_0000);
     p.li(2, 32'hffff_ffff);
     p.li(3, 0);
@@ -644,6 +735,15 @@ package programs;
         endcase
       end
     p.put(ebreak());
+
+    // far code: out, across, and back to the instruction after the first jump
+    p.org(FAR_CODE);
+    p.li(30, OTHER_FAR_CODE);
+    p.put(jalr(31, 30, 0));
+    p.org(OTHER_FAR_CODE);
+    p.put(addi(30, 31, 0));
+    p.put(jalr(0, 29, 8));
+    p.put(ebreak());
   endfunction
 
   // random instructions over 32 lines that share eight sets, repeated three times
@@ -669,7 +769,7 @@ package programs;
       int offset = check::next_random(state) % 256;
       int kind = check::next_random(state) % 8;
       if (pick < 40) begin
-        case (kind)
+        case (check::next_random(state) % 10)
           0: p.put(add(rd, rs1, rs2));
           1: p.put(sub(rd, rs1, rs2));
           2: p.put(xor_(rd, rs1, rs2));
@@ -677,6 +777,8 @@ package programs;
           4: p.put(sra(rd, rs1, rs2));
           5: p.put(sltu(rd, rs1, rs2));
           6: p.put(addi(rd, rs1, offset - 128));
+          7: p.put(slt(rd, rs1, rs2));
+          8: p.put(and_(rd, rs1, rs2));
           default: p.put(srli(rd, rs1, offset % 32));
         endcase
       end else if (pick < 65) begin
@@ -709,10 +811,12 @@ package programs;
         endcase
       end else if (pick < 97) begin
         int skip = 1 + kind % 3;
-        case (kind % 4)
+        case (kind % 6)
           0: p.put(beq(rs1, rs2, 4 * (skip + 1)));
           1: p.put(bne(rs1, rs2, 4 * (skip + 1)));
           2: p.put(blt(rs1, rs2, 4 * (skip + 1)));
+          3: p.put(bge(rs1, rs2, 4 * (skip + 1)));
+          4: p.put(bltu(rs1, rs2, 4 * (skip + 1)));
           default: p.put(bgeu(rs1, rs2, 4 * (skip + 1)));
         endcase
       end else if (kind % 2 == 0) begin
