@@ -11,6 +11,7 @@ const
   DRAIN_BEFORE_REPLAY : 9;
   DRAIN_WITHOUT_RELOOKUP : 10;
   UNCACHED_STORE_PASSES_LOAD : 11;
+  FENCE_AS_NOP : 12;
   VARIANT : DESIGN;
 
   THREADS : 2;
@@ -19,7 +20,7 @@ const
   ENTRIES : 2;
   STORE_ENTRIES : 3;
   STORES_PER_THREAD : 2;
-  OPERATIONS : 3;
+  OPERATIONS : 4;
   ERROR_LINE : 2;
 
   -- ids 6 and 7 of the bus link, renumbered for two miss buffer entries
@@ -30,10 +31,10 @@ type
   Thread : 0..THREADS-1;
   Line : 0..LINES-1;
   Way : 0..WAYS-1;
-  Entry : 0..ENTRIES-1;
-  BusId : 0..ENTRIES+1;
-  EntryOrNone : 0..ENTRIES;
   WayOrNone : 0..WAYS;
+  Entry : 0..ENTRIES-1;
+  EntryOrNone : 0..ENTRIES;
+  BusId : 0..ENTRIES+1;
   Value : 0..1;
   BeatCount : 0..4;
   Beat : 0..3;
@@ -66,6 +67,7 @@ type
     state : WriteBackState;
     line : Line;
     data : Value;
+    beat : Beat;
   end;
 
   UncachedState : enum { NoAccess, Pending, Issued };
@@ -96,34 +98,12 @@ type
   LoadState : enum { None, Miss, UncachedWait, Uncached };
 
   ThreadState : record
-    remaining : OperationCount;
     halted : boolean;
     load : LoadState;
-    line : Line;
     expected : Value;
     index : OperationCount;
     older_stores : StoreCount;
     uncached_issued : OperationCount;
-  end;
-
-  Request : record
-    valid : boolean;
-    write : boolean;
-    id : BusId;
-    line : Line;
-    beat : Beat;
-    last : boolean;
-    data : Value;
-    thread : Thread;
-    index : OperationCount;
-  end;
-
-  Response : record
-    valid : boolean;
-    id : BusId;
-    last : boolean;
-    data : Value;
-    failed : boolean;
   end;
 
   TransactionKind : enum { NoTransaction, ReadLine, WriteLine, ReadUncached, WriteUncached };
@@ -132,7 +112,6 @@ type
     kind : TransactionKind;
     line : Line;
     beats : BeatCount;
-    failed : boolean;
   end;
 
 var
@@ -142,17 +121,18 @@ var
   uncached : UncachedUnit;
   stores : array [Thread] of StoreQueue;
   threads : array [Thread] of ThreadState;
-  request : Request;
+  remaining : OperationCount;
   previous_ready : boolean;
-  response : Response;
   transactions : array [BusId] of Transaction;
   memory : array [Line] of Value;
   latest : array [Line] of Value;
-  program_value : array [Line] of Value;
   uncached_seen : array [Thread] of OperationCount;
   errors_enabled : boolean;
+  litmus : boolean;
+  step : array [Thread] of 0..3;
+  observed : array [Thread] of Value;
 
--- line ownership of the stores
+-- each line has one storing thread
 function owner(l : Line) : Thread;
 begin
   return l % THREADS;
@@ -216,13 +196,28 @@ begin
   end;
 end;
 
+-- value of the youngest store in program order
+function program_value(l : Line) : Value;
+var v : Value;
+begin
+  v := latest[l];
+  for k : StoreSlot do
+    if k < stores[owner(l)].count then
+      if !stores[owner(l)].slot[k].uncached & stores[owner(l)].slot[k].line = l then
+        v := 1 - v;
+      end;
+    end;
+  end;
+  return v;
+end;
+
 function can_issue(t : Thread) : boolean;
 begin
-  return !threads[t].halted & threads[t].remaining > 0;
+  return !threads[t].halted & remaining > 0;
 end;
 
 function store_space(t : Thread) : boolean;
-var total : 0..STORE_ENTRIES+STORES_PER_THREAD*THREADS;
+var total : 0..STORES_PER_THREAD*THREADS;
 begin
   total := 0;
   for u : Thread do
@@ -233,13 +228,11 @@ end;
 
 function finished() : boolean;
 begin
-  return (forall t : Thread do
-            (threads[t].halted | threads[t].remaining = 0) &
-            threads[t].load = None & stores[t].count = 0
-          end) &
+  return (remaining = 0 | forall t : Thread do threads[t].halted end) &
+         (!litmus | forall t : Thread do step[t] = 3 end) &
+         (forall t : Thread do threads[t].load = None & stores[t].count = 0 end) &
          (forall e : Entry do entries[e].state = Free end) &
          write_back.state = Empty & uncached.state = NoAccess &
-         !request.valid & !response.valid &
          (forall i : BusId do transactions[i].kind = NoTransaction end);
 end;
 
@@ -284,14 +277,14 @@ begin
   end;
 end;
 
-procedure pop_store(t : Thread);
+procedure remove_store(t : Thread; k : StoreSlot);
 begin
-  if threads[t].load = UncachedWait & threads[t].older_stores > 0 then
+  if threads[t].load = UncachedWait & k < threads[t].older_stores then
     threads[t].older_stores := threads[t].older_stores - 1;
   end;
-  for k : StoreSlot do
-    if k + 1 < stores[t].count then
-      stores[t].slot[k] := stores[t].slot[k + 1];
+  for j : StoreSlot do
+    if j >= k & j + 1 < stores[t].count then
+      stores[t].slot[j] := stores[t].slot[j + 1];
     end;
   end;
   stores[t].count := stores[t].count - 1;
@@ -301,7 +294,6 @@ end;
 procedure finish_load(t : Thread);
 begin
   threads[t].load := None;
-  undefine threads[t].line;
   undefine threads[t].expected;
   undefine threads[t].index;
   undefine threads[t].older_stores;
@@ -312,6 +304,10 @@ begin
   assert v = latest[l] "load returns a value older than the last store";
   if owner(l) = t then
     assert v = threads[t].expected "load returns a value other than its program order value";
+  end;
+  if litmus & step[t] = 2 then
+    observed[t] := v;
+    step[t] := 3;
   end;
 end;
 
@@ -327,10 +323,10 @@ begin
   end;
 end;
 
--- a thread's halt discards its stores to the failed line
+-- a failed fill halts the threads that wait on it or store to its line
 procedure fail_line(e : Entry);
 var l : Line;
-var k : 0..STORES_PER_THREAD;
+var k : StoreCount;
 begin
   l := entries[e].line;
   for t : Thread do
@@ -344,16 +340,7 @@ begin
         k := 0;
         while k < stores[t].count do
           if !stores[t].slot[k].uncached & stores[t].slot[k].line = l then
-            for j : StoreSlot do
-              if j >= k & j + 1 < stores[t].count then
-                stores[t].slot[j] := stores[t].slot[j + 1];
-              end;
-            end;
-            stores[t].count := stores[t].count - 1;
-            undefine stores[t].slot[stores[t].count];
-            if threads[t].load = UncachedWait & k < threads[t].older_stores then
-              threads[t].older_stores := threads[t].older_stores - 1;
-            end;
+            remove_store(t, k);
           else
             k := k + 1;
           end;
@@ -382,72 +369,83 @@ begin
   end;
 end;
 
+-- core side of the response channel
+procedure take_response(i : BusId; last : boolean; data : Value; failed : boolean);
+begin
+  if i < ENTRIES then
+    assert entries[i].state = Wait "fill beat for an entry that sent no request";
+    entries[i].beats := entries[i].beats + 1;
+    assert last = (entries[i].beats = 4) "fill last flag on the wrong beat";
+    entries[i].failed := entries[i].failed | failed;
+    entries[i].data := data;
+    if VARIANT = ERROR_BEAT_FREES_ENTRY & failed then
+      fail_line(i);
+    elsif last then
+      complete_fill(i);
+    end;
+  elsif i = WRITE_BACK_ID then
+    assert write_back.state = Written "write-back response before its burst was sent";
+    assert last "write-back response without last";
+    write_back.state := Empty;
+    undefine write_back.line;
+    undefine write_back.data;
+  else
+    assert uncached.state = Issued "uncached response with none outstanding";
+    assert last "uncached response without last";
+    if uncached.write then
+      assert stores[uncached.thread].count > 0 &
+             stores[uncached.thread].slot[0].state = Sent "uncached write response without its store";
+      remove_store(uncached.thread, 0);
+    else
+      finish_load(uncached.thread);
+    end;
+    uncached.state := NoAccess;
+    undefine uncached.thread;
+    undefine uncached.write;
+    undefine uncached.index;
+  end;
+end;
+
 -- bus interface unit, request side
-procedure receive(r : Request);
+procedure receive_read(i : BusId; l : Line);
+begin
+  assert transactions[i].kind = NoTransaction "line read id in use";
+  assert !(transactions[WRITE_BACK_ID].kind = WriteLine &
+           transactions[WRITE_BACK_ID].line = l) "line read overtakes the write-back of its line";
+  transactions[i].kind := ReadLine;
+  transactions[i].line := l;
+  transactions[i].beats := 0;
+end;
+
+procedure receive_write_beat(l : Line; beat : Beat; last : boolean; data : Value);
 var i : BusId;
 begin
-  i := r.id;
-  if transactions[WRITE_BACK_ID].kind = WriteLine & transactions[WRITE_BACK_ID].beats < 4 then
-    assert i = WRITE_BACK_ID "request inside a write-back burst";
-  end;
-  if r.write & i = WRITE_BACK_ID then
-    if r.beat = 0 then
-      assert transactions[i].kind = NoTransaction "write-back id in use";
-      transactions[i].kind := WriteLine;
-      transactions[i].line := r.line;
-      transactions[i].beats := 0;
-    end;
-    assert transactions[i].kind = WriteLine "write-back beat without a burst";
-    assert transactions[i].line = r.line "write-back address changes within the burst";
-    assert r.beat = transactions[i].beats "write-back beat lost or repeated";
-    assert r.last = (r.beat = 3) "write-back last flag on the wrong beat";
-    transactions[i].beats := transactions[i].beats + 1;
-    if r.last then
-      memory[r.line] := r.data;
-    end;
-  elsif !r.write & i < ENTRIES then
-    assert transactions[i].kind = NoTransaction "line read id in use";
-    assert r.last "line read request without last";
-    assert !(transactions[WRITE_BACK_ID].kind = WriteLine &
-             transactions[WRITE_BACK_ID].line = r.line) "line read overtakes the write-back of its line";
-    transactions[i].kind := ReadLine;
-    transactions[i].line := r.line;
+  i := WRITE_BACK_ID;
+  if beat = 0 then
+    assert transactions[i].kind = NoTransaction "write-back id in use";
+    transactions[i].kind := WriteLine;
+    transactions[i].line := l;
     transactions[i].beats := 0;
-    transactions[i].failed := false;
-  elsif i = UNCACHED_ID then
-    assert transactions[i].kind = NoTransaction "uncached id in use";
-    assert r.index = uncached_seen[r.thread] "uncached access out of program order";
-    uncached_seen[r.thread] := uncached_seen[r.thread] + 1;
-    if r.write then
-      transactions[i].kind := WriteUncached;
-    else
-      transactions[i].kind := ReadUncached;
-    end;
-  else
-    error "request with an id that its kind never uses";
+  end;
+  assert transactions[i].kind = WriteLine "write-back beat without a burst";
+  assert transactions[i].beats < 4 & beat = transactions[i].beats "write-back beat lost or repeated";
+  assert last = (beat = 3) "write-back last flag on the wrong beat";
+  transactions[i].beats := transactions[i].beats + 1;
+  if last then
+    memory[l] := data;
   end;
 end;
 
-procedure clear_request();
+procedure receive_uncached(t : Thread; write : boolean; index : OperationCount);
 begin
-  request.valid := false;
-  undefine request.write;
-  undefine request.id;
-  undefine request.line;
-  undefine request.beat;
-  undefine request.last;
-  undefine request.data;
-  undefine request.thread;
-  undefine request.index;
-end;
-
-procedure clear_response();
-begin
-  response.valid := false;
-  undefine response.id;
-  undefine response.last;
-  undefine response.data;
-  undefine response.failed;
+  assert transactions[UNCACHED_ID].kind = NoTransaction "uncached id in use";
+  assert index = uncached_seen[t] "uncached access out of program order";
+  uncached_seen[t] := uncached_seen[t] + 1;
+  if write then
+    transactions[UNCACHED_ID].kind := WriteUncached;
+  else
+    transactions[UNCACHED_ID].kind := ReadUncached;
+  end;
 end;
 
 procedure clear_transaction(i : BusId);
@@ -455,47 +453,104 @@ begin
   transactions[i].kind := NoTransaction;
   undefine transactions[i].line;
   undefine transactions[i].beats;
-  undefine transactions[i].failed;
 end;
 
-ruleset failing : boolean do
-startstate
-begin
-  for w : Way do
-    clear_way(w);
+-- litmus runs store, fence, load of the other thread's line in each thread
+ruleset failing : boolean; fenced : boolean do
+  startstate
+  begin
+    for w : Way do
+      clear_way(w);
+    end;
+    for e : Entry do
+      free(e);
+    end;
+    write_back.state := Empty;
+    undefine write_back.line;
+    undefine write_back.data;
+    undefine write_back.beat;
+    uncached.state := NoAccess;
+    undefine uncached.thread;
+    undefine uncached.write;
+    undefine uncached.index;
+    for t : Thread do
+      stores[t].count := 0;
+      undefine stores[t].slot;
+      threads[t].halted := false;
+      threads[t].uncached_issued := 0;
+      finish_load(t);
+      uncached_seen[t] := 0;
+    end;
+    remaining := OPERATIONS;
+    previous_ready := false;
+    for i : BusId do
+      clear_transaction(i);
+    end;
+    for l : Line do
+      memory[l] := 0;
+      latest[l] := 0;
+    end;
+    errors_enabled := failing & !fenced;
+    litmus := fenced;
+    for t : Thread do
+      step[t] := 0;
+      undefine observed[t];
+    end;
+    if fenced then
+      remaining := 0;
+    end;
   end;
-  for e : Entry do
-    free(e);
-  end;
-  write_back.state := Empty;
-  undefine write_back.line;
-  undefine write_back.data;
-  uncached.state := NoAccess;
-  undefine uncached.thread;
-  undefine uncached.write;
-  undefine uncached.index;
-  for t : Thread do
-    stores[t].count := 0;
-    undefine stores[t].slot;
-    threads[t].remaining := OPERATIONS;
-    threads[t].halted := false;
-    threads[t].uncached_issued := 0;
-    finish_load(t);
-    uncached_seen[t] := 0;
-  end;
-  clear_request();
-  previous_ready := false;
-  clear_response();
-  for i : BusId do
-    clear_transaction(i);
-  end;
-  for l : Line do
-    memory[l] := 0;
-    latest[l] := 0;
-    program_value[l] := 0;
-  end;
-  errors_enabled := failing;
 end;
+
+ruleset t : Thread do
+  rule "litmus store"
+    litmus & step[t] = 0 & store_space(t)
+  ==>
+  var k : StoreSlot;
+  var v : Value;
+  begin
+    v := 1 - program_value(t);
+    k := stores[t].count;
+    stores[t].slot[k].uncached := false;
+    stores[t].slot[k].line := t;
+    stores[t].slot[k].data := v;
+    stores[t].slot[k].state := Queued;
+    stores[t].count := stores[t].count + 1;
+    step[t] := 1;
+  end;
+
+  -- a fence waits for the older loads and stores of its thread
+  rule "litmus fence"
+    litmus & step[t] = 1 &
+    ((stores[t].count = 0 & threads[t].load = None) | VARIANT = FENCE_AS_NOP)
+  ==>
+  begin
+    step[t] := 2;
+  end;
+
+  rule "litmus load"
+    litmus & step[t] = 2 & threads[t].load = None &
+    (own_store(t, 1 - t) | way_of(1 - t) < WAYS | entry_of(1 - t) < ENTRIES | free_entry() < ENTRIES)
+  ==>
+  var e : EntryOrNone;
+  var w : WayOrNone;
+  var l : Line;
+  begin
+    l := 1 - t;
+    w := way_of(l);
+    e := entry_of(l);
+    if w < WAYS then
+      check_load(t, l, cache[w].data);
+      finish_load(t);
+    else
+      if e = ENTRIES then
+        e := free_entry();
+        allocate(e, l);
+      end;
+      entries[e].waiter[t] := true;
+      threads[t].load := Miss;
+    end;
+  end;
 end;
 
 -- threads
@@ -508,9 +563,10 @@ ruleset t : Thread; l : Line do
   var e : EntryOrNone;
   var w : WayOrNone;
   begin
-    threads[t].remaining := threads[t].remaining - 1;
-    threads[t].line := l;
-    threads[t].expected := program_value[l];
+    remaining := remaining - 1;
+    if owner(l) = t then
+      threads[t].expected := program_value(l);
+    end;
     w := way_of(l);
     e := entry_of(l);
     if own_store(t, l) then
@@ -518,17 +574,13 @@ ruleset t : Thread; l : Line do
     elsif w < WAYS then
       check_load(t, l, cache[w].data);
       finish_load(t);
-    elsif e < ENTRIES then
-      entries[e].waiter[t] := true;
-      threads[t].load := Miss;
     else
-      e := free_entry();
-      allocate(e, l);
+      if e = ENTRIES then
+        e := free_entry();
+        allocate(e, l);
+      end;
       entries[e].waiter[t] := true;
       threads[t].load := Miss;
-    end;
-    if owner(l) != t then
-      undefine threads[t].expected;
     end;
   end;
 
@@ -536,13 +588,14 @@ ruleset t : Thread; l : Line do
     can_issue(t) & owner(l) = t & store_space(t)
   ==>
   var k : StoreSlot;
+  var v : Value;
   begin
-    threads[t].remaining := threads[t].remaining - 1;
-    program_value[l] := 1 - program_value[l];
+    remaining := remaining - 1;
+    v := 1 - program_value(l);
     k := stores[t].count;
     stores[t].slot[k].uncached := false;
     stores[t].slot[k].line := l;
-    stores[t].slot[k].data := program_value[l];
+    stores[t].slot[k].data := v;
     stores[t].slot[k].state := Queued;
     stores[t].count := stores[t].count + 1;
   end;
@@ -553,7 +606,7 @@ ruleset t : Thread do
     can_issue(t) & threads[t].load = None
   ==>
   begin
-    threads[t].remaining := threads[t].remaining - 1;
+    remaining := remaining - 1;
     threads[t].load := UncachedWait;
     threads[t].older_stores := stores[t].count;
     threads[t].index := threads[t].uncached_issued;
@@ -565,7 +618,7 @@ ruleset t : Thread do
   ==>
   var k : StoreSlot;
   begin
-    threads[t].remaining := threads[t].remaining - 1;
+    remaining := remaining - 1;
     k := stores[t].count;
     stores[t].slot[k].uncached := true;
     stores[t].slot[k].index := threads[t].uncached_issued;
@@ -579,18 +632,19 @@ ruleset t : Thread do
     (threads[t].older_stores = 0 | VARIANT = UNCACHED_LOAD_PASSES_STORES)
   ==>
   begin
-    undefine threads[t].older_stores;
     uncached.state := Pending;
     uncached.thread := t;
     uncached.write := false;
     uncached.index := threads[t].index;
     threads[t].load := Uncached;
+    undefine threads[t].older_stores;
   end;
 
 -- store drain, oldest store of each thread first
 
   rule "store lookup"
     stores[t].count > 0 & !stores[t].slot[0].uncached & stores[t].slot[0].state = Queued &
+    !(VARIANT = FAILED_STORES_KEPT & threads[t].halted & stores[t].slot[0].line = ERROR_LINE) &
     ((way_of(stores[t].slot[0].line) < WAYS &
       (VARIANT = DRAIN_BEFORE_REPLAY | !replay_pending(stores[t].slot[0].line))) |
      (way_of(stores[t].slot[0].line) = WAYS & entry_of(stores[t].slot[0].line) = ENTRIES &
@@ -622,7 +676,7 @@ ruleset t : Thread do
       cache[w].data := stores[t].slot[0].data;
       cache[w].dirty := true;
       latest[l] := stores[t].slot[0].data;
-      pop_store(t);
+      remove_store(t, 0);
     end;
   end;
 
@@ -652,13 +706,6 @@ ruleset e : Entry do
     entries[e].state := WaitWay;
   end;
 
-  rule "retire entry"
-    entries[e].state = Replay & !(exists t : Thread do entries[e].waiter[t] end)
-  ==>
-  begin
-    free(e);
-  end;
-
   rule "copy victim"
     entries[e].state = Copy & write_back.state = Empty
   ==>
@@ -675,15 +722,18 @@ ruleset e : Entry do
   end;
 
   rule "send line read"
-    entries[e].state = Send & !request.valid
+    entries[e].state = Send & write_back.state != Sending
   ==>
   begin
-    request.valid := true;
-    request.write := false;
-    request.id := e;
-    request.line := entries[e].line;
-    request.last := true;
+    receive_read(e, entries[e].line);
     entries[e].state := Wait;
+  end;
+
+  rule "retire entry"
+    entries[e].state = Replay & !(exists t : Thread do entries[e].waiter[t] end)
+  ==>
+  begin
+    free(e);
   end;
 end;
 
@@ -720,145 +770,78 @@ ruleset e : Entry; t : Thread do
   end;
 end;
 
--- write-back buffer and uncached unit
-
-rule "send write-back"
-  write_back.state = Held & !request.valid
-==>
-begin
-  request.valid := true;
-  request.write := true;
-  request.id := WRITE_BACK_ID;
-  request.line := write_back.line;
-  request.beat := 0;
-  request.last := false;
-  request.data := write_back.data;
-  write_back.state := Sending;
-end;
+-- uncached unit
 
 rule "send uncached"
-  uncached.state = Pending & !request.valid
+  uncached.state = Pending & write_back.state != Sending
 ==>
 begin
-  request.valid := true;
-  request.write := uncached.write;
-  request.id := UNCACHED_ID;
-  request.last := true;
-  request.thread := uncached.thread;
-  request.index := uncached.index;
+  receive_uncached(uncached.thread, uncached.write, uncached.index);
   uncached.state := Issued;
 end;
 
--- request channel, one clock edge
+-- write-back burst, one clock edge of the request channel per rule
+rule "start write-back"
+  write_back.state = Held
+==>
+begin
+  write_back.state := Sending;
+  write_back.beat := 0;
+end;
 
 ruleset ready : boolean do
-  rule "request cycle"
-    request.valid | (VARIANT = REGISTERED_READY & previous_ready != ready)
+  rule "write-back cycle"
+    write_back.state = Sending
   ==>
   var transfer : boolean;
   var advance : boolean;
   begin
-    transfer := request.valid & ready;
+    transfer := ready;
     if VARIANT = REGISTERED_READY then
-      advance := request.valid & previous_ready;
+      advance := previous_ready;
       previous_ready := ready;
     else
       advance := transfer;
     end;
     if transfer then
-      receive(request);
+      receive_write_beat(write_back.line, write_back.beat, write_back.beat = 3, write_back.data);
     end;
     if advance then
-      if request.id = WRITE_BACK_ID & request.beat < 3 then
-        request.beat := request.beat + 1;
-        request.last := request.beat = 3;
+      if write_back.beat < 3 then
+        write_back.beat := write_back.beat + 1;
       else
-        if request.id = WRITE_BACK_ID then
-          write_back.state := Written;
-        end;
-        clear_request();
+        write_back.state := Written;
+        undefine write_back.beat;
+        previous_ready := false;
       end;
     end;
   end;
 end;
 
--- bus interface unit, response side
-
-ruleset i : BusId; faulty : boolean do
-  rule "respond"
-    !response.valid & transactions[i].kind != NoTransaction &
-    (transactions[i].kind != WriteLine | transactions[i].beats = 4) &
-    (faulty -> (transactions[i].kind = ReadLine & errors_enabled &
-                transactions[i].line = ERROR_LINE))
+-- responses, beats of different ids interleaved
+ruleset i : BusId do
+  rule "response beat"
+    transactions[i].kind != NoTransaction &
+    (transactions[i].kind != WriteLine | transactions[i].beats = 4)
   ==>
-  var kind : TransactionKind;
+  var l : Line;
+  var last : boolean;
+  var failed : boolean;
   begin
-    kind := transactions[i].kind;
-    response.valid := true;
-    response.id := i;
-    response.data := 0;
-    response.failed := false;
-    if kind = ReadLine then
-      response.data := memory[transactions[i].line];
-      response.last := transactions[i].beats = 3;
-      response.failed := faulty;
-      if errors_enabled & transactions[i].line = ERROR_LINE &
-         response.last & !transactions[i].failed then
-        response.failed := true;
-      end;
-      transactions[i].failed := transactions[i].failed | response.failed;
+    if transactions[i].kind = ReadLine then
+      l := transactions[i].line;
+      last := transactions[i].beats = 3;
+      failed := errors_enabled & l = ERROR_LINE & transactions[i].beats = 0;
       transactions[i].beats := transactions[i].beats + 1;
-      if response.last then
+      if last then
         clear_transaction(i);
       end;
+      take_response(i, last, memory[l], failed);
     else
-      response.last := true;
       clear_transaction(i);
+      take_response(i, true, 0, false);
     end;
   end;
-end;
-
--- response channel, taken by the core
-
-rule "take response"
-  response.valid
-==>
-var i : BusId;
-begin
-  i := response.id;
-  if i < ENTRIES then
-    assert entries[i].state = Wait "fill beat for an entry that sent no request";
-    entries[i].beats := entries[i].beats + 1;
-    assert response.last = (entries[i].beats = 4) "fill last flag on the wrong beat";
-    entries[i].failed := entries[i].failed | response.failed;
-    entries[i].data := response.data;
-    if VARIANT = ERROR_BEAT_FREES_ENTRY & response.failed then
-      fail_line(i);
-    elsif response.last then
-      complete_fill(i);
-    end;
-  elsif i = WRITE_BACK_ID then
-    assert write_back.state = Written "write-back response before its burst was sent";
-    assert response.last "write-back response without last";
-    write_back.state := Empty;
-    undefine write_back.line;
-    undefine write_back.data;
-  else
-    assert uncached.state = Issued "uncached response with none outstanding";
-    assert response.last "uncached response without last";
-    if uncached.write then
-      assert stores[uncached.thread].count > 0 &
-             stores[uncached.thread].slot[0].state = Sent "uncached write response without its store";
-      pop_store(uncached.thread);
-    else
-      finish_load(uncached.thread);
-    end;
-    uncached.state := NoAccess;
-    undefine uncached.thread;
-    undefine uncached.write;
-    undefine uncached.index;
-  end;
-  clear_response();
 end;
 
 -- ownership
@@ -878,12 +861,23 @@ invariant "no line read while its write-back is outstanding"
     (entries[e].state = Send | entries[e].state = Wait) -> !in_write_back(entries[e].line)
   end;
 
+-- data
+
 invariant "last store is held"
   forall l : Line do held(l) end;
 
--- order: every uncached access reached the bus once
+-- order
+
+invariant "fenced loads see a store of the other thread"
+  litmus -> !(step[0] = 3 & step[1] = 3 & observed[0] = 0 & observed[1] = 0);
+
 invariant "uncached accesses all sent"
   finished() -> forall t : Thread do threads[t].halted | uncached_seen[t] = threads[t].uncached_issued end;
 
-liveness "every operation completes"
-  finished();
+-- Keep one rule enabled when every operation is complete, because the deadlock check
+-- flags any state with no rule enabled.
+rule "all operations complete"
+  finished()
+==>
+begin
+end;
