@@ -32,7 +32,7 @@ views: $(ROUTE_VIEWS) layout-image
 
 # testbench, coverage and mutants through the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function
 
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(CI_DIR)/early
