@@ -1,5 +1,6 @@
 THREADS ?= 2
 FLOW_DIR ?= build/flow/core
+CHECK_NETLIST := $(FLOW_DIR)/final.v
 CI_DIR ?= build/ci
 SIGNOFF_CONFIG := signoff/core.toml
 
@@ -16,7 +17,8 @@ include tools/xcheck.mk
 -include model/model.mk
 
 .PHONY: all kit synth floorplan place cts route final views ci function early check-withdrawn check-withdrawn-bad \
-        check-floorplan check-floorplan-bad layout-image signoff clean
+        check-floorplan check-floorplan-bad layout-image signoff clean \
+        check-flow check-flow-bad check-threads check-threads-bad check-current check-current-bad
 
 all: views
 
@@ -37,8 +39,9 @@ function:
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(CI_DIR)/early
 
-check-withdrawn: $(FLOW_DIR)/place.odb
-	scripts/check_withdrawn.sh build/kit $(FLOW_DIR)/synth/core.v $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
+check-withdrawn: $(FLOW_DIR)/final.gds
+	scripts/check_withdrawn.sh build/kit $(FLOW_DIR)/synth/core.v $(FLOW_DIR)/place.def \
+	    $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.lef $(FLOW_DIR)/final.gds
 
 check-withdrawn-bad:
 	scripts/withdrawn_bad_input.sh $(CI_DIR)/withdrawn_bad
@@ -53,13 +56,57 @@ check-floorplan-bad: $(FLOW_DIR)/place.odb
 layout-image: $(FLOW_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/place.def IMAGE=$(FLOW_DIR)/place.png openroad -exit scripts/layout_image.tcl
 
+# the flow's own end checks: constraints, macros, supplies, routing and slack against signoff/pending
+check-flow: $(FLOW_DIR)/final.gds
+	FLOW_DIR=$(FLOW_DIR) openroad -exit scripts/check_flow.tcl
+
+check-flow-bad: $(FLOW_DIR)/final.gds
+	scripts/check_flow_bad.sh $(FLOW_DIR) $(CI_DIR)/flow_bad
+
+check-threads: $(FLOW_DIR)/synth/core.v
+	scripts/check_threads.py --netlist $<
+
+# each bad copy alone must be rejected
+THREADS_BAD := $(CI_DIR)/threads_bad
+check-threads-bad: $(FLOW_DIR)/synth/core.v
+	rm -rf $(THREADS_BAD) && mkdir -p $(THREADS_BAD)
+	sed 's/THREADS = 2/THREADS = 3/' rtl/core.sv > $(THREADS_BAD)/core.sv
+	sed 's/^THREADS ?= 2/THREADS ?= 1/' Makefile > $(THREADS_BAD)/Makefile
+	sed 's/^\( *output\) \[1:0\] fetch_ready;/\1 [2:0] fetch_ready;/' $< > $(THREADS_BAD)/core.v
+	! scripts/check_threads.py --netlist $< --rtl $(THREADS_BAD)/core.sv
+	! scripts/check_threads.py --netlist $< --make $(THREADS_BAD)/Makefile tools/tools.mk
+	! scripts/check_threads.py --netlist $(THREADS_BAD)/core.v
+	@echo "check-threads-bad: every bad copy was rejected"
+
+# current density of the grid, from the sign-off run's current files
+SIGNOFF_OUT ?= build/signoff/core
+CURRENT_LEF := $(addprefix build/kit/lef/,sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    RM_IHPSG13_1P_256x32_c2_bm_bist.lef RM_IHPSG13_2P_256x32_c2_bm_bist.lef)
+
+check-current:
+	scripts/check_current.py --lef build/kit/lef/sg13g2_tech.lef --cell-lef $(CURRENT_LEF) \
+	    --def $(FLOW_DIR)/final.def $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
+
+check-current-bad: build/kit/macros.list
+	@mkdir -p $(CI_DIR)
+	! scripts/check_current.py --lef build/kit/lef/sg13g2_tech.lef --def tests/cases/current/grid.def \
+	    tests/cases/current/VDD.current.csv > $(CI_DIR)/current_bad.log
+	cat $(CI_DIR)/current_bad.log
+	grep -q '^FAIL Metal1: 2 segments, worst 1.364 of the limit' $(CI_DIR)/current_bad.log
+	grep -q '^FAIL Via1: 2 segments, worst 1.250 of the limit' $(CI_DIR)/current_bad.log
+	grep -q '^FAIL Metal2: 1 segments lie on no supply shape' $(CI_DIR)/current_bad.log
+
 # the test command named in the README
-ci: function place check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad early
+ci: function place check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad early \
+    check-threads check-threads-bad check-current-bad final check-flow eqcheck scan-shift scan-shift-bad
 
 signoff:
 	rm -rf build/flow build/kit
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); verdict=$$?; \
+	$(MAKE) -k check-flow check-flow-bad eqcheck eqcheck-bad scan-shift scan-shift-bad check-threads check-current xcheck \
+	    check-withdrawn; scripts=$$?; \
+	echo "sign-off exit $$verdict, project checks exit $$scripts"; test $$verdict -eq 0 -a $$scripts -eq 0
 
 clean:
 	rm -rf build/flow build/kit $(CI_DIR)

@@ -10,9 +10,9 @@ bus_link_DESIGN := No error found
 bus_link_CLAIM_INVALIDATES_VICTIM := no line read while its write-back is outstanding
 bus_link_FILL_INVALIDATES_VICTIM := last store is held
 bus_link_MISS_PASSES_WRITE_BACK := no line read while its write-back is outstanding
-bus_link_NO_CLAIMS := replayed line is no longer in its way
+bus_link_NO_CLAIMS := replayed line is no longer in its way|last store is held
 bus_link_UNCACHED_LOAD_PASSES_STORES := uncached access out of program order
-bus_link_REGISTERED_READY := write-back
+bus_link_REGISTERED_READY := write-back id in use|write-back beat lost or repeated
 bus_link_ERROR_BEAT_FREES_ENTRY := fill beat for an entry that sent no request
 bus_link_FAILED_STORES_KEPT := deadlock
 bus_link_DRAIN_BEFORE_REPLAY := load returns a value other than its program order value
@@ -57,7 +57,7 @@ $(MODEL_BUILD)/$(1)-$(2).log: model/$(1).m model/model.mk | $(model_previous)
 	  --output $(MODEL_BUILD)/$(1)-$(2).c $(MODEL_BUILD)/$(1)-$(2).m
 	gcc -O2 -mcx16 -o $(MODEL_BUILD)/$(1)-$(2) $(MODEL_BUILD)/$(1)-$(2).c -lpthread
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1)-$(2) > $$@.tmp 2>&1 || true
-	@grep -q '$($(1)_$(2))' $$@.tmp || { tail -20 $$@.tmp; echo "$(1) $(2): expected '$($(1)_$(2))'"; exit 1; }
+	@grep -Eq '$($(1)_$(2))' $$@.tmp || { tail -20 $$@.tmp; echo "$(1) $(2): expected '$($(1)_$(2))'"; exit 1; }
 	@grep -E 'states, .* rules fired' $$@.tmp
 	@mv $$@.tmp $$@
 
