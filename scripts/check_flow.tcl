@@ -1,5 +1,6 @@
-# FLOW_DIR=... [PENDING=signoff/pending] openroad -exit scripts/check_flow.tcl
+# FLOW_DIR=... [PENDING=signoff/pending] [SDC=constraints/func.sdc] openroad -exit scripts/check_flow.tcl
 set flow_dir $::env(FLOW_DIR)
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
@@ -50,7 +51,7 @@ read_def $flow_dir/final.def
 set log_file $flow_dir/check_flow_sdc.log
 set clock_tree_built 1
 sta::redirect_file_begin $log_file
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 sta::redirect_file_end
 set handle [open $log_file]
 set unmatched [regexp -all -line {not found|matches nothing|no objects} [read $handle]]

@@ -17,10 +17,16 @@ for file in final_slow.spef route_drc.rpt; do
     ln -sf "$(realpath "$flow/$file")" "$bad/$file"
 done
 
-if FLOW_DIR=$bad openroad -exit scripts/check_flow.tcl > "$bad/check_flow.log" 2>&1; then
+# and constraints that leave the outputs unconstrained and name a port that does not exist
+grep -v 'set_output_delay' constraints/func.sdc > "$bad/func.sdc"
+echo 'set_false_path -to [get_ports no_such_port]' >> "$bad/func.sdc"
+
+if FLOW_DIR=$bad SDC=$bad/func.sdc openroad -exit scripts/check_flow.tcl > "$bad/check_flow.log" 2>&1; then
     echo "check-flow-bad: the bad copy passed"
     exit 1
 fi
-grep -q '^FAIL flow:macros' "$bad/check_flow.log" || { echo "check-flow-bad: no macro failure reported"; exit 1; }
+for item in flow:macros flow:constrained flow:sdc; do
+    grep -q "^FAIL $item" "$bad/check_flow.log" || { echo "check-flow-bad: no failure of $item reported"; exit 1; }
+done
 grep '^FAIL' "$bad/check_flow.log"
 echo "check-flow-bad: the bad copy was rejected"

@@ -166,3 +166,13 @@ reason = "acknowledge of the handshake, cleared by the core reset that drives it
 scheme = "reset"
 from = ["u_core_reset.stage2", "u_ring_reset.stage2"]
 reason = "each handshake synchronizer is cleared by the reset of its driving domain, whose D is 0 when it releases; u_core_up_sync carries the core reset state into ring_clk with D tied to 1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_packet.request_write", "u_ring.u_packet.request_address", "u_ring.u_packet.request_data"]
+reason = "request fields held in ring_clk registers until the acknowledge returns; the core side takes them only when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.acknowledge_ok", "u_ring.u_registers.acknowledge_data"]
+reason = "response fields held in clk registers until the request drops; the ring side takes them only when its synchronized acknowledge rises"
