@@ -152,6 +152,8 @@ proc seat_output_registers {block macro} {
         lassign $register inst pin_x
         set width [expr {[[$inst getMaster] getWidth] / $dbu}]
         set x [expr {round(($pin_x - $width / 2) / $site_width) * $site_width}]
+        set x [expr {max($x, [$core xMin] / $dbu)}]
+        set x [expr {min($x, floor(([$core xMax] / $dbu - $width) / $site_width) * $site_width)}]
         set row 0
         while {[dict exists $row_ends $row] && [dict get $row_ends $row] > $x} {
             incr row

@@ -11,8 +11,10 @@ module apipe
   input  issue_t                           issue_lane0,
   input  issue_t                           issue_lane1,
   input  logic [THREADS-1:0][3:0][31:0]    read_data,
+  input  logic [THREADS-1:0][1:0]          read_replayed,
 
   input  logic [31:0]                      lres_data,
+  input  logic                             lres_replay,
 
   // stage contents for the issue bypass selection
   output logic [1:0]                       a1_valid,
@@ -47,6 +49,7 @@ module apipe
   output logic [2:0]                       mreq_sb_idx,
   output logic [31:0]                      mreq_wdata,
   output logic                             mreq_wdata_valid,
+  output logic                             mreq_dependent,
 
   // control transfers resolved here
   output logic                             resolve_valid,
@@ -74,6 +77,8 @@ module apipe
   logic [1:0][31:0]   read_rs1;
   logic [1:0][31:0]   read_rs2;
   logic [31:0]        load_result;
+  logic               load_replay;
+  logic [1:0]         replayed_rs1;
   logic [1:0][31:0]   result_last;
   logic [THREADS-1:0] kill_pending;
   logic [1:0]         lane_killed;
@@ -93,15 +98,18 @@ module apipe
     read_rs2[0]  <= read_data[0][1];
     read_rs1[1]  <= read_data[0][2];
     read_rs2[1]  <= read_data[0][3];
+    replayed_rs1 <= read_replayed[0];
     for (int thread = 1; thread < THREADS; thread++) begin
       if (issue_lane0.thread == 2'(thread)) begin
-        read_rs1[0] <= read_data[thread][0];
-        read_rs2[0] <= read_data[thread][1];
-        read_rs1[1] <= read_data[thread][2];
-        read_rs2[1] <= read_data[thread][3];
+        read_rs1[0]  <= read_data[thread][0];
+        read_rs2[0]  <= read_data[thread][1];
+        read_rs1[1]  <= read_data[thread][2];
+        read_rs2[1]  <= read_data[thread][3];
+        replayed_rs1 <= read_replayed[thread];
       end
     end
     load_result <= lres_data;
+    load_replay <= lres_replay;
   end
 
   always_comb begin
@@ -323,6 +331,17 @@ module apipe
     mreq_sb_idx      = lane[index].sb_index;
     mreq_wdata       = value_rs2[index];
     mreq_wdata_valid = lane[index].store_data_ready;
+  end
+
+  // an address read from a register that a replayed load wrote makes the access a dependent miss
+  always_comb begin
+    int index;
+    index = memory_lane ? 1 : 0;
+    case (lane[index].bypass_rs1)
+      BYPASS_REGISTER: mreq_dependent = replayed_rs1[index];
+      BYPASS_LOAD:     mreq_dependent = load_replay;
+      default:         mreq_dependent = 1'b0;
+    endcase
   end
 
 endmodule

@@ -78,6 +78,7 @@ module core
   logic [2:0]  mreq_sb_idx;
   logic [31:0] mreq_wdata;
   logic        mreq_wdata_valid;
+  logic        mreq_dependent;
   logic        sdata_valid;
   logic [2:0]  sdata_sb_idx;
   logic [31:0] sdata_data;
@@ -86,8 +87,10 @@ module core
   logic [8:0]  lres_seq;
   logic [4:0]  lres_rd;
   logic [31:0] lres_data;
+  logic [31:0] lres_bypass_data;
   logic        lres_to_ldb;
   logic [2:0]  lres_ldb_idx;
+  logic        lres_replay;
   logic        lmiss_valid;
   logic [1:0]  lmiss_thread;
   logic [8:0]  lmiss_seq;
@@ -105,6 +108,7 @@ module core
   logic        clean_busy;
   logic        pipe_idle;
   logic        cnt_load_miss;
+  logic [1:0]  cnt_miss_class;
 
   // debug interface
   logic [THREADS-1:0]       thr_halted;
@@ -150,6 +154,7 @@ module core
     .mreq_sb_idx      (mreq_sb_idx),
     .mreq_wdata       (mreq_wdata),
     .mreq_wdata_valid (mreq_wdata_valid),
+    .mreq_dependent   (mreq_dependent),
     .sdata_valid      (sdata_valid),
     .sdata_sb_idx     (sdata_sb_idx),
     .sdata_data       (sdata_data),
@@ -158,8 +163,10 @@ module core
     .lres_seq         (lres_seq),
     .lres_rd          (lres_rd),
     .lres_data        (lres_data),
+    .lres_bypass_data (lres_bypass_data),
     .lres_to_ldb      (lres_to_ldb),
     .lres_ldb_idx     (lres_ldb_idx),
+    .lres_replay      (lres_replay),
     .lmiss_valid      (lmiss_valid),
     .lmiss_thread     (lmiss_thread),
     .lmiss_seq        (lmiss_seq),
@@ -208,6 +215,7 @@ module core
     .mreq_sb_idx      (mreq_sb_idx),
     .mreq_wdata       (mreq_wdata),
     .mreq_wdata_valid (mreq_wdata_valid),
+    .mreq_dependent   (mreq_dependent),
     .sdata_valid      (sdata_valid),
     .sdata_sb_idx     (sdata_sb_idx),
     .sdata_data       (sdata_data),
@@ -216,8 +224,10 @@ module core
     .lres_seq         (lres_seq),
     .lres_rd          (lres_rd),
     .lres_data        (lres_data),
+    .lres_bypass_data (lres_bypass_data),
     .lres_to_ldb      (lres_to_ldb),
     .lres_ldb_idx     (lres_ldb_idx),
+    .lres_replay      (lres_replay),
     .lmiss_valid      (lmiss_valid),
     .lmiss_thread     (lmiss_thread),
     .lmiss_seq        (lmiss_seq),
@@ -235,6 +245,7 @@ module core
     .clean_busy       (clean_busy),
     .pipe_idle        (pipe_idle),
     .cnt_load_miss    (cnt_load_miss),
+    .cnt_miss_class   (cnt_miss_class),
     .bus_req_valid    (bus_req_valid),
     .bus_req_ready    (bus_req_ready),
     .bus_req_write    (bus_req_write),
@@ -266,6 +277,7 @@ module core
     .thr_running      (thr_running),
     .cnt_issued       (cnt_issued),
     .cnt_load_miss    (cnt_load_miss),
+    .cnt_miss_class   (cnt_miss_class),
     .thr_restart      (thr_restart),
     .thr_restart_pc   (thr_restart_pc),
     .thr_halt_req     (thr_halt_req),

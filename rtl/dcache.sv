@@ -16,6 +16,7 @@ module dcache
   input  logic [31:0] mreq_addr,
   input  logic [4:0]  mreq_rd,
   input  logic        mreq_to_ldb,
+  input  logic        mreq_dependent,
   input  logic [2:0]  mreq_ldb_idx,
   input  logic [2:0]  mreq_sb_idx,
   input  logic [31:0] mreq_wdata,
@@ -30,8 +31,10 @@ module dcache
   output logic [8:0]  lres_seq,
   output logic [4:0]  lres_rd,
   output logic [31:0] lres_data,
+  output logic [31:0] lres_bypass_data,
   output logic        lres_to_ldb,
   output logic [2:0]  lres_ldb_idx,
+  output logic        lres_replay,
 
   output logic        lmiss_valid,
   output logic [1:0]  lmiss_thread,
@@ -53,6 +56,7 @@ module dcache
   output logic        clean_busy,
   input  logic        pipe_idle,
   output logic        cnt_load_miss,
+  output logic [1:0]  cnt_miss_class,
 
   output logic        bus_req_valid,
   input  logic        bus_req_ready,
@@ -75,6 +79,10 @@ module dcache
   localparam logic [2:0] KIND_WRITE_BACK = 3'd2;
   localparam logic [2:0] KIND_FULL = 3'd3;
   localparam logic [2:0] KIND_UNCACHED = 3'd4;
+
+  localparam logic [1:0] CLASS_PRIMARY = 2'd0;
+  localparam logic [1:0] CLASS_SECONDARY = 2'd1;
+  localparam logic [1:0] CLASS_DEPENDENT = 2'd2;
 
   typedef enum logic [2:0] {
     STAGE_NONE,
@@ -195,6 +203,7 @@ module dcache
   logic [8:0]  retry_seq;
   logic [4:0]  retry_rd;
   logic        retry_to_ldb;
+  logic        retry_dependent;
   logic [2:0]  retry_ldb_idx;
   logic [1:0]  retry_size;
   logic        retry_unsigned;
@@ -261,6 +270,7 @@ module dcache
   logic [8:0]  a2_seq;
   logic [4:0]  a2_rd;
   logic        a2_to_ldb;
+  logic        a2_dependent;
   logic [2:0]  a2_ldb_idx;
   logic [1:0]  a2_size;
   logic        a2_unsigned;
@@ -276,6 +286,7 @@ module dcache
   logic [8:0]  a3_seq;
   logic [4:0]  a3_rd;
   logic        a3_to_ldb;
+  logic        a3_dependent;
   logic [2:0]  a3_ldb_idx;
   logic [1:0]  a3_size;
   logic        a3_unsigned;
@@ -349,6 +360,7 @@ module dcache
   logic [8:0]  port_seq;
   logic [4:0]  port_rd;
   logic        port_to_ldb;
+  logic        port_dependent;
   logic [2:0]  port_ldb_idx;
   logic [1:0]  port_size;
   logic        port_unsigned;
@@ -565,6 +577,7 @@ module dcache
       port_seq <= retry_seq;
       port_rd <= retry_rd;
       port_to_ldb <= retry_to_ldb;
+      port_dependent <= retry_dependent;
       port_ldb_idx <= retry_ldb_idx;
       port_size <= retry_size;
       port_unsigned <= retry_unsigned;
@@ -704,6 +717,7 @@ module dcache
       a2_seq <= mreq_seq;
       a2_rd <= mreq_rd;
       a2_to_ldb <= mreq_to_ldb;
+      a2_dependent <= mreq_dependent;
       a2_ldb_idx <= mreq_ldb_idx;
       a2_size <= mreq_size;
       a2_unsigned <= mreq_unsigned;
@@ -714,6 +728,7 @@ module dcache
       a2_seq <= port_seq;
       a2_rd <= port_rd;
       a2_to_ldb <= port_to_ldb;
+      a2_dependent <= port_dependent;
       a2_ldb_idx <= port_ldb_idx;
       a2_size <= port_size;
       a2_unsigned <= port_unsigned;
@@ -750,6 +765,7 @@ module dcache
     a3_seq <= a2_seq;
     a3_rd <= a2_rd;
     a3_to_ldb <= a2_to_ldb;
+    a3_dependent <= a2_dependent;
     a3_ldb_idx <= a2_ldb_idx;
     a3_size <= a2_size;
     a3_unsigned <= a2_unsigned;
@@ -879,6 +895,22 @@ module dcache
   assign mb_capture_valid = a3_kind == STAGE_CAPTURE;
   assign mb_capture_data = way_data[a3_way];
 
+  // miss class, decided at the first cache miss of a load
+  logic       miss_pending;
+  logic [1:0] miss_class;
+
+  assign miss_pending = |(mb_valid & ~mb_done);
+
+  always_comb begin
+    if (a3_dependent) begin
+      miss_class = CLASS_DEPENDENT;
+    end else if (joins_entry || miss_pending) begin
+      miss_class = CLASS_SECONDARY;
+    end else begin
+      miss_class = CLASS_PRIMARY;
+    end
+  end
+
   // results
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -893,10 +925,17 @@ module dcache
   end
 
   always_ff @(posedge clk) begin
+    cnt_miss_class <= miss_class;
+    lres_replay <= a3_counted;
+  end
+
+  always_ff @(posedge clk) begin
     lres_thread <= a3_thread;
     lres_seq <= a3_seq;
     lres_rd <= a3_rd;
     lres_data <= load_value;
+    // a second copy feeds only the E1 operand bypass, away from the register files' large load
+    lres_bypass_data <= load_value;
     lres_to_ldb <= a3_to_ldb;
     lres_ldb_idx <= a3_ldb_idx;
     lmiss_thread <= a3_thread;
@@ -1299,6 +1338,7 @@ module dcache
     .put_seq              (a3_seq),
     .put_rd               (a3_rd),
     .put_to_ldb           (a3_to_ldb),
+    .put_dependent        (a3_dependent),
     .put_ldb_idx          (a3_ldb_idx),
     .put_size             (a3_size),
     .put_unsigned         (a3_unsigned),
@@ -1330,6 +1370,7 @@ module dcache
     .retry_seq            (retry_seq),
     .retry_rd             (retry_rd),
     .retry_to_ldb         (retry_to_ldb),
+    .retry_dependent      (retry_dependent),
     .retry_ldb_idx        (retry_ldb_idx),
     .retry_size           (retry_size),
     .retry_unsigned       (retry_unsigned),

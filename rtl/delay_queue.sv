@@ -36,8 +36,10 @@ module delay_queue
   input  logic                             lres_to_ldb,
   input  logic [2:0]                       lres_ldb_idx,
   input  logic [31:0]                      lres_data,
+  input  logic                             lres_replay,
   output logic [THREADS-1:0][1:0]          head_ldb_ready,
   output logic [THREADS-1:0][1:0][31:0]    head_ldb_data,
+  output logic [THREADS-1:0][1:0]          head_ldb_replay,
   input  logic                             ldb_release,
   input  logic [1:0]                       ldb_release_thread,
   input  logic [2:0]                       ldb_release_index
@@ -128,12 +130,22 @@ module delay_queue
     .read_data     (read_lane1[63:32])
   );
 
-  // head buffers, filled from the macro outputs one cycle after each read
+  // rows read from the macros are registered at their pins, because the lane 0 macros stand far
+  // from the head buffers. That costs a cycle, so a row whose thread has nothing waiting in the
+  // macros goes to the head buffer through two registers instead, and still reaches E1 at t+4.
   queue_entry_t [THREADS-1:0][DEPTH-1:0] buffer_lane0;
   queue_entry_t [THREADS-1:0][DEPTH-1:0] buffer_lane1;
   logic [THREADS-1:0][1:0]               buffer_count;
   logic                                  arriving;
   logic [1:0]                            arriving_thread;
+  logic                                  landing;
+  logic [1:0]                            landing_thread;
+  queue_entry_t                          landing_lane0;
+  queue_entry_t                          landing_lane1;
+  logic [1:0]                            young;
+  logic [1:0][1:0]                       young_thread;
+  queue_entry_t [1:0]                    young_lane0;
+  queue_entry_t [1:0]                    young_lane1;
 
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
@@ -143,15 +155,32 @@ module delay_queue
     end
   end
 
-  // one macro read per cycle, round robin over threads with unread rows and head space
-  logic [1:0]         last_read;
-  logic [THREADS-1:0] read_wanted;
+  // rows of each thread in the head buffer or on their way to it
+  logic [THREADS-1:0][2:0] occupied;
+  logic [THREADS-1:0]      pop_mine;
 
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
-      logic [2:0] in_flight;
-      in_flight = 3'(buffer_count[thread]) + ((arriving && (arriving_thread == 2'(thread))) ? 3'd1 : 3'd0);
-      read_wanted[thread] = (unread[thread] != '0) && (in_flight < 3'(DEPTH)) && !clear[thread];
+      occupied[thread] = 3'(buffer_count[thread]) +
+                         3'(arriving && (arriving_thread == 2'(thread))) +
+                         3'(landing && (landing_thread == 2'(thread))) +
+                         3'(young[0] && (young_thread[0] == 2'(thread))) +
+                         3'(young[1] && (young_thread[1] == 2'(thread)));
+      pop_mine[thread] = pop && (pop_thread == 2'(thread));
+    end
+  end
+
+  // a read is launched for a thread that has room if its head row leaves in this cycle, so the
+  // macro pins see no E1 signal. The late pop only decides whether the read counts, and a read
+  // that does not count is repeated.
+  logic [1:0]         last_read;
+  logic [THREADS-1:0] read_wanted;
+  logic               read_taken;
+  logic               bypass;
+
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++) begin
+      read_wanted[thread] = (unread[thread] != '0) && (occupied[thread] <= 3'(DEPTH)) && !clear[thread];
     end
     sram_read   = 1'b0;
     read_thread = '0;
@@ -171,6 +200,19 @@ module delay_queue
     end
   end
 
+  always_comb begin
+    read_taken = 1'b0;
+    bypass     = 1'b0;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (sram_read && (read_thread == 2'(thread))) begin
+        read_taken = (occupied[thread] < 3'(DEPTH)) || pop_mine[thread];
+      end
+      if (row_write && (row_thread == 2'(thread))) begin
+        bypass = (unread[thread] == '0) && ((occupied[thread] < 3'(DEPTH)) || pop_mine[thread]);
+      end
+    end
+  end
+
   // pointers and counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,37 +221,49 @@ module delay_queue
       last_read       <= 2'(THREADS - 1);
       arriving        <= 1'b0;
       arriving_thread <= '0;
+      landing         <= 1'b0;
+      landing_thread  <= '0;
+      young           <= '0;
+      young_thread    <= '0;
       for (int thread = 0; thread < THREADS; thread++) begin
         write_pointer[thread] <= row_base(thread);
         read_pointer[thread]  <= row_base(thread);
       end
     end else begin
-      arriving        <= sram_read;
+      arriving        <= read_taken;
       arriving_thread <= read_thread;
-      if (sram_read) begin
+      landing         <= arriving;
+      landing_thread  <= arriving_thread;
+      young           <= {young[0], bypass};
+      young_thread    <= {young_thread[0], row_thread};
+      if (read_taken) begin
         last_read <= read_thread;
       end
       for (int thread = 0; thread < THREADS; thread++) begin
         logic reserve_here;
-        logic pop_here;
         logic write_here;
         logic read_here;
+        logic bypass_here;
+        logic [ROW_W-1:0] reserved;
         reserve_here = row_reserve && (row_reserve_thread == 2'(thread));
-        pop_here     = pop && (pop_thread == 2'(thread));
         write_here   = row_write && (row_thread == 2'(thread));
-        read_here    = sram_read && (read_thread == 2'(thread));
+        read_here    = read_taken && (read_thread == 2'(thread));
+        bypass_here  = bypass && (row_thread == 2'(thread));
+        // the pop comes late from the E1 thread pick, so it only selects between two sums
+        reserved     = used[thread] + ROW_W'(reserve_here);
         if (clear[thread]) begin
           used[thread]          <= '0;
           unread[thread]        <= '0;
           write_pointer[thread] <= row_base(thread);
           read_pointer[thread]  <= row_base(thread);
         end else begin
-          used[thread]   <= used[thread] + ROW_W'(reserve_here) - ROW_W'(pop_here);
-          unread[thread] <= unread[thread] + ROW_W'(write_here) - ROW_W'(read_here);
+          used[thread] <= pop_mine[thread] ? reserved - 1'b1 : reserved;
+          unread[thread] <= unread[thread] + ROW_W'(write_here && !bypass_here) - ROW_W'(read_here);
           if (write_here) begin
             write_pointer[thread] <= row_next(write_pointer[thread], thread);
           end
-          if (read_here) begin
+          // a row that bypasses is still written to the macros, and its read is skipped
+          if (read_here || bypass_here) begin
             read_pointer[thread] <= row_next(read_pointer[thread], thread);
           end
         end
@@ -217,20 +271,37 @@ module delay_queue
     end
   end
 
-  // head buffer shift and fill
+  // output registers of the macros, with nothing between the pins and them
+  always_ff @(posedge clk) begin
+    landing_lane0 <= read_lane0;
+    landing_lane1 <= read_lane1;
+  end
+
+  always_ff @(posedge clk) begin
+    young_lane0 <= {young_lane0[0], row_lane0};
+    young_lane1 <= {young_lane1[0], row_lane1};
+  end
+
+  // head buffer shift and fill, at most one row per thread and cycle
+  logic [THREADS-1:0] fill;
+  logic [THREADS-1:0] fill_young;
+
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++) begin
+      fill_young[thread] = young[1] && (young_thread[1] == 2'(thread));
+      fill[thread]       = fill_young[thread] || (landing && (landing_thread == 2'(thread)));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_count <= '0;
     end else begin
       for (int thread = 0; thread < THREADS; thread++) begin
-        logic pop_here;
-        logic fill_here;
-        pop_here  = pop && (pop_thread == 2'(thread));
-        fill_here = arriving && (arriving_thread == 2'(thread));
         if (clear[thread]) begin
           buffer_count[thread] <= '0;
         end else begin
-          buffer_count[thread] <= buffer_count[thread] - 2'(pop_here) + 2'(fill_here);
+          buffer_count[thread] <= buffer_count[thread] - 2'(pop_mine[thread]) + 2'(fill[thread]);
         end
       end
     end
@@ -238,17 +309,17 @@ module delay_queue
 
   always_ff @(posedge clk) begin
     for (int thread = 0; thread < THREADS; thread++) begin
-      logic       pop_here;
-      logic       fill_here;
-      logic [1:0] remaining;
-      pop_here  = pop && (pop_thread == 2'(thread));
-      fill_here = arriving && (arriving_thread == 2'(thread));
-      remaining = buffer_count[thread] - 2'(pop_here);
+      queue_entry_t arrival_lane0;
+      queue_entry_t arrival_lane1;
+      arrival_lane0 = fill_young[thread] ? young_lane0[1] : landing_lane0;
+      arrival_lane1 = fill_young[thread] ? young_lane1[1] : landing_lane1;
       for (int slot = 0; slot < DEPTH; slot++) begin
-        if (fill_here && (2'(slot) == remaining)) begin
-          buffer_lane0[thread][slot] <= read_lane0;
-          buffer_lane1[thread][slot] <= read_lane1;
-        end else if (pop_here && (slot + 1 < DEPTH)) begin
+        logic take;
+        take = fill[thread] && (pop_mine[thread] ? (buffer_count[thread] == 2'(slot + 1)) : (buffer_count[thread] == 2'(slot)));
+        if (take) begin
+          buffer_lane0[thread][slot] <= arrival_lane0;
+          buffer_lane1[thread][slot] <= arrival_lane1;
+        end else if (pop_mine[thread] && (slot + 1 < DEPTH)) begin
           buffer_lane0[thread][slot] <= buffer_lane0[thread][(slot + 1) % DEPTH];
           buffer_lane1[thread][slot] <= buffer_lane1[thread][(slot + 1) % DEPTH];
         end
@@ -260,6 +331,7 @@ module delay_queue
   logic [THREADS-1:0][LDB_ENTRIES-1:0]       ldb_busy;
   logic [THREADS-1:0][LDB_ENTRIES-1:0]       ldb_valid;
   logic [THREADS-1:0][LDB_ENTRIES-1:0][31:0] ldb_data;
+  logic [THREADS-1:0][LDB_ENTRIES-1:0]       ldb_replay;
 
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
@@ -281,6 +353,7 @@ module delay_queue
         entry = (index == 0) ? head_lane0[thread].rs_b[2:0] : head_lane1[thread].rs_b[2:0];
         head_ldb_ready[thread][index] = ldb_valid[thread][entry];
         head_ldb_data[thread][index]  = ldb_data[thread][entry];
+        head_ldb_replay[thread][index] = ldb_replay[thread][entry];
       end
     end
   end
@@ -314,7 +387,8 @@ module delay_queue
     for (int thread = 0; thread < THREADS; thread++) begin
       for (int entry = 0; entry < LDB_ENTRIES; entry++) begin
         if (lres_valid && lres_to_ldb && (lres_thread == 2'(thread)) && (lres_ldb_idx == 3'(entry))) begin
-          ldb_data[thread][entry] <= lres_data;
+          ldb_data[thread][entry]   <= lres_data;
+          ldb_replay[thread][entry] <= lres_replay;
         end
       end
     end

@@ -15,6 +15,7 @@ module epipe
   input  queue_entry_t [THREADS-1:0]       head_lane1,
   input  logic [THREADS-1:0][1:0]          head_ldb_ready,
   input  logic [THREADS-1:0][1:0][31:0]    head_ldb_data,
+  input  logic [THREADS-1:0][1:0]          head_ldb_replay,
   output logic                             pop,
   output logic [1:0]                       pop_thread,
   output logic                             ldb_release,
@@ -38,6 +39,7 @@ module epipe
   output logic [1:0][4:0]                  write_index,
   output logic [1:0][31:0]                 write_data,
   output logic [1:0][SEQ_W-1:0]            write_seq,
+  output logic [1:0]                       write_replay,
   output logic                             md_write_enable,
   output logic [1:0]                       md_write_thread,
   output logic [4:0]                       md_write_index,
@@ -57,7 +59,7 @@ module epipe
   output logic [SEQ_W-1:0]                 md_done_seq,
   output logic [4:0]                       md_done_rd,
 
-  // late branches, registered
+  // late branches, from E1 registers
   output logic                             resolve_valid,
   output logic [1:0]                       resolve_thread,
   output logic                             resolve_mispredict,
@@ -65,6 +67,7 @@ module epipe
 
   // slipped store data
   output logic                             sdata_valid,
+  output logic [1:0]                       sdata_thread,
   output logic [2:0]                       sdata_sb_idx,
   output logic [31:0]                      sdata_data
 );
@@ -241,6 +244,30 @@ module epipe
   logic [THREADS-1:0][1:0][31:0] thread_a;
   logic [THREADS-1:0][1:0][31:0] thread_b;
 
+  // the register file takes E1 results a cycle late, so the next row of the thread gets them here
+  logic [THREADS-1:0][1:0][1:0] written;
+  logic [THREADS-1:0][1:0][1:0] written_lane;
+
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++) begin
+      for (int index = 0; index < 2; index++) begin
+        logic [1:0][4:0] source;
+        source = (index == 0) ? {head_lane0[thread].rs_b, head_lane0[thread].rs_a} :
+                                {head_lane1[thread].rs_b, head_lane1[thread].rs_a};
+        for (int operand = 0; operand < 2; operand++) begin
+          written[thread][index][operand]      = 1'b0;
+          written_lane[thread][index][operand] = 1'b0;
+          for (int lane = 0; lane < 2; lane++) begin
+            if (write_enable[lane] && (write_thread[lane] == 2'(thread)) && (write_index[lane] == source[operand])) begin
+              written[thread][index][operand]      = 1'b1;
+              written_lane[thread][index][operand] = 1'(lane);
+            end
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
       queue_entry_t entry [2];
@@ -253,6 +280,8 @@ module epipe
           register_a = mul_result;
         end else if (fill_full[thread][entry[index].rs_a]) begin
           register_a = lres_data;
+        end else if (written[thread][index][0]) begin
+          register_a = write_data[written_lane[thread][index][0]];
         end else begin
           register_a = read_data[thread][2 * index];
         end
@@ -260,6 +289,8 @@ module epipe
           register_b = mul_result;
         end else if (fill_full[thread][entry[index].rs_b]) begin
           register_b = lres_data;
+        end else if (written[thread][index][1]) begin
+          register_b = write_data[written_lane[thread][index][1]];
         end else begin
           register_b = read_data[thread][2 * index + 1];
         end
@@ -282,22 +313,25 @@ module epipe
   // selected row
   queue_entry_t     row [2];
   logic [1:0][31:0] row_ldb;
+  logic [1:0]       row_ldb_replay;
   logic [1:0][31:0] operand_a;
   logic [1:0][31:0] operand_b;
 
   always_comb begin
-    row[0]    = head_lane0[0];
-    row[1]    = head_lane1[0];
-    row_ldb   = head_ldb_data[0];
-    operand_a = thread_a[0];
-    operand_b = thread_b[0];
+    row[0]         = head_lane0[0];
+    row[1]         = head_lane1[0];
+    row_ldb        = head_ldb_data[0];
+    row_ldb_replay = head_ldb_replay[0];
+    operand_a      = thread_a[0];
+    operand_b      = thread_b[0];
     for (int thread = 1; thread < THREADS; thread++) begin
       if (pick == 2'(thread)) begin
-        row[0]    = head_lane0[thread];
-        row[1]    = head_lane1[thread];
-        row_ldb   = head_ldb_data[thread];
-        operand_a = thread_a[thread];
-        operand_b = thread_b[thread];
+        row[0]         = head_lane0[thread];
+        row[1]         = head_lane1[thread];
+        row_ldb        = head_ldb_data[thread];
+        row_ldb_replay = head_ldb_replay[thread];
+        operand_a      = thread_a[thread];
+        operand_b      = thread_b[thread];
       end
     end
   end
@@ -325,7 +359,6 @@ module epipe
 
   // two ALU lanes
   logic [1:0][31:0] result;
-  logic [1:0]       taken;
   logic [1:0]       lane_valid;
 
   always_comb begin
@@ -335,52 +368,68 @@ module epipe
         QUEUE_LDB:   result[index] = row_ldb[index];
         default:     result[index] = alu_result(operand_a[index], operand_b[index], row[index].func);
       endcase
-      taken[index]      = branch_taken(operand_a[index], operand_b[index], row[index].func[2:0]);
       lane_valid[index] = picked && row[index].valid;
     end
   end
 
-  // register writes and completions
-  always_comb begin
+  // register writes and completions leave E1 through registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= '0;
+      done_valid   <= '0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        logic writes;
+        writes = (row[index].kind == QUEUE_ALU) || (row[index].kind == QUEUE_WRITE) || (row[index].kind == QUEUE_LDB);
+        write_enable[index] <= lane_valid[index] && writes && (row[index].rd != 5'd0);
+        done_valid[index]   <= lane_valid[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
       logic writes;
       logic reads;
       writes = (row[index].kind == QUEUE_ALU) || (row[index].kind == QUEUE_WRITE) || (row[index].kind == QUEUE_LDB);
       reads  = (row[index].kind == QUEUE_ALU) || (row[index].kind == QUEUE_BRANCH) || (row[index].kind == QUEUE_MULDIV);
 
-      write_enable[index] = lane_valid[index] && writes && (row[index].rd != 5'd0);
-      write_thread[index] = pick;
-      write_index[index]  = row[index].rd;
-      write_data[index]   = result[index];
-      write_seq[index]    = row[index].seq;
+      write_thread[index] <= pick;
+      write_index[index]  <= row[index].rd;
+      write_data[index]   <= result[index];
+      write_seq[index]    <= row[index].seq;
+      write_replay[index] <= (row[index].kind == QUEUE_LDB) && row_ldb_replay[index];
 
-      done_valid[index]  = lane_valid[index];
-      done_thread[index] = pick;
-      done_seq[index]    = row[index].seq;
-      done_rd[index]     = writes ? row[index].rd : 5'd0;
-      done_window[index] = writes || (row[index].kind == QUEUE_BRANCH);
-      done_rs_a[index]   = reads ? row[index].rs_a : 5'd0;
-      done_rs_b[index]   = (reads || (row[index].kind == QUEUE_STORE)) ? row[index].rs_b : 5'd0;
+      done_thread[index] <= pick;
+      done_seq[index]    <= row[index].seq;
+      done_rd[index]     <= writes ? row[index].rd : 5'd0;
+      done_window[index] <= writes || (row[index].kind == QUEUE_BRANCH);
+      done_rs_a[index]   <= reads ? row[index].rs_a : 5'd0;
+      done_rs_b[index]   <= (reads || (row[index].kind == QUEUE_STORE)) ? row[index].rs_b : 5'd0;
     end
   end
 
   // load data buffer release, store data, multiply and divide start
+  logic        store_valid;
+  logic [2:0]  store_index;
+  logic [31:0] store_data;
+
   always_comb begin
     ldb_release        = 1'b0;
     ldb_release_thread = pick;
     ldb_release_index  = row[0].rs_b[2:0];
-    sdata_valid        = 1'b0;
-    sdata_sb_idx       = row[0].rd[2:0];
-    sdata_data         = operand_b[0];
+    store_valid        = 1'b0;
+    store_index        = row[0].rd[2:0];
+    store_data         = operand_b[0];
     for (int index = 0; index < 2; index++) begin
       if (lane_valid[index] && (row[index].kind == QUEUE_LDB)) begin
         ldb_release       = 1'b1;
         ldb_release_index = row[index].rs_b[2:0];
       end
       if (lane_valid[index] && (row[index].kind == QUEUE_STORE)) begin
-        sdata_valid  = 1'b1;
-        sdata_sb_idx = row[index].rd[2:0];
-        sdata_data   = operand_b[index];
+        store_valid = 1'b1;
+        store_index = row[index].rd[2:0];
+        store_data  = operand_b[index];
       end
     end
     mul_start = lane_valid[0] && (row[0].kind == QUEUE_MULDIV) && !row[0].func[2];
@@ -389,6 +438,21 @@ module epipe
     md_a      = operand_a[0];
     md_b      = operand_b[0];
     md_tag    = {pick, row[0].rd, row[0].seq};
+  end
+
+  // store data crosses to the store buffer in the next cycle, off the E1 path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sdata_valid <= 1'b0;
+    end else begin
+      sdata_valid <= store_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sdata_thread <= pick;
+    sdata_sb_idx <= store_index;
+    sdata_data   <= store_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -409,24 +473,37 @@ module epipe
     end
   end
 
-  // late branch resolution, registered before it reaches issue and the redirect port
+  // late branches compare their registered operands in the next cycle, which keeps the
+  // comparator off the E1 path and gives issue the outcome in the same cycle as before
+  logic        branch_lane;
+  logic        branch_valid;
+  logic [1:0]  branch_thread;
+  logic [31:0] branch_a;
+  logic [31:0] branch_b;
+  logic [3:0]  branch_func;
+  logic [31:0] branch_target;
+
+  assign branch_lane = row[1].valid && (row[1].kind == QUEUE_BRANCH);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      resolve_valid      <= 1'b0;
-      resolve_thread     <= '0;
-      resolve_mispredict <= 1'b0;
-      resolve_next_pc    <= '0;
+      branch_valid <= 1'b0;
     end else begin
-      resolve_valid <= 1'b0;
-      for (int index = 0; index < 2; index++) begin
-        if (lane_valid[index] && (row[index].kind == QUEUE_BRANCH)) begin
-          resolve_valid      <= 1'b1;
-          resolve_thread     <= pick;
-          resolve_mispredict <= taken[index] != row[index].func[3];
-          resolve_next_pc    <= row[index].value;
-        end
-      end
+      branch_valid <= (lane_valid[0] && (row[0].kind == QUEUE_BRANCH)) || (lane_valid[1] && (row[1].kind == QUEUE_BRANCH));
     end
   end
+
+  always_ff @(posedge clk) begin
+    branch_thread <= pick;
+    branch_a      <= operand_a[branch_lane];
+    branch_b      <= operand_b[branch_lane];
+    branch_func   <= row[branch_lane].func;
+    branch_target <= row[branch_lane].value;
+  end
+
+  assign resolve_valid      = branch_valid;
+  assign resolve_thread     = branch_thread;
+  assign resolve_mispredict = branch_taken(branch_a, branch_b, branch_func[2:0]) != branch_func[3];
+  assign resolve_next_pc    = branch_target;
 
 endmodule

@@ -16,6 +16,7 @@ module mem_wait_slots #(
   input  logic [8:0]  put_seq,
   input  logic [4:0]  put_rd,
   input  logic        put_to_ldb,
+  input  logic        put_dependent,
   input  logic [2:0]  put_ldb_idx,
   input  logic [1:0]  put_size,
   input  logic        put_unsigned,
@@ -51,6 +52,7 @@ module mem_wait_slots #(
   output logic [8:0]  retry_seq,
   output logic [4:0]  retry_rd,
   output logic        retry_to_ldb,
+  output logic        retry_dependent,
   output logic [2:0]  retry_ldb_idx,
   output logic [1:0]  retry_size,
   output logic        retry_unsigned,
@@ -89,6 +91,7 @@ module mem_wait_slots #(
   logic [7:0][8:0]  seq;
   logic [7:0][4:0]  rd;
   logic [7:0]       to_ldb;
+  logic [7:0]       dependent;
   logic [7:0][2:0]  ldb_idx;
   logic [7:0][1:0]  size;
   logic [7:0]       is_unsigned;
@@ -175,6 +178,7 @@ module mem_wait_slots #(
   assign retry_seq = seq[retry_slot];
   assign retry_rd = rd[retry_slot];
   assign retry_to_ldb = to_ldb[retry_slot];
+  assign retry_dependent = dependent[retry_slot];
   assign retry_ldb_idx = ldb_idx[retry_slot];
   assign retry_size = size[retry_slot];
   assign retry_unsigned = is_unsigned[retry_slot];
@@ -267,6 +271,7 @@ module mem_wait_slots #(
         seq[i] <= put_seq;
         rd[i] <= put_rd;
         to_ldb[i] <= put_to_ldb;
+        dependent[i] <= put_dependent;
         ldb_idx[i] <= put_ldb_idx;
         size[i] <= put_size;
         is_unsigned[i] <= put_unsigned;

@@ -34,6 +34,7 @@ module pipeline
   output logic [2:0]                mreq_sb_idx,
   output logic [31:0]               mreq_wdata,
   output logic                      mreq_wdata_valid,
+  output logic                      mreq_dependent,
   output logic                      sdata_valid,
   output logic [2:0]                sdata_sb_idx,
   output logic [31:0]               sdata_data,
@@ -42,8 +43,10 @@ module pipeline
   input  logic [SEQ_W-1:0]          lres_seq,
   input  logic [4:0]                lres_rd,
   input  logic [31:0]               lres_data,
+  input  logic [31:0]               lres_bypass_data,
   input  logic                      lres_to_ldb,
   input  logic [2:0]                lres_ldb_idx,
+  input  logic                      lres_replay,
   input  logic                      lmiss_valid,
   input  logic [1:0]                lmiss_thread,
   input  logic [SEQ_W-1:0]          lmiss_seq,
@@ -132,6 +135,7 @@ module pipeline
   queue_entry_t [THREADS-1:0]      head_lane1;
   logic [THREADS-1:0][1:0]         head_ldb_ready;
   logic [THREADS-1:0][1:0][31:0]   head_ldb_data;
+  logic [THREADS-1:0][1:0]         head_ldb_replay;
   logic                            pop;
   logic [1:0]                      pop_thread;
   logic                            ldb_release;
@@ -144,6 +148,8 @@ module pipeline
   logic [1:0][4:0]                 e_write_index;
   logic [1:0][31:0]                e_write_data;
   logic [1:0][SEQ_W-1:0]           e_write_seq;
+  logic [1:0]                      sdata_thread;
+  logic [1:0]                      e_write_replay;
   logic                            md_write_enable;
   logic [1:0]                      md_write_thread;
   logic [4:0]                      md_write_index;
@@ -167,6 +173,7 @@ module pipeline
 
   // register files
   logic [THREADS-1:0][3:0][31:0]   issue_read_data;
+  logic [THREADS-1:0][1:0]         issue_read_replayed;
 
   issue #(.THREADS(THREADS)) u_issue (
     .clk                   (clk),
@@ -261,7 +268,9 @@ module pipeline
     .issue_lane0          (issue_lane0),
     .issue_lane1          (issue_lane1),
     .read_data            (issue_read_data),
+    .read_replayed        (issue_read_replayed),
     .lres_data            (lres_data),
+    .lres_replay          (lres_replay),
     .a1_valid             (a1_valid),
     .a1_write             (a1_write),
     .a1_thread            (a1_thread),
@@ -288,6 +297,7 @@ module pipeline
     .mreq_sb_idx          (mreq_sb_idx),
     .mreq_wdata           (mreq_wdata),
     .mreq_wdata_valid     (mreq_wdata_valid),
+    .mreq_dependent       (mreq_dependent),
     .resolve_valid        (a1_resolve_valid),
     .resolve_thread       (a1_resolve_thread),
     .resolve_mispredict   (a1_resolve_mispredict),
@@ -331,8 +341,10 @@ module pipeline
     .lres_to_ldb         (lres_to_ldb),
     .lres_ldb_idx        (lres_ldb_idx),
     .lres_data           (lres_data),
+    .lres_replay         (lres_replay),
     .head_ldb_ready      (head_ldb_ready),
     .head_ldb_data       (head_ldb_data),
+    .head_ldb_replay     (head_ldb_replay),
     .ldb_release         (ldb_release),
     .ldb_release_thread  (ldb_release_thread),
     .ldb_release_index   (ldb_release_index)
@@ -348,6 +360,7 @@ module pipeline
     .head_lane1         (head_lane1),
     .head_ldb_ready     (head_ldb_ready),
     .head_ldb_data      (head_ldb_data),
+    .head_ldb_replay    (head_ldb_replay),
     .pop                (pop),
     .pop_thread         (pop_thread),
     .ldb_release        (ldb_release),
@@ -359,12 +372,13 @@ module pipeline
     .owner_load         (owner_load),
     .load_accept        (load_accept),
     .lres_rd            (lres_rd),
-    .lres_data          (lres_data),
+    .lres_data          (lres_bypass_data),
     .write_enable       (e_write_enable),
     .write_thread       (e_write_thread),
     .write_index        (e_write_index),
     .write_data         (e_write_data),
     .write_seq          (e_write_seq),
+    .write_replay       (e_write_replay),
     .md_write_enable    (md_write_enable),
     .md_write_thread    (md_write_thread),
     .md_write_index     (md_write_index),
@@ -386,16 +400,14 @@ module pipeline
     .resolve_mispredict (e1_resolve_mispredict),
     .resolve_next_pc    (e1_resolve_next_pc),
     .sdata_valid        (sdata_valid),
+    .sdata_thread       (sdata_thread),
     .sdata_sb_idx       (sdata_sb_idx),
     .sdata_data         (sdata_data)
   );
 
   // debug access to a halted thread's registers, through its first issue read port
   logic        debug_active;
-  logic        debug_write;
   logic [1:0]  debug_thread;
-  logic [4:0]  debug_index;
-  logic [31:0] debug_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,10 +421,7 @@ module pipeline
 
   always_ff @(posedge clk) begin
     if (dbg_reg_req) begin
-      debug_write  <= dbg_reg_write;
       debug_thread <= dbg_reg_thread;
-      debug_index  <= dbg_reg_idx;
-      debug_data   <= dbg_reg_wdata;
     end
     if (debug_active) begin
       dbg_reg_rdata <= issue_read_data[0][0];
@@ -428,13 +437,27 @@ module pipeline
   for (genvar thread = 0; thread < THREADS; thread++) begin : g_regfile
     logic [7:0][4:0]        read_index;
     logic [7:0][31:0]       read_data;
+    logic [7:0]             read_replayed;
     logic [5:0]             write_enable;
     logic [5:0][4:0]        write_index;
     logic [5:0][31:0]       write_data;
     logic [5:0][SEQ_W-1:0]  write_seq;
+    logic [5:0]             write_replay;
     logic                   debug_here;
+    logic                   debug_write;
+    logic [4:0]             debug_index;
+    logic [31:0]            debug_data;
 
     assign debug_here = debug_active && (debug_thread == 2'(thread));
+
+    // each register file takes its own copy of the debug write, which reaches all its registers
+    always_ff @(posedge clk) begin
+      if (dbg_reg_req) begin
+        debug_write <= dbg_reg_write;
+        debug_index <= dbg_reg_idx;
+        debug_data  <= dbg_reg_wdata;
+      end
+    end
 
     always_comb begin
       read_index[3:0] = issue_read_index[thread];
@@ -446,6 +469,7 @@ module pipeline
 
     assign issue_read_data[thread] = read_data[3:0];
     assign e_read_data[thread]     = read_data[7:4];
+    assign issue_read_replayed[thread] = {read_replayed[2], read_replayed[0]};
 
     always_comb begin
       for (int lane = 0; lane < 2; lane++) begin
@@ -453,35 +477,41 @@ module pipeline
         write_index[lane]      = a_write_index[lane];
         write_data[lane]       = a_write_data[lane];
         write_seq[lane]        = a_write_seq[lane];
+        write_replay[lane]     = 1'b0;
         write_enable[2 + lane] = e_write_enable[lane] && (e_write_thread[lane] == 2'(thread));
         write_index[2 + lane]  = e_write_index[lane];
         write_data[2 + lane]   = e_write_data[lane];
         write_seq[2 + lane]    = e_write_seq[lane];
+        write_replay[2 + lane] = e_write_replay[lane];
       end
       write_enable[4] = load_accept[thread] && (lres_rd != 5'd0);
       write_index[4]  = lres_rd;
       write_data[4]   = lres_data;
       write_seq[4]    = lres_seq;
+      write_replay[4] = lres_replay;
       write_enable[5] = md_write_enable && (md_write_thread == 2'(thread));
       write_index[5]  = md_write_index;
       write_data[5]   = md_write_data;
       write_seq[5]    = md_write_seq;
+      write_replay[5] = 1'b0;
     end
 
     regfile u_regfile (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .read_index   (read_index),
-      .read_data    (read_data),
-      .write_enable (write_enable),
-      .write_index  (write_index),
-      .write_data   (write_data),
-      .write_seq    (write_seq),
-      .live         (live[thread]),
-      .debug_write  (debug_here && debug_write),
-      .debug_index  (debug_index),
-      .debug_data   (debug_data)
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .read_index    (read_index),
+      .read_data     (read_data),
+      .read_replayed (read_replayed),
+      .write_enable  (write_enable),
+      .write_index   (write_index),
+      .write_data    (write_data),
+      .write_seq     (write_seq),
+      .write_replay  (write_replay),
+      .live          (live[thread]),
+      .debug_write   (debug_here && debug_write),
+      .debug_index   (debug_index),
+      .debug_data    (debug_data)
     );
   end
 
@@ -500,7 +530,7 @@ module pipeline
           count_next = count_next + 8'((row_lane0.valid && (row_lane0.kind == QUEUE_STORE)) ||
                                        (row_lane1.valid && (row_lane1.kind == QUEUE_STORE)));
         end
-        if (sdata_valid && (pop_thread == 2'(thread))) begin
+        if (sdata_valid && (sdata_thread == 2'(thread))) begin
           count_next = count_next - 1'b1;
         end
         store_data_owed[thread] <= thread_clear[thread] ? 8'd0 : count_next;

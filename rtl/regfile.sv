@@ -10,11 +10,13 @@ module regfile
 
   input  logic [READS-1:0][4:0]        read_index,
   output logic [READS-1:0][31:0]       read_data,
+  output logic [READS-1:0]             read_replayed,
 
   input  logic [WRITES-1:0]            write_enable,
   input  logic [WRITES-1:0][4:0]       write_index,
   input  logic [WRITES-1:0][31:0]      write_data,
   input  logic [WRITES-1:0][SEQ_W-1:0] write_seq,
+  input  logic [WRITES-1:0]            write_replay,
 
   input  logic [31:1]                  live,
 
@@ -26,14 +28,17 @@ module regfile
   logic [31:0]            registers [1:31];
   logic [31:1][SEQ_W-1:0] last_seq;
   logic [31:1]            last_valid;
+  logic [31:1]            replayed;
 
   // read ports
   always_comb begin
     for (int port = 0; port < READS; port++) begin
-      read_data[port] = '0;
+      read_data[port]     = '0;
+      read_replayed[port] = 1'b0;
       for (int index = 1; index < 32; index++) begin
         if (read_index[port] == 5'(index)) begin
-          read_data[port] = registers[index];
+          read_data[port]     = registers[index];
+          read_replayed[port] = replayed[index];
         end
       end
     end
@@ -73,16 +78,20 @@ module regfile
   logic [31:1]            applied;
   logic [31:1][31:0]      applied_data;
   logic [31:1][SEQ_W-1:0] applied_seq;
+  logic [31:1]            applied_replay;
 
   always_comb begin
     for (int index = 1; index < 32; index++) begin
       logic [WRITES-1:0] hit;
-      applied[index]      = 1'b0;
-      applied_data[index] = write_data[0];
-      applied_seq[index]  = write_seq[0];
+      applied[index]        = 1'b0;
+      applied_data[index]   = write_data[0];
+      applied_seq[index]    = write_seq[0];
+      applied_replay[index] = 1'b0;
       for (int port = 0; port < WRITES; port++) begin
         hit[port] = write_enable[port] && (write_index[port] == 5'(index));
       end
+      // only the youngest write can pass the gate if any does, so the data follows the youngest
+      // write alone and the gate compare only decides the enable
       for (int port = 0; port < WRITES; port++) begin
         logic beaten;
         beaten = 1'b0;
@@ -91,27 +100,31 @@ module regfile
             beaten = 1'b1;
           end
         end
-        if (hit[port] && !beaten && passes_gate[port]) begin
-          applied[index]      = 1'b1;
-          applied_data[index] = write_data[port];
-          applied_seq[index]  = write_seq[port];
+        if (hit[port] && !beaten) begin
+          applied[index]        = passes_gate[port];
+          applied_data[index]   = write_data[port];
+          applied_seq[index]    = write_seq[port];
+          applied_replay[index] = write_replay[port];
         end
       end
     end
   end
 
-  // bookkeeping of the gating
+  // bookkeeping of the gating, and whether the value came from a replayed load
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_seq   <= '0;
       last_valid <= '0;
+      replayed   <= '0;
     end else begin
       for (int index = 1; index < 32; index++) begin
         if (debug_write && (debug_index == 5'(index))) begin
           last_valid[index] <= 1'b0;
+          replayed[index]   <= 1'b0;
         end else if (applied[index]) begin
           last_seq[index]   <= applied_seq[index];
           last_valid[index] <= 1'b1;
+          replayed[index]   <= applied_replay[index];
         end else if (!live[index]) begin
           last_valid[index] <= 1'b0;
         end

@@ -18,6 +18,7 @@ module ring_registers #(
   input  logic [THREADS-1:0]        thr_running,
   input  logic [THREADS-1:0][1:0]   cnt_issued,
   input  logic                      cnt_load_miss,
+  input  logic [1:0]                cnt_miss_class,
   output logic [THREADS-1:0]        thr_restart,
   output logic [31:0]               thr_restart_pc,
   output logic [THREADS-1:0]        thr_halt_req,
@@ -43,15 +44,20 @@ module ring_registers #(
   logic [31:0]              cycles;
   logic [THREADS-1:0][31:0] issued;
   logic [31:0]              load_misses;
+  logic [2:0][31:0]         class_misses;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycles      <= '0;
-      issued      <= '0;
-      load_misses <= '0;
+      cycles       <= '0;
+      issued       <= '0;
+      load_misses  <= '0;
+      class_misses <= '0;
     end else begin
       cycles      <= cycles + 32'(|thr_running);
       load_misses <= load_misses + 32'(cnt_load_miss);
+      for (int c = 0; c < 3; c++) begin
+        class_misses[c] <= class_misses[c] + 32'(cnt_load_miss && (cnt_miss_class == 2'(c)));
+      end
       for (int t = 0; t < THREADS; t++) begin
         issued[t] <= issued[t] + 32'(cnt_issued[t]);
       end
@@ -99,6 +105,7 @@ module ring_registers #(
   logic       is_cycles;
   logic       is_issued;
   logic       is_misses;
+  logic       is_class;
   logic       is_cache;
 
   assign thread        = command_address[1:0];
@@ -115,6 +122,7 @@ module ring_registers #(
   assign is_cycles   = (command_address == 8'h30);
   assign is_issued   = (command_address[7:2] == 6'h0C) && issued_valid;
   assign is_misses   = (command_address == 8'h38);
+  assign is_class    = (command_address[7:2] == 6'h0E) && (command_address[1:0] != 2'd0);
   assign is_cache    = (command_address == 8'h40);
 
   // read data and completion of everything but REG_DATA
@@ -140,6 +148,12 @@ module ring_registers #(
       read_data = issued_count[issued_thread];
     end else if (is_misses) begin
       read_data = load_misses;
+    end else if (is_class) begin
+      case (command_address[1:0])
+        2'd1:    read_data = class_misses[0];
+        2'd2:    read_data = class_misses[1];
+        default: read_data = class_misses[2];
+      endcase
     end else if (is_cache) begin
       read_data[0] = clean_busy;
     end else begin
