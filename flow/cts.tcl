@@ -11,14 +11,26 @@ proc late_arrival {pin} {
     return $late
 }
 
-# the clock net one tree level above a net
-proc parent_net {net} {
+# the output pin that drives a net, or NULL where a port drives it
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set input [[$iterm getInst] findITerm A]
-            if {$input ne "NULL"} {
-                return [$input getNet]
-            }
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# the clock net one tree level above a net
+proc parent_net {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    foreach pin {A CLK} {
+        set input [[$driver getInst] findITerm $pin]
+        if {$input ne "NULL"} {
+            return [$input getNet]
         }
     }
     return NULL
@@ -36,12 +48,14 @@ foreach memory $memories {
 read_db $flow_dir/place.odb
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
-source $kit/rc/setRC.tcl
-if {[info exists ::env(ESTIMATES_HOOK)]} {
-    source $::env(ESTIMATES_HOOK)
-}
+source flow/wire_values.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# port buffers
+# every switching port gets a buffer of its own, so that no port net also feeds logic inside
+buffer_ports -inputs -outputs
+detailed_placement
 
 # data macros off the tree
 # the data macros are hung back on the tree below, in the branch of their own output registers
@@ -90,10 +104,10 @@ foreach macro $data_macros {
 
     set name [string map {. _} [$macro getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $data_clock_buffer] "${name}_clock_buffer"]
-    set net [odb::dbNet_create $block "${name}_clock"]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    [$macro findITerm A_CLK] connect $net
+    set clock_net [odb::dbNet_create $block "${name}_clock"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm X] connect $clock_net
+    [$macro findITerm A_CLK] connect $clock_net
     lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
     set box [$macro getBBox]
     set gap [expr {round($halo * $dbu)}]
@@ -101,27 +115,41 @@ foreach macro $data_macros {
     $buffer setLocation $pin_x $y
     $buffer setPlacementStatus PLACED
 
-    # climb from the leaf net of the register nearest the clock pin until the macro clock is early enough
-    set nearest [lindex [lsort -integer -index 1 [lmap register $registers {
-        lassign [$register getLocation] x y
-        list $register [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    }]] 0 0]
-    set source [[$nearest findITerm CLK] getNet]
-    while {1} {
-        [$buffer findITerm A] connect $source
-        set macro_arrival [late_arrival [get_pins [$macro getName]/A_CLK]]
-        set parent [parent_net $source]
-        if {$macro_arrival <= $target || $parent eq "NULL"} break
-        [$buffer findITerm A] disconnect
-        set source $parent
+    # climb the output registers' branch one level at a time, trying at each level the net whose
+    # driver is nearest the clock pin among those below the kit's limit of 8 loads. The leaf nets are
+    # full and a level is worth about half a nanosecond, so the lead comes out at 0.4 to 0.6 ns.
+    set level [lsort -unique [lmap register $registers {[$register findITerm CLK] getNet}]]
+    set source NULL
+    while {$source eq "NULL" && [llength $level]} {
+        set candidates {}
+        foreach net $level {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [$net getITermCount] > 8} continue
+            lassign [$driver getAvgXY] found x y
+            lappend candidates [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        }
+        if {[llength $candidates]} {
+            set net [lindex [lsort -integer -index 1 $candidates] 0 0]
+            [$buffer findITerm A] connect $net
+            set macro_arrival [late_arrival [get_pins [$macro getName]/A_CLK]]
+            if {$macro_arrival <= $target} {
+                set source $net
+                break
+            }
+            [$buffer findITerm A] disconnect
+        }
+        set level [lsort -unique [lsearch -inline -all -not [lmap net $level {parent_net $net}] NULL]]
     }
+    if {$source eq "NULL"} {
+        error "cts: no level of the tree clocks [$macro getName] $data_clock_lead ns early"
+    }
+
     puts $taps [format "%s registers %d at %.3f ns, macro clock %.3f ns from %s, lead %.3f ns" \
         [$macro getName] [llength $registers] $register_arrival $macro_arrival [$source getName] \
         [expr {$register_arrival - $macro_arrival}]]
 }
 close $taps
 detailed_placement
-puts [exec cat $flow_dir/cts_data_macros.rpt]
 
 # port budgets from the built tree
 set ::clock_tree_built 1
@@ -131,7 +159,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # timing repair
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
 repair_timing -setup
 # the hold margin covers the data and address inputs of the memories, whose hold times in the slow
 # corner are close to a nanosecond

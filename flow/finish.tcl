@@ -14,6 +14,7 @@ read_db $flow_dir/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+source flow/wire_values.tcl
 
 # final database, layout and netlist
 # the database and DEF are written ahead of extraction, which drops the router's patches

@@ -15,24 +15,25 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-source $kit/rc/setRC.tcl
-if {[info exists ::env(ESTIMATES_HOOK)]} {
-    source $::env(ESTIMATES_HOOK)
-}
+source flow/wire_values.tcl
 
 # global route
-# lower capacity on Metal2 and Metal3 keeps pin access free beside the cells, which halves the
-# time of detailed routing on this kit
+# Metal2 and Metal3 keep a share of their tracks for pin access. The larger shares that shorten
+# detailed routing on this kit (0.65 and 0.5) left the long east-west nets detoured round 55,000
+# crowded gcell edges, which cost 1.2 ns at global route, while detailed routing takes minutes here.
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -congestion_iterations 100 -congestion_report_file $flow_dir/congestion.rpt
 
 # timing repair on global routes
+# long nets get repeaters whatever their slack, since a weak driver on 1.5 mm of wire passed
+# every limit and still cost 1.7 ns once extracted. The setup margin covers the slow corner's
+# capacitance, which sign-off takes 12% over these estimates.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
+repair_timing -setup -setup_margin 0.20
 repair_timing -hold -hold_margin 0.10
 global_route -start_incremental
 detailed_placement

@@ -14,10 +14,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-source $kit/rc/setRC.tcl
-if {[info exists ::env(ESTIMATES_HOOK)]} {
-    source $::env(ESTIMATES_HOOK)
-}
+source flow/wire_values.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # fill
