@@ -53,8 +53,13 @@ check-floorplan: $(FLOW_DIR)/place.odb
 check-floorplan-bad: $(FLOW_DIR)/place.odb
 	scripts/floorplan_bad_input.sh $(FLOW_DIR)/place.def $(CI_DIR)/floorplan_bad
 
-layout-image: $(FLOW_DIR)/place.odb
+layout-image: $(FLOW_DIR)/final.gds
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/place.def IMAGE=$(FLOW_DIR)/place.png openroad -exit scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$(FLOW_DIR)/final.png openroad -exit scripts/layout_image.tcl
+
+# the README's picture, committed with the run that made it
+doc/layout.png: $(FLOW_DIR)/final.gds
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$@ WIDTH=900 openroad -exit scripts/layout_image.tcl
 
 # the flow's own end checks: constraints, macros, supplies, routing and slack against signoff/pending
 check-flow: $(FLOW_DIR)/final.gds
