@@ -58,6 +58,7 @@ module epipe
   output logic [1:0]                       md_done_thread,
   output logic [SEQ_W-1:0]                 md_done_seq,
   output logic [4:0]                       md_done_rd,
+  output logic [THREADS-1:0]               md_idle,
 
   // late branches, from E1 registers
   output logic                             resolve_valid,
@@ -470,6 +471,33 @@ module epipe
           end
         end
       end
+    end
+  end
+
+  // multiply and divide operations in flight per thread, x0 included, so that a restart can wait for them
+  logic [THREADS-1:0][2:0] md_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      md_flight <= '0;
+    end else begin
+      for (int thread = 0; thread < THREADS; thread++) begin
+        logic started;
+        logic finished;
+        started  = (mul_start || div_start) && (pick == 2'(thread));
+        finished = md_done_valid && (md_done_thread == 2'(thread));
+        if (started && !finished) begin
+          md_flight[thread] <= md_flight[thread] + 3'd1;
+        end else if (finished && !started) begin
+          md_flight[thread] <= md_flight[thread] - 3'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++) begin
+      md_idle[thread] = md_flight[thread] == 3'd0;
     end
   end
 

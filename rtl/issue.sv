@@ -40,7 +40,7 @@ module issue
 
   // queue rows and load data buffers
   input  logic [THREADS-1:0]               queue_available,
-  input  logic [THREADS-1:0]               queue_empty,
+  input  logic [THREADS-1:0]               drained,
   input  logic [THREADS-1:0]               ldb_available,
   input  logic [THREADS-1:0][2:0]          ldb_index,
   output logic                             row_reserve,
@@ -94,6 +94,7 @@ module issue
   // register files
   output logic [THREADS-1:0][3:0][4:0]     read_index,
   output logic [THREADS-1:0][31:1]         live,
+  output logic [THREADS-1:0][31:1]         live_start,
   output logic [THREADS-1:0][31:1]         fill_pending,
   output logic [THREADS-1:0][31:1]         owner_load,
 
@@ -298,7 +299,7 @@ module issue
       .error_halt            (err_halt[thread]),
       .restart               (thr_restart[thread]),
       .restart_pc            (thr_restart_pc),
-      .queue_empty           (queue_empty[thread]),
+      .drained               (drained[thread]),
       .halt_request          (thr_halt_req[thread]),
       .redirect_sent         (redirect_sent[thread]),
       .redirect_request      (redirect_request[thread]),
@@ -311,6 +312,7 @@ module issue
       .running               (thr_running[thread]),
       .flushing              (flushing[thread]),
       .live                  (live[thread]),
+      .live_start            (live_start[thread]),
       .fill_pending          (fill_pending[thread]),
       .owner_load            (owner_load[thread])
     );

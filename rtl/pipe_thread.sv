@@ -90,7 +90,7 @@ module pipe_thread
   input  logic                   error_halt,
   input  logic                   restart,
   input  logic [31:0]            restart_pc,
-  input  logic                   queue_empty,
+  input  logic                   drained,
   input  logic                   halt_request,
   input  logic                   redirect_sent,
   output logic                   redirect_request,
@@ -107,6 +107,7 @@ module pipe_thread
 
   // scoreboard views
   output logic [31:1]            live,
+  output logic [31:1]            live_start,
   output logic [31:1]            fill_pending,
   output logic [31:1]            owner_load
 );
@@ -418,7 +419,7 @@ module pipe_thread
   logic [31:0] restart_target;
 
 
-  assign clear    = (restart || restart_waiting) && (state == STATE_HALTED) && queue_empty;
+  assign clear    = (restart || restart_waiting) && (state == STATE_HALTED) && drained;
   assign flush = mispredict || clear || (state == STATE_HALTED) || (state == STATE_BOOT);
 
   assign redirect_request = mispredict || clear || (boot && !boot_requested && (state == STATE_BOOT));
@@ -578,11 +579,13 @@ module pipe_thread
       fill         <= '0;
       reader_valid <= '0;
       reader_seq   <= '0;
+      live_start   <= '0;
     end else if (clear) begin
       owner_kind   <= '0;
       owner_done   <= '1;
       fill         <= '0;
       reader_valid <= '0;
+      live_start   <= '0;
     end else begin
       for (int index = 1; index < 32; index++) begin
         logic       issue_write;
@@ -652,6 +655,10 @@ module pipe_thread
         end else if (completes) begin
           owner_done[index] <= 1'b1;
         end
+
+        // a direct load starts a new run of live writers even when it takes over from the
+        // previous load in the cycle of that load's result, so live never drops in between
+        live_start[index] <= issue_write && (write_kind != OWNER_ALU) && (write_fill || !live[index]);
 
         if (issue_write && write_fill) begin
           fill[index] <= 1'b1;

@@ -86,6 +86,8 @@ module pipeline
   logic [THREADS-1:0]              load_accept;
   logic [THREADS-1:0]              queue_available;
   logic [THREADS-1:0]              queue_empty;
+  logic [THREADS-1:0]              md_idle;
+  logic [THREADS-1:0]              drained;
   logic [THREADS-1:0]              flushing;
   logic [THREADS-1:0]              ldb_available;
   logic [THREADS-1:0][2:0]         ldb_index;
@@ -97,6 +99,7 @@ module pipeline
   logic [THREADS-1:0]              thread_clear;
   logic [THREADS-1:0][3:0][4:0]    issue_read_index;
   logic [THREADS-1:0][31:1]        live;
+  logic [THREADS-1:0][31:1]        live_start;
   logic [THREADS-1:0][31:1]        fill_pending;
   logic [THREADS-1:0][31:1]        owner_load;
 
@@ -203,7 +206,7 @@ module pipeline
     .lres_to_ldb           (lres_to_ldb),
     .load_accept           (load_accept),
     .queue_available       (queue_available),
-    .queue_empty           (queue_empty),
+    .drained               (drained),
     .ldb_available         (ldb_available),
     .ldb_index             (ldb_index),
     .row_reserve           (row_reserve),
@@ -249,6 +252,7 @@ module pipeline
     .issue_lane1           (issue_lane1),
     .read_index            (issue_read_index),
     .live                  (live),
+    .live_start            (live_start),
     .fill_pending          (fill_pending),
     .owner_load            (owner_load),
     .thr_halted            (thr_halted),
@@ -350,6 +354,9 @@ module pipeline
     .ldb_release_index   (ldb_release_index)
   );
 
+  // a restart also waits for the multiplier and divider, which the queue no longer sees
+  assign drained = queue_empty & md_idle;
+
   epipe #(.THREADS(THREADS)) u_epipe (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -395,6 +402,7 @@ module pipeline
     .md_done_thread     (md_done_thread),
     .md_done_seq        (md_done_seq),
     .md_done_rd         (md_done_rd),
+    .md_idle            (md_idle),
     .resolve_valid      (e1_resolve_valid),
     .resolve_thread     (e1_resolve_thread),
     .resolve_mispredict (e1_resolve_mispredict),
@@ -509,6 +517,7 @@ module pipeline
       .write_seq     (write_seq),
       .write_replay  (write_replay),
       .live          (live[thread]),
+      .live_start    (live_start[thread]),
       .debug_write   (debug_here && debug_write),
       .debug_index   (debug_index),
       .debug_data    (debug_data)

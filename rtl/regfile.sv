@@ -19,6 +19,7 @@ module regfile
   input  logic [WRITES-1:0]            write_replay,
 
   input  logic [31:1]                  live,
+  input  logic [31:1]                  live_start,
 
   input  logic                         debug_write,
   input  logic [4:0]                   debug_index,
@@ -110,7 +111,9 @@ module regfile
     end
   end
 
-  // bookkeeping of the gating, and whether the value came from a replayed load
+  // bookkeeping of the gating, and whether the value came from a replayed load.
+  // the last-applied number is dropped at the end of the first cycle of a new live run unless a
+  // write lands then, because a number kept from before the run can leave the window while live stays set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_seq   <= '0;
@@ -125,7 +128,7 @@ module regfile
           last_seq[index]   <= applied_seq[index];
           last_valid[index] <= 1'b1;
           replayed[index]   <= applied_replay[index];
-        end else if (!live[index]) begin
+        end else if (!live[index] || live_start[index]) begin
           last_valid[index] <= 1'b0;
         end
       end
