@@ -74,6 +74,7 @@ module bus_model (
   int unsigned writeback_beats_refused = 0;
   int unsigned stretched = 0;
   int unsigned refused_in_reset = 0;
+  int unsigned failed_transfers = 0;
   int unsigned most_reads = 0;
   longint last_request = 0;
   longint first_error = -1;
@@ -279,6 +280,8 @@ module bus_model (
       if (bus_resp_valid && bus_resp_ready) begin
         if (bus_resp_error && first_error < 0)
           first_error = cycle;
+        if (bus_resp_error && bus_resp_last)
+          failed_transfers++;
         retire(pending[presented]);
         pending.delete(presented);
         presented = -1;

@@ -20,6 +20,9 @@ module core_tb;
   localparam logic [7:0] CYCLES = 8'h30;
   localparam logic [7:0] ISSUED = 8'h31;
   localparam logic [7:0] LOAD_MISSES = 8'h38;
+  localparam logic [7:0] PRIMARY_MISSES = 8'h39;
+  localparam logic [7:0] SECONDARY_MISSES = 8'h3a;
+  localparam logic [7:0] DEPENDENT_MISSES = 8'h3b;
   localparam logic [7:0] CACHE_CTRL = 8'h40;
   localparam logic [31:0] ID_VALUE = 32'h4c56_4b01;
 
@@ -183,12 +186,49 @@ module core_tb;
       check::fail("ports: redirect_valid asserted in reset");
   end
 
+  // boot sequence, with cycle 1 the first cycle after the clk reset ends
+  localparam int BOOT_REDIRECT = 260;
+  localparam int BOOT_END = BOOT_REDIRECT + THREADS + 1;
+  int boot_cycle = 0;
+  int unsigned boots_checked = 0;
+
+  function automatic void check_boot_cycle(int number);
+    logic [THREADS-1:0] ready_expected;
+    bit redirect_expected = number >= BOOT_REDIRECT && number < BOOT_REDIRECT + THREADS;
+    for (int thread = 0; thread < THREADS; thread++)
+      ready_expected[thread] = number >= BOOT_REDIRECT + thread + 2;
+    if (bus_resp_ready !== (number >= 2))
+      check::fail($sformatf("boot: bus_resp_ready %b in cycle %0d after the clk reset", bus_resp_ready, number));
+    if (bus_req_valid !== 1'b0)
+      check::fail($sformatf("boot: bus request in cycle %0d after the clk reset", number));
+    if (fetch_ready !== ready_expected)
+      check::fail($sformatf("boot: fetch_ready %b in cycle %0d after the clk reset, expected %b", fetch_ready, number, ready_expected));
+    if (redirect_valid !== redirect_expected)
+      check::fail($sformatf("boot: redirect_valid %b in cycle %0d after the clk reset", redirect_valid, number));
+    else if (redirect_expected && (redirect_thread !== 2'(number - BOOT_REDIRECT) ||
+                                   redirect_pc !== programs::boot_pc(number - BOOT_REDIRECT)))
+      check::fail($sformatf("boot: redirect of thread %0d to %h in cycle %0d", redirect_thread, redirect_pc, number));
+  endfunction
+
+  always @(posedge clk) begin
+    if (core_release[1] !== 1'b1) begin
+      boot_cycle = 0;
+    end else if (boot_cycle < BOOT_END) begin
+      boot_cycle++;
+      check_boot_cycle(boot_cycle);
+      if (boot_cycle == BOOT_END)
+        boots_checked++;
+    end
+  end
+
   memory_image image;
   ref_model reference [THREADS];
   bit exact_counts = 1;
   bit [31:0] skip [THREADS];
 
   task automatic finish();
+    check::truth("no boot sequence was checked", boots_checked > 0);
+    $display("boot sequence checked cycle by cycle after %0d clk resets", boots_checked);
     $display("checks passed %0d, failed %0d, %0d cycles, %0d ring accesses of which %0d not done",
              check::passes, check::failures, cycle, ring.accesses, ring.not_done);
     if (check::failures == 0)
@@ -381,12 +421,28 @@ module core_tb;
     say("ISSUED of both threads against the reference instruction counts");
   endtask
 
+  // load misses in all, then primary, secondary and dependent ones
+  task automatic read_misses(output logic [31:0] counts [4]);
+    read(LOAD_MISSES, counts[0]);
+    read(PRIMARY_MISSES, counts[1]);
+    read(SECONDARY_MISSES, counts[2]);
+    read(DEPENDENT_MISSES, counts[3]);
+  endtask
+
+  task automatic check_miss_classes();
+    logic [31:0] counts [4];
+    read_misses(counts);
+    check::equal("LOAD_MISSES against the sum of its classes", counts[1] + counts[2] + counts[3], counts[0]);
+    say($sformatf("%0d load misses: %0d primary, %0d secondary, %0d dependent", counts[0], counts[1], counts[2], counts[3]));
+  endtask
+
   task automatic finish_threads(bit compare_pc = 1);
     wait_halted('1, 2000);
     for (int thread = 0; thread < THREADS; thread++)
       check_thread(thread, compare_pc);
     if (exact_counts)
       check_issued();
+    check_miss_classes();
     clean();
     check_memory();
     check_device();
@@ -402,6 +458,9 @@ module core_tb;
     logic [31:0] value;
     real ipc;
     real per_load;
+    real rate;
+    logic [31:0] counts_before [4];
+    logic [31:0] counts_after [4];
     int loads = 0;
     int instructions = 0;
 
@@ -420,6 +479,10 @@ module core_tb;
       p.org(programs::CHAIN_CODE + 32'hc00 + 32'h400 * block);
       programs::alu_block(p, block % 2 ? 160 : 32, block >= 2);
     end
+    p.org(programs::ADDRESS_CODE);
+    programs::address_block(p, 16);
+    p.org(programs::ADDRESS_CODE + 32'h800);
+    programs::address_block(p, 48);
     prepare(100000);
     power_up();
     identify();
@@ -440,11 +503,18 @@ module core_tb;
                  misses * 100 >= loads * 3 && misses * 100 <= loads * 8);
 
     // a warming pass, then two chain lengths, so that restart and halt cancel out
+    read_misses(counts_before);
     for (int segment = 0; segment < 3; segment++) begin
       restart(0, programs::CHAIN_CODE + 32'h400 * segment);
       wait_halted(1, 100);
       read(CYCLES, marks[segment]);
+      if (segment == 0)
+        read_misses(counts_after);
     end
+    check::equal("misses of the cold chain", counts_after[0] - counts_before[0], programs::CHAIN_NODES);
+    check::equal("primary misses of the cold chain", counts_after[1] - counts_before[1], 1);
+    check::equal("secondary misses of the cold chain", counts_after[2] - counts_before[2], 0);
+    check::equal("dependent misses of the cold chain", counts_after[3] - counts_before[3], programs::CHAIN_NODES - 1);
     read_register(0, 5, value);
     check::equal("chain end x5", value, programs::CHAIN_BASE);
     per_load = real'((marks[2] - marks[1]) - (marks[1] - marks[0])) / 64.0;
@@ -453,26 +523,35 @@ module core_tb;
     check::truth($sformatf("load hit %.2f cycles, more than 4", per_load), per_load <= 4.0);
 
     // one thread alone issues two independent instructions a cycle, and a dependent one each cycle
-    for (int dependent = 0; dependent < 2; dependent++) begin
-      logic [31:0] start;
-      logic [31:0] short_end;
-      logic [31:0] long_end;
-      real rate;
-      read(CYCLES, start);
-      restart(0, programs::CHAIN_CODE + 32'hc00 + 32'h800 * dependent);
-      wait_halted(1, 100);
-      read(CYCLES, short_end);
-      restart(0, programs::CHAIN_CODE + 32'h1000 + 32'h800 * dependent);
-      wait_halted(1, 100);
-      read(CYCLES, long_end);
-      rate = real'((long_end - short_end) - (short_end - start)) / 128.0;
-      $display("%s ALU instructions of one thread: %.2f cycles each", dependent ? "dependent" : "independent", rate);
-      if (dependent)
-        check::truth($sformatf("dependent ALU operations take %.2f cycles each", rate), rate <= 1.05);
-      else
-        check::truth($sformatf("independent ALU pairs take %.2f cycles per instruction", rate), rate <= 0.55);
-    end
-    say("sustained two-thread workload, dependent load-hit chain, single-thread issue rates");
+    issue_rate(programs::CHAIN_CODE + 32'hc00, programs::CHAIN_CODE + 32'h1000, 128, rate);
+    $display("independent ALU instructions of one thread: %.2f cycles each", rate);
+    check::truth($sformatf("independent ALU pairs take %.2f cycles per instruction", rate), rate <= 0.55);
+    issue_rate(programs::CHAIN_CODE + 32'h1400, programs::CHAIN_CODE + 32'h1800, 128, rate);
+    $display("dependent ALU instructions of one thread: %.2f cycles each", rate);
+    check::truth($sformatf("dependent ALU operations take %.2f cycles each", rate), rate <= 1.05);
+
+    // the pointer's slipped reader has executed, so its writes stay in the A-pipe and each load issues
+    // in the cycle after the ALU operation that it depends on
+    issue_rate(programs::ADDRESS_CODE, programs::ADDRESS_CODE + 32'h800, 128, rate);
+    $display("pairs with a load addressed by the previous pair: %.2f cycles per instruction", rate);
+    check::truth($sformatf("pairs with a load addressed by the previous pair take %.2f cycles per instruction", rate),
+                 rate <= 0.55);
+    say("sustained two-thread workload, dependent load-hit chain and its miss classes, single-thread issue rates");
+  endtask
+
+  // cycles per instruction of the long block beyond the short one, so that restart and halt cancel out
+  task automatic issue_rate(logic [31:0] short_code, logic [31:0] long_code, int extra, output real rate);
+    logic [31:0] start;
+    logic [31:0] short_end;
+    logic [31:0] long_end;
+    read(CYCLES, start);
+    restart(0, short_code);
+    wait_halted(1, 100);
+    read(CYCLES, short_end);
+    restart(0, long_code);
+    wait_halted(1, 100);
+    read(CYCLES, long_end);
+    rate = real'((long_end - short_end) - (short_end - start)) / real'(extra);
   endtask
 
   task automatic wait_for_traffic(int fills);
@@ -625,7 +704,7 @@ module core_tb;
     end
     finish_threads();
     say("DR-2: cold-array sum with every load slipping its write, then the same on cached lines");
-    say("DR-3: slli and a dependent add in one row, multiply and divide with slipped and ready readers, load-ALU-ALU chains");
+    say("DR-3: slli and a dependent add in one row, multiply and divide with slipped and ready readers on both threads, load-ALU-ALU chains");
     say("DR-4: store with slipped data and a load of its word one cycle later, on a present and on a missing line");
   endtask
 
@@ -777,6 +856,14 @@ module core_tb;
   task automatic run_bus_error();
     program_builder p;
     logic [31:0] recovery [THREADS];
+    logic [31:0] late_code = programs::boot_pc(0) + 32'h5000;
+    logic [31:0] after_code = programs::boot_pc(0) + 32'h5400;
+    logic [31:0] waiting_code = programs::boot_pc(0) + 32'h5800;
+    logic [31:0] lone_code = programs::boot_pc(1) + 32'h5000;
+    logic [31:0] quiet_line = programs::data_base(0) + 32'h3e00;
+    logic [31:0] waiting_region = programs::data_base(0) + 32'h5000;
+    int unsigned failed;
+    int unsigned fills;
 
     exact_counts = 0;
     bus.error_base = programs::ERROR_BASE;
@@ -792,6 +879,18 @@ module core_tb;
       p.org(recovery[thread]);
       programs::recovery(p, thread);
     end
+    p.org(late_code);
+    programs::late_divides(p, programs::ERROR_BASE + 32'h100, programs::LATE_DIVIDES);
+    p.org(after_code);
+    programs::after_divides(p, quiet_line, 4 + programs::LATE_DIVIDES);
+    p.org(waiting_code);
+    programs::waiting_loads(p, waiting_region, 7);
+    p.org(lone_code);
+    programs::lone_error(p, programs::ERROR_BASE + 32'h200);
+    bus.stretch[quiet_line] = 200;
+    bus.stretch[programs::ERROR_BASE + 32'h200] = 400;
+    for (int index = 0; index < 7; index++)
+      bus.stretch[waiting_region + 32'h40 * index] = 600;
     prepare(100000);
     skip[0][30] = 1;
     skip[1][5] = 1;
@@ -826,27 +925,69 @@ module core_tb;
     wait_halted(1, 100);
     check_thread(0, 0);
     say("uncached read answered with bus_resp_error halts its thread with cause 6");
+
+    // the restart is held until the queue has started the last divide, whose result then arrives
+    // after a younger write to its register and must be dropped
+    failed = bus.failed_transfers;
+    restart(0, late_code);
+    ring.write(PC, after_code);
+    while (bus.failed_transfers == failed)
+      @(posedge clk);
+    fills = bus.fills;
+    ring.write(CTRL, 1);
+    while (bus.fills == fills)
+      @(posedge clk);
+    reference[0].restart(late_code);
+    reference[0].run(100);
+    reference[0].restart(after_code);
+    reference[0].run(100);
+    skip[0] = ~(32'h1 << (4 + programs::LATE_DIVIDES) | 32'h1 << 21);
+    wait_halted(1, 100);
+    check_thread(0, 1);
+    say("divide left running by a bus error halt and a restart: its late result loses to a younger write");
+
+    // thread 1 fails alone while thread 0 holds every other wait slot
+    ring.write(PC, waiting_code);
+    restart(1, lone_code);
+    ring.write(CTRL, 1);
+    reference[0].restart(waiting_code);
+    reference[0].run(100);
+    reference[1].restart(lone_code);
+    reference[1].run(100);
+    skip[0] = ~(32'h7f << 11 | 32'h1 << 20);
+    skip[1] = '1;
+    wait_halted('1, 100);
+    check_thread(0, 1);
+    check_thread(1, 0);
+    say("a failed fill of thread 1 leaves the seven loads of thread 0 waiting beside it");
   endtask
 
   task automatic run_memory_order();
     program_builder p;
-    logic [31:0] recent;
+    logic [31:0] recent [] = '{32'h1f00, 32'h12e0, 32'h0520, 32'h1860};
     p = builder(0);
     programs::store_wait(p, programs::data_base(0) + 32'h200);
     p = builder(1);
+    foreach (recent[index]) begin
+      recent[index] += programs::data_base(1);
+      programs::least_recent(p, recent[index]);
+    end
     programs::victim(p, programs::data_base(1) + 32'h1000, 5);
     prepare(100000);
     power_up();
     identify();
     wait_halted('1, 2000);
-    recent = programs::data_base(1) + 32'h1f00;
-    check::truth("the line touched last was evicted", !(recent inside {bus.written_back}));
-    check::truth("the least recently used line was not evicted", (recent + 32'h2000) inside {bus.written_back});
+    foreach (recent[index]) begin
+      check::truth($sformatf("line %h, touched last in its set, was evicted", recent[index]),
+                   !(recent[index] inside {bus.written_back}));
+      check::truth($sformatf("line %h, least recently used in its set, was not evicted", recent[index] + 32'h2000),
+                   (recent[index] + 32'h2000) inside {bus.written_back});
+    end
     finish_threads();
     say("second review case 2: byte store then word load of one word, and three lines of one set behind a store waiting on a divide");
     say("second review case 4: dirty victim refetched 0 to 4 instructions after its eviction, and a store to it while it is replaced");
     say("DR-11 and DR-12: two and three misses to one set between hits, a load miss followed by a store to its word");
-    say("least recently used replacement, seen in the order of write-backs");
+    say("least recently used replacement in four sets, seen in the write-backs");
   endtask
 
   task automatic run_fence();

@@ -15,6 +15,7 @@ package programs;
   localparam int CHAIN_NODES = 8;
   localparam logic [31:0] CHAIN_BASE = 32'h0002_2100;
   localparam logic [31:0] CHAIN_CODE = 32'h0000_7000;
+  localparam logic [31:0] ADDRESS_CODE = 32'h0000_9000;
   localparam int FENCE_ROUNDS = 8;
 
   function automatic logic [31:0] boot_pc(int thread);
@@ -105,6 +106,25 @@ package programs;
         p.put(addi(5, 5, 1));
       else
         p.put(addi(10 + index % 8, 10 + index % 8, 1));
+    p.put(ebreak());
+  endfunction
+
+  // full pairs with a load addressed by the previous pair's ALU result, in a register that has just
+  // had a slipped reader
+  localparam int POINTER = 25;
+
+  function automatic void address_block(program_builder p, int iterations);
+    p.li(POINTER, CHAIN_BASE);
+    p.put(lw(POINTER, POINTER, 0));
+    p.put(add(24, POINTER, 0));
+    p.nops(16);
+    align(p);
+    for (int index = 0; index < iterations; index++) begin
+      p.put(xori(POINTER, POINTER, 8));
+      p.put(addi(26, 26, 1));
+      p.put(lw(11 + index % 8, POINTER, 0));
+      p.put(addi(27, 27, 1));
+    end
     p.put(ebreak());
   endfunction
 
@@ -201,10 +221,26 @@ package programs;
     p.put(add(7, 7, 5));
     p.put(addi(11, 11, -1));
     loop_back(p, 11, 0, top);
+
+    // multiply and divide with slipped readers, into registers that the other thread's slipped
+    // instructions still use
+    p.li(1, 6);
+    p.li(2, 7);
+    p.li(4, 3);
+    p.li(12, 100);
+    p.put(mul(5, 1, 2));
+    p.put(add(8, 5, 4));
+    p.put(div(9, 12, 2));
+    p.put(add(13, 9, 4));
+    p.put(rem(25, 12, 2));
+    p.put(sub(15, 25, 4));
+    for (int rd = 16; rd < 32; rd++)
+      p.put(mul(rd, 1, 2));
     p.put(ebreak());
   endfunction
 
   function automatic void slip_second(program_builder p, logic [31:0] cold, logic [31:0] hot, logic [31:0] cold_store, logic [31:0] cold_data);
+    logic [31:0] top;
     p.li(1, 6);
     p.li(2, 7);
     p.li(4, 3);
@@ -289,6 +325,17 @@ package programs;
       p.nops(40);
       p.put(add(25, 25, 5));
     end
+
+    // by now the other thread has multiplied into x16 to x31, and none of that may hold these rows
+    p.li(29, 150);
+    top = p.here;
+    p.put(addi(29, 29, -1));
+    loop_back(p, 29, 0, top);
+    p.li(28, cold_data + 32'h600);
+    p.put(lw(30, 28, 0));
+    for (int rd = 16; rd < 32; rd++)
+      if (rd != 30)
+        p.put(add(rd, rd, 30));
     p.put(ebreak());
   endfunction
 
@@ -450,6 +497,42 @@ package programs;
     p.put(ebreak());
   endfunction
 
+  // a failing fill halts the thread while divides wait for the divider
+  localparam int LATE_DIVIDES = 12;
+
+  function automatic void late_divides(program_builder p, logic [31:0] failing_line, int count);
+    p.li(10, failing_line);
+    p.li(1, 1000);
+    p.li(2, 7);
+    p.put(lw(3, 10, 0));
+    for (int index = 0; index < count; index++)
+      p.put(div(5 + index, 1, 2));
+    p.put(ebreak());
+  endfunction
+
+  // restarted while the last divide still runs: its register gets a fill and then a younger write
+  function automatic void after_divides(program_builder p, logic [31:0] cold_line, int rd);
+    p.li(21, cold_line);
+    p.put(lw(rd, 21, 0));
+    p.put(addi(rd, 0, 77));
+    p.put(ebreak());
+  endfunction
+
+  // one load whose fill fails, and loads of the other thread waiting in the remaining slots
+  function automatic void lone_error(program_builder p, logic [31:0] failing_line);
+    p.li(10, failing_line);
+    p.put(lw(4, 10, 4));
+    p.put(ebreak());
+  endfunction
+
+  function automatic void waiting_loads(program_builder p, logic [31:0] region, int count);
+    p.li(10, region);
+    for (int index = 0; index < count; index++)
+      p.put(lw(11 + index, 10, 32'h40 * index));
+    p.put(add(20, 11, 12));
+    p.put(ebreak());
+  endfunction
+
   // sets S, S + 0x2000 and S + 0x4000 share one set of the cache
   function automatic void store_wait(program_builder p, logic [31:0] base);
     logic [31:0] x_line = base;
@@ -521,7 +604,8 @@ package programs;
     p.li(1, 32'h600d);
     p.put(sw(1, 10, 0));
     p.put(sw(1, 11, 0));
-    p.nops(200);
+    p.put(fence());
+    p.nops(8);
     p.put(lw(2, 10, 4));
     p.nops(8);
     p.put(lw(3, 12, 0));
@@ -530,7 +614,6 @@ package programs;
 
   // a dirty victim refetched right after eviction, and a store to it while it is replaced
   function automatic void victim(program_builder p, logic [31:0] base, int variants);
-    least_recent(p, base + 32'h0f00);
     p.li(3, 32'h3333_0000);
     p.li(7, 32'h7777_0000);
     p.li(13, 0);
