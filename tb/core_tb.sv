@@ -667,7 +667,13 @@ module core_tb;
     finish_threads();
   endtask
 
-  // sequence numbers that wrap while a write is outstanding, then the slip cases
+  // thread 0 takes gaps 252 and 253, thread 1 takes 254 and 255
+  function automatic int wrap_gap(int round, int thread);
+    return 252 + 2 * thread + round;
+  endfunction
+
+  // sequence numbers that wrap while a write is outstanding, the slip cases, then writes at the
+  // far end of the window
   task automatic run_hazards();
     program_builder p;
     logic [31:0] stretched = programs::data_base(0) + 32'h600;
@@ -675,6 +681,7 @@ module core_tb;
     logic [31:0] array = programs::data_base(0) + 32'h2000;
     logic [31:0] base = programs::data_base(1);
     logic [31:0] second [THREADS];
+    logic [31:0] wrap_code [2][THREADS];
 
     p = builder(0);
     programs::sequence_first(p, stretched, held);
@@ -688,6 +695,15 @@ module core_tb;
     second[1] = programs::boot_pc(1) + 32'h2000;
     p.org(second[1]);
     programs::slip_second(p, base + 32'h2000, base + 32'h2800, base + 32'h2900, base + 32'h2a00);
+    for (int round = 0; round < 2; round++)
+      for (int thread = 0; thread < THREADS; thread++) begin
+        logic [31:0] line = programs::data_base(thread) + 32'h6000 + 32'h100 * round;
+        wrap_code[round][thread] = programs::boot_pc(thread) + 32'h5000 + 32'h800 * round;
+        p = builder(thread);
+        p.org(wrap_code[round][thread]);
+        programs::wrap_case(p, line, wrap_gap(round, thread));
+        bus.stretch[line] = 1000;
+      end
     bus.stretch[stretched] = 250;
     prepare(100000);
     power_up();
@@ -706,6 +722,20 @@ module core_tb;
     say("DR-2: cold-array sum with every load slipping its write, then the same on cached lines");
     say("DR-3: slli and a dependent add in one row, multiply and divide with slipped and ready readers on both threads, load-ALU-ALU chains");
     say("DR-4: store with slipped data and a load of its word one cycle later, on a present and on a missing line");
+
+    // gaps 252 to 255 between a held fill and the slipped write that must beat it
+    for (int round = 0; round < 2; round++) begin
+      for (int thread = 0; thread < THREADS; thread++) begin
+        restart(thread, wrap_code[round][thread]);
+        reference[thread].restart(wrap_code[round][thread]);
+        reference[thread].run(100000);
+        skip[thread] = ~(32'h1 << 24 | 32'h1 << 20 | 32'h3f << 9);
+      end
+      finish_threads();
+      say($sformatf("fill held 1000 cycles, then %0d and %0d instructions to the slipped write of x24",
+                    wrap_gap(round, 0), wrap_gap(round, 1)));
+    end
+    check::equal("stretched fills", bus.stretched, 5);
   endtask
 
   // precise halts, halt request, restarts, register writes over the ring, ring forwarding
@@ -858,6 +888,7 @@ module core_tb;
     logic [31:0] recovery [THREADS];
     logic [31:0] late_code = programs::boot_pc(0) + 32'h5000;
     logic [31:0] after_code = programs::boot_pc(0) + 32'h5400;
+    logic [31:0] plain_code = programs::boot_pc(0) + 32'h5600;
     logic [31:0] waiting_code = programs::boot_pc(0) + 32'h5800;
     logic [31:0] lone_code = programs::boot_pc(1) + 32'h5000;
     logic [31:0] quiet_line = programs::data_base(0) + 32'h3e00;
@@ -883,6 +914,8 @@ module core_tb;
     programs::late_divides(p, programs::ERROR_BASE + 32'h100, programs::LATE_DIVIDES);
     p.org(after_code);
     programs::after_divides(p, quiet_line, 4 + programs::LATE_DIVIDES);
+    p.org(plain_code);
+    programs::plain_after_divides(p, 4 + programs::LATE_DIVIDES);
     p.org(waiting_code);
     programs::waiting_loads(p, waiting_region, 7);
     p.org(lone_code);
@@ -926,8 +959,8 @@ module core_tb;
     check_thread(0, 0);
     say("uncached read answered with bus_resp_error halts its thread with cause 6");
 
-    // the restart is held until the queue has started the last divide, whose result then arrives
-    // after a younger write to its register and must be dropped
+    // restarted with divides still queued, then a fill and a younger write to the last divide's
+    // register; a divide result arriving after the restart must lose at the write gate
     failed = bus.failed_transfers;
     restart(0, late_code);
     ring.write(PC, after_code);
@@ -945,6 +978,24 @@ module core_tb;
     wait_halted(1, 100);
     check_thread(0, 1);
     say("divide left running by a bus error halt and a restart: its late result loses to a younger write");
+
+    // the same without the fill, so nothing but the restart rule keeps the divide off x16; the
+    // wait covers the twelve divides, so a stale result lands before the registers are read
+    failed = bus.failed_transfers;
+    restart(0, late_code);
+    ring.write(PC, plain_code);
+    while (bus.failed_transfers == failed)
+      @(posedge clk);
+    ring.write(CTRL, 1);
+    repeat (40 * programs::LATE_DIVIDES) @(posedge clk);
+    reference[0].restart(late_code);
+    reference[0].run(100);
+    reference[0].restart(plain_code);
+    reference[0].run(100);
+    skip[0] = ~(32'h1 << (4 + programs::LATE_DIVIDES));
+    wait_halted(1, 100);
+    check_thread(0, 1);
+    say("restart after a bus error halt with divides queued: no write of the halted run follows it");
 
     // thread 1 fails alone while thread 0 holds every other wait slot
     ring.write(PC, waiting_code);

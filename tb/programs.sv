@@ -195,6 +195,18 @@ package programs;
     p.put(ebreak());
   endfunction
 
+  // a write applied before a held fill of the same register, then a slipped write at the far
+  // end of the window; the fill must lose to it
+  function automatic void wrap_case(program_builder p, logic [31:0] line, int gap);
+    p.li(20, line);
+    p.nops(4);
+    p.put(addi(24, 0, 1));
+    p.put(lw(24, 20, 0));
+    long_gap(p, gap);
+    p.put(addi(24, 0, 5));
+    p.put(ebreak());
+  endfunction
+
   // cold-array sum in which every load slips its register write
   function automatic void slip_first(program_builder p, logic [31:0] array, int length);
     logic [31:0] top;
@@ -514,6 +526,12 @@ package programs;
   function automatic void after_divides(program_builder p, logic [31:0] cold_line, int rd);
     p.li(21, cold_line);
     p.put(lw(rd, 21, 0));
+    p.put(addi(rd, 0, 77));
+    p.put(ebreak());
+  endfunction
+
+  // restarted while divides still queue: no register write of the halted run may follow
+  function automatic void plain_after_divides(program_builder p, int rd);
     p.put(addi(rd, 0, 77));
     p.put(ebreak());
   endfunction
