@@ -6,7 +6,8 @@ The plan was reviewed before design work began, by reviewers who had taken no
 part in it and who read only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show. Each fault below was
 fixed in the specification, and the last column names the test or run that
-covers it.
+covers it. Testbench runs are named by their ``+test`` argument, and the two
+protocol models are described in the specification, section Protocol models.
 
 First review
 ============
@@ -24,47 +25,47 @@ First review
      - high
      - With nine-bit sequence numbers, a write 281 instructions after the last write to a register compares as older and is dropped. A fill or store held for 200 to 300 instructions compares wrongly in the same way.
      - A live bit enables the comparison only while an older write can still arrive. Issue stalls before the span of outstanding sequence numbers reaches 256. Writes to one register in one cycle are ordered among themselves.
-     - Write, 300 unrelated instructions, write and read back. One fill held past 200 cycles under 300 independent instructions. A store held for 300 instructions, then a load of its address.
+     - ``hazards``: write, 280 unrelated instructions, write. A fill held 280 cycles under 300 instructions. A store held for 300 instructions, then a load of its word. Pipeline model.
    * - DR-2
      - high
      - In a summing loop, a load that slips its write and misses has its queue entry write the register from empty data in E1, and the replay is then gated off.
      - A slipped-write load reserves a load data buffer entry at issue, and its queue entry waits until the hit or replay has filled it.
-     - Sum over a cold array against the reference model.
+     - ``hazards``: sum over a cold array with every load slipping its write, then over cached lines. Pipeline model.
    * - DR-3
      - high
      - A lane 1 instruction needs a lane 0 result of the same E-pipe row, which no bypass carries. A slipped reader of a multiply or divide result reads the old value.
      - Such pairs are split. E1 holds a row until its delayed sources are available. Multiply and divide set a pending bit and have their own write port.
-     - Load-ALU-ALU chains, multiply and use, divide and use, back to back, against the reference model.
+     - ``hazards``: a shift and a dependent add in one row, multiply and divide with slipped and ready readers, load-ALU-ALU chains. Pipeline model.
    * - DR-4
      - high
      - A load takes the data of a covering store one cycle after it, before the slipped store data has been written.
      - Store buffer entries have a data-valid bit, and a load that matches a store without data waits.
-     - Store and load of one address back to back with slipped store data, with and without an earlier miss.
+     - ``hazards``: a store with slipped data and a load of its word one cycle later, on a present and on a missing line. Pipeline model.
    * - DR-5
      - high
      - Device reads are forwarded from stores, overtake older device writes, are merged into one line read, or never complete because the replay expects four beats.
      - Uncached loads are never forwarded or merged, wait for their thread's older stores, and return their data directly.
-     - Device model with a read side effect, running the three sequences.
+     - ``uncached``: device store then load, a control write behind a store miss then a status read, pop-counter reads in one block. Bus link model.
    * - DR-6
      - high
      - A wrong-path pair accepted in the resolving cycle survives the flush. Two threads mispredicting in one cycle share one redirect port.
      - Pairs of the thread are dropped from the resolving cycle up to and including its redirect cycle. Redirects leave one per cycle, and a waiting thread keeps dropping.
-     - Fetch model streaming every cycle, with mispredictions in A1 and E1 and both threads in one cycle.
+     - ``redirect``: mispredictions resolved in A1 and E1 on both threads, with wrong-path stores and device writes, fetch streaming and stalling.
    * - DR-7
      - high
      - With a registered ``bus_req_ready``, a write-back skips or repeats a beat after a one-cycle drop of ready.
      - A ready input may drive the enable of the output register it qualifies.
-     - Bus model toggling ready at random during write-backs, checking beats, last flag and memory.
+     - ``backpressure``: write-backs under a random ``bus_req_ready``, with late and interleaved responses, memory checked after a clean. Bus link model.
    * - DR-8
      - high
      - One thread's stores to a failing line fill the shared store buffer and block the other thread. A load merged into the failing entry gets error data or never completes.
      - The line stays invalid, every thread concerned halts with the error in its status, and its stores to the line are discarded. A thread holds at most six of the eight entries.
-     - Error range in the bus model with both threads on one line. The other thread keeps running, and both halts are read over the ring.
+     - ``bus_error``: thread 0 stores to a failing line, thread 1 stores on and then loads from it. Both halt with cause 6, are read over the ring and restart. Bus link model.
    * - DR-9
      - high
      - Choosing the number of threads from a first synthesis that is too large would give one context, against sign-off at two.
      - ``THREADS`` stays 2. Counts at one, two and three contexts correct the planned size. Fewer contexts only above 150,000 cells.
-     - First synthesis at 1, 2 and 3 contexts, recorded with the runs. A check that the sign-off configuration is at two.
+     - Synthesis at 1, 2 and 3 contexts, recorded with the runs. A check in CI that the sign-off configuration is at two.
    * - DR-10
      - medium
      - The data SRAM read path is 7.09 ns with the scan flop's setup, not the 6.4 to 6.7 ns first allowed, and derate on a separate clock branch takes another 0.2 ns.
@@ -74,17 +75,17 @@ First review
      - medium
      - Two misses to one set both choose the LRU way, and the second fill evicts the first line before its loads replay.
      - The victim is chosen among unclaimed ways. A claim lasts until the replays are done, and a miss with both ways claimed waits to send.
-     - Two and three misses to one set with hits between them, and the bus link model.
+     - ``memory_order``: two and three misses to one set between hits. Bus link model.
    * - DR-12
      - medium
      - A younger store of the same thread drains before a replayed load, which then returns the younger value.
      - No store drains into a line with loads waiting to be replayed.
-     - Load miss followed by a store to the same word, with the fill arriving before the store data.
+     - ``memory_order``: a load miss followed by a store to its word. Both models.
    * - DR-13
      - medium
      - Ring bytes sent while the ring's reset is still releasing are lost, and handshakes in flight at a reset of either domain are lost or repeated. The clean command races with stores and fills.
      - A reset ends at its synchronizer's release, which the ring master shares. Both ends of a handshake go idle, and an access in flight is answered not done. The clean command waits for the queue, store buffer and miss buffer to empty.
-     - Each reset alone in mid-traffic, with a ring access and a fetch pair in the first cycle after it ends. Clean command during a store loop.
+     - ``reset_core`` and ``reset_ring``: each reset alone in mid-traffic, with an access in the first cycle after it ends. ``backpressure``: clean command during store loops.
    * - DR-14
      - medium
      - SRAM input hold of 0.85 to 1.05 ns at the slow corner needs delay cells on about 900 inputs, and utilization grows from 62% to about 73% after scan, tree and repair.
@@ -109,25 +110,45 @@ was worked into the specification before the units concerned were written.
    * - 1
      - A register last written at sequence number 10 gets a missing load at 310. The fill compares as older than the recorded write and is discarded, because the issue window does not cover the recorded number.
      - A last-valid bit per register is cleared when live rises and set by the first write applied after that. The comparison is made only while both bits are set.
-     - fixed
-     - ALU write, about 300 instructions that leave the register alone, then a missing load to it.
+     - fixed, with a later corner given below
+     - ``hazards``: ALU write at sequence number 10, 300 instructions, then a missing load and a slipped multiply to the same register. Pipeline model.
    * - 2
      - A load waiting in a miss buffer entry for a store to drain blocks that store, which may not drain into a line with loads to replay. A variant with three lines of one set deadlocks on the way claims.
-     - A load blocked by a store waits in a store-wait slot reserved at issue, without a miss buffer entry or way claim, and repeats its access after the store has drained.
+     - A load blocked by a store waits in a wait slot, without a miss buffer entry or way claim, and repeats its access after the store has drained.
      - fixed
-     - Byte store then word load of one word, and the three-line variant behind a store that waits for a divide. Pipeline model.
+     - ``memory_order``: byte store then word load of one word, and three lines of one set behind a store that waits for a divide. Pipeline model.
    * - 3
      - The bus link cannot tell a byte, halfword or word uncached access from a double word, so a device register write corrupts its neighbours and a read can clear a neighbouring register.
      - ``bus_req_strobe[7:0]`` is added to the request channel, all ones for line transfers.
      - fixed
-     - Byte, halfword and word device writes and reads checked by strobe in the device model.
+     - ``uncached``: byte, halfword and word device accesses checked by strobe.
    * - 4
      - The plan does not say when a dirty victim stops hitting. Invalidating it at the claim lets a refetch read stale memory, and keeping it until the fill lets a store land after its copy.
      - The victim stays valid until its copy begins. Its tag is then invalidated and its address entered in the write-back buffer, and a store drain that checked the tag earlier repeats its lookup.
      - fixed
-     - Dirty victim refetched soon after eviction, and a store that hits the victim during replacement.
+     - ``memory_order``: a dirty victim refetched 0 to 4 instructions after its eviction, and a store to it while it is replaced. Bus link model.
    * - 5
      - FENCE has no rule. Each of two threads stores, fences and loads the other's address, and both loads can return the old values.
      - FENCE stops issue of its thread until its older loads have returned and its older stores, uncached ones included, have drained.
      - fixed
-     - Two threads, each running ``sw 1,X; fence; lw Y`` with X and Y swapped in the other.
+     - ``fence``: ``sw X; fence; lw Y`` against ``sw Y; fence; lw X`` in eight rounds, never both old. Bus link model litmus.
+
+Later findings
+==============
+
+The testbench found two more faults at the ports after these fixes. Both were
+fixed in the RTL, and each run named below failed on the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Failing case
+     - Fix
+     - Test or run
+   * - A register is written in the cycle before a missing load to it issues, and a slipped write follows 256 sequence numbers later. Last valid stayed set when live rose, so the slipped write was compared with the old number, read as older and was dropped, and the fill was applied.
+     - Last valid is cleared when live rises and when a direct load issues, as the specification gives in section Register write gating.
+     - ``hazards``: gaps of 252 to 255 instructions between the first write and the slipped write, with the fill held 1000 cycles. The handover through a direct load has no testbench case.
+   * - A divide still running when its thread halts on a bus error wrote its register after the restart, with live clear, so nothing gated it.
+     - The restart waits until the queue is empty and the multiplier and divider hold no operation of the thread.
+     - ``bus_error``: twelve divides behind a failing load, then a restart that writes the divide's register, with and without a fill pending on it.

@@ -2,16 +2,16 @@
 Levuka core integration notes
 =============================
 
-The core is a hard macro with a core area of about 4.31 mm by 1.08 mm inside a
-die of about 4334 µm by 1101 µm. It is placed with its long edges against the
+The core is a hard macro with a core area of about 4539 µm by 1134 µm inside a
+die of about 4560 µm by 1157 µm. It is placed with its long edges against the
 fetch unit on the north and the bus interface unit on the south. It contains ten
 SRAM macros of the current memory release, routes its signals on Metal2 to
 Metal5 and takes its supply on TopMetal1. TopMetal2 is left to the chip and can
 cross the block freely. The chip carries two instances of the core.
 
-These sizes are planned ones. The outline is fixed at RTL freeze from the
-synthesized netlist at 62% utilization and an aspect ratio of 4:1, as derived in
-the specification, section Floorplan.
+These sizes come from the trial synthesis at two contexts. The outline is fixed
+at RTL freeze from the synthesized netlist at 62% utilization and an aspect
+ratio of 4:1, as derived in the specification, section Floorplan.
 
 Pins
 ====
@@ -35,15 +35,15 @@ halos.
    * - North
      - fetch link (104), redirects (35), ``clk``, ``rst_n``
      - 141
-     - 389 µm span, 2.8 µm step, west to east: redirects, ``fetch_ready``, control, ``fetch_pc``, ``clk``, ``rst_n``, instructions
+     - 615 µm span, 4.3 µm step, west to east: redirects, ``fetch_ready``, control, ``fetch_pc``, ``clk``, ``rst_n``, instructions
    * - South
      - bus request (111), bus response (71)
      - 182
-     - 1016 µm span, 5.6 µm step, request before response
+     - 1241 µm span, 6.8 µm step, request before response
    * - West
      - ring (20), test (34)
      - 54
-     - 711 µm span, 13 µm step, north to south: ring, then the scan chains and test controls
+     - 763 µm span, 14 µm step, north to south: ring, then the scan chains and test controls
    * - East
      - none
      - 0
@@ -52,8 +52,10 @@ halos.
 The fetch link count is at ``THREADS = 2``, with one ``fetch_ready`` bit per
 thread. The supply pins are the TopMetal1 straps of the block's grid.
 
-Every output of the fetch, bus and ring links is driven by a flop, and every
-data and valid input goes straight to a flop. The exception is
+Each port has a buffer of its own at the pin, so an input presents one buffer
+input to the chip and an output is driven by one buffer. Behind that buffer,
+every output of the fetch, bus and ring links comes from a flop, and every data
+and valid input goes to a flop with no logic between. The exception is
 ``bus_req_ready``, which drives the enable of the bus request output registers
 directly and so reaches the 110 request output flops through a buffer tree.
 
@@ -107,16 +109,21 @@ an ``sg13g2_buf_4`` and each output is loaded with 10 fF.
      - 24.75 ns
      - ``ring_clk``, half of its period
 
-The time left to the core is the period less the external delay and the setup
-uncertainty (for the fetch link 7.8125 − 3.1 − 0.25 = 4.46 ns). Because the port
-flops sit at the edge, nearly all of it is margin.
+External delays count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The chip's clock tree must therefore deliver
+the clock to its neighbours' registers at that same mean arrival. The time left
+to the core is the period less the external delay and the setup uncertainty (for
+the fetch link 7.8125 − 3.1 − 0.25 = 4.46 ns). Because the port flops sit at the
+edge, nearly all of it is margin.
 
 The paths between ``clk`` and ``ring_clk`` all pass through request and
 acknowledge handshakes with held data and two-stage synchronizers. In both
 directions they are bounded by a maximum delay of one ``clk`` period, without
 clock latency, and excluded from hold checks. The reset inputs are asynchronous
 and are released through synchronizers inside the block. They are bounded in the
-same way. The scan ports are not timed in functional mode.
+same way. In functional mode the scan ports carry no data but keep a budget, 3.5
+ns against ``clk`` for chains 0 to 14 and 25 ns against ``ring_clk`` for chain
+15.
 
 In shift mode both clocks have a period of 40 ns. The scan inputs and outputs
 have an external delay of 10 ns, against ``clk`` for chains 0 to 14 and against
@@ -131,7 +138,7 @@ The chip must reset the fetch unit and the bus interface unit from the same
 ``rst_n`` as the core, and the ring master from the same ``ring_rst_n`` with the
 same release, so that no link transfer spans a reset. ``scan_en`` and
 ``test_mode`` must be held at 0 in functional operation. ``test_mode`` bypasses
-both reset synchronizers, so the resets are then applied directly.
+both reset synchronizers, and the resets are then applied directly.
 
 Power
 =====
@@ -152,17 +159,17 @@ Budgets
    :widths: 40 30 30
 
    * - Item
-     - Budget
+     - Planned or required
      - Measured
    * - Standard cells
      - about 102,000 cells, 1.8 mm²
-     - to be measured
+     - 149,334 cells, 2.107 mm² with scan flops (trial synthesis)
    * - Macros
      - 10, 1.085 mm²
      - 10, 1.085 mm²
    * - Core area
      - 4.65 mm² at 62% utilization
-     - to be measured
+     - 5.15 mm² at 62% utilization (trial synthesis)
    * - Setup slack, ``clk``, slow corner
      - 0 ns or more
      - to be measured
@@ -273,5 +280,7 @@ Hand-off views
      - ``flow/pin_order.cfg``
      - the order of the pins on each edge
 
-The timing views are written without the driving cell of the clock port, so that
-a chip-level timing run does not count it twice.
+The timing views describe the functional mode only. They are written without the
+driving cell of the clock port, so that a chip-level timing run does not count
+it twice. The slow and fast parasitics are the nominal extraction with the
+capacitance scaled by 1.12 and 0.88, and the typical view uses the nominal one.

@@ -6,9 +6,9 @@ The core is seen from outside through four interfaces. The fetch link and the
 redirects connect it to the fetch unit on the north edge, the bus link connects
 it to the bus interface unit on the south edge, and the register ring enters and
 leaves on the west edge. All of them but the ring are synchronous to ``clk``.
-The ring is synchronous to ``ring_clk``, which is asynchronous to ``clk``. Every
-output named below comes from a flop, and every data and valid input goes
-straight to a flop.
+The ring is synchronous to ``ring_clk``, which is asynchronous to ``clk``. The
+outputs named below come from flops, and the data and valid inputs go straight
+to flops.
 
 Ports
 =====
@@ -173,7 +173,7 @@ and written into the thread's instruction buffer in the next cycle.
 ``fetch_ready`` is registered and already accounts for a pair held in the input
 register. A pair offered to a thread whose ready bit is 0 is not taken, and the
 fetch unit may offer another pair or another thread in the next cycle. A full
-instruction buffer of one thread never blocks the other.
+instruction buffer of one thread does not block the other.
 
 Slot 0 is always valid. Slot 1 is valid only if ``fetch_pred[2]`` is 1 and
 ``fetch_pred[0]`` is 0, because a taken prediction in slot 0 ends the pair.
@@ -197,27 +197,42 @@ requests of one cycle go in thread order, lowest first.
 
 A misprediction of a control transfer executed in the A-pipe is resolved in A1,
 and its redirect is on the port in the next cycle at the earliest. A slipped
-branch is resolved in E1 and registered, so its resolving cycle is the one after
-E1, and its redirect is on the port in the cycle after that at the earliest. A
-prediction bit set on an instruction that is not a control transfer counts as a
-misprediction, with a redirect to the instruction after it. From the resolving
-cycle up to and including the cycle in which the redirect is on the port, every
-pair of that thread that the core accepts is dropped. A thread whose redirect
-waits behind another keeps dropping until its own redirect has left. Pairs
-accepted after that cycle are kept, so the fetch unit must send only new-path
-pairs of the thread from the cycle after the redirect. Because both the redirect
-and the fetch inputs are registered, wrong-path pairs can still be accepted for
-two cycles after a branch resolves. The core issues nothing past an unresolved
-control transfer, so a redirect never cancels an issued instruction.
+branch is resolved in E1 and registered, which makes the cycle after E1 its
+resolving cycle, and its redirect is on the port in the cycle after that at the
+earliest. A prediction bit set on an instruction that is not a control transfer
+counts as a misprediction, with a redirect to the instruction after it. From the
+resolving cycle up to and including the cycle in which the redirect is on the
+port, every pair of that thread that the core accepts is dropped. A thread whose
+redirect waits behind another keeps dropping until its own redirect has left.
+Pairs accepted after that cycle are kept, and the fetch unit must send only
+new-path pairs of the thread from the cycle after the redirect. Because both the
+redirect and the fetch inputs are registered, wrong-path pairs can still be
+accepted for two cycles after a branch resolves. The core issues nothing past an
+unresolved control transfer, and a redirect does not cancel an issued
+instruction.
 
 Boot
 ====
 
-When the ``clk`` domain's reset ends, every ``fetch_ready`` bit is 0 while the
+When the ``clk`` domain's reset ends, all ``fetch_ready`` bits are 0 while the
 cache invalidates its 256 sets, one per cycle. The core then sends one redirect
-per thread with its boot PC, thread 0 first and one per cycle, and raises
-``fetch_ready`` after the last one. The fetch unit sends nothing for a thread
-until it has seen a redirect for it.
+per thread with its boot PC, thread 0 first and one per cycle. Each thread's
+``fetch_ready`` bit rises two cycles after its redirect. The fetch unit sends
+nothing for a thread until it has seen a redirect for it.
+
+Counting the first cycle after the reset ends as cycle 1, the boot sequence at
+``THREADS = 2`` is as follows.
+
+=====  ====================================================
+Cycle  Ports
+=====  ====================================================
+1      all outputs at their reset values
+2      ``bus_resp_ready`` rises
+260    redirect of thread 0 to 0x0000_0000
+261    redirect of thread 1 to 0x0001_0000
+262    ``fetch_ready[0]`` rises
+263    ``fetch_ready[1]`` rises
+=====  ====================================================
 
 =======  ==============
 Thread   Boot PC
@@ -235,7 +250,7 @@ Requests
 
 A request beat is transferred in a cycle in which ``bus_req_valid`` and
 ``bus_req_ready`` are both 1. While ``bus_req_valid`` is 1 and ``bus_req_ready``
-is 0, the core holds every request field stable. The core never loses or repeats
+is 0, the core holds all request fields stable. The core never loses or repeats
 a beat, whatever the pattern of ``bus_req_ready``.
 
 .. list-table::
@@ -298,13 +313,15 @@ Uncached read       1       the bytes read, in their byte lanes
 Uncached write      1       ignored
 ==================  ======  ==========================================
 
-Every request receives its responses with its own ID. Beats of one ID arrive in
+Each request receives its responses with its own ID. Beats of one ID arrive in
 order, and responses of different IDs may interleave beat by beat. At most six
 line reads (IDs 0 to 5), one write-back (ID 6) and one uncached access (ID 7)
-are outstanding. ``bus_resp_error`` on any beat marks the whole transfer as
-failed. A failed fill leaves its line invalid and halts the threads that wait on
-it, as given in the section Halt and restart. An error on a write-back response
-is ignored, and the line's data is lost.
+are outstanding. An ID is used again only after the last beat of its response
+has been taken. ``bus_resp_error`` on any beat marks the whole transfer as
+failed, and the transfer still ends with its last beat. A failed fill leaves its
+line invalid and halts the threads that wait on it, as given in the section Halt
+and restart. An error on a write-back response is ignored, and the line's data
+is lost.
 
 Register ring
 =============
@@ -341,8 +358,8 @@ set) is forwarded unchanged.
 
 A node that receives a request with hop count 0 takes it. The hop count is
 forwarded at once as 0 and becomes byte 0 of the response. Bytes 1 to 6 follow
-when the access is done, so the response has a gap after its first byte. Byte 1
-of the response leaves at most 10 ``ring_clk`` cycles after the last byte of the
+when the access is done, which leaves a gap after the first byte. Byte 1 of the
+response leaves at most 10 ``ring_clk`` cycles after the last byte of the
 request, and 4 cycles after it for ID, THREADS, an unknown command or a ``clk``
 domain in reset. Byte 1 of the response is the request code with bit 7 set and
 with bit 6 set when the access was not done. A command other than read or write
@@ -356,8 +373,8 @@ at most one request outstanding and wait for its response.
 
 An access that is not done has no effect. The following accesses are not done.
 
-* a write to a read-only register (ID, THREADS, STATUS_t, CYCLES, ISSUED_t,
-  LOAD_MISSES) or a read of CTRL_t
+* a write to a read-only register (ID, THREADS, STATUS_t, CYCLES, ISSUED_t and
+  the four miss counters) or a read of CTRL_t
 * an address that names no register, or a thread number of ``THREADS`` or more
 * a restart (CTRL_t bit 0) of a thread that is not halted
 * REG_DATA while the selected thread is not halted or does not exist
@@ -368,7 +385,7 @@ An access that is not done has no effect. The following accesses are not done.
 Registers
 ---------
 
-Every register is 32 bits wide. ID and THREADS are held in the ``ring_clk``
+All registers are 32 bits wide. ID and THREADS are held in the ``ring_clk``
 domain, and all others in the ``clk`` domain. A thread number t runs from 0 to
 ``THREADS`` − 1.
 
@@ -419,7 +436,19 @@ domain, and all others in the ``clk`` domain. A thread number t runs from 0 to
    * - 0x38
      - LOAD_MISSES
      - R
-     - primary, secondary and dependent misses of cacheable loads
+     - cacheable loads that missed
+   * - 0x39
+     - PRIMARY_MISSES
+     - R
+     - those of them classified primary
+   * - 0x3A
+     - SECONDARY_MISSES
+     - R
+     - those of them classified secondary
+   * - 0x3B
+     - DEPENDENT_MISSES
+     - R
+     - those of them classified dependent
    * - 0x40
      - CACHE_CTRL
      - R/W
@@ -429,10 +458,13 @@ The counters are 0 during the ``clk`` domain's reset, count from the first cycle
 after it ends and wrap at 2³². Each adds the events of the previous ``clk``
 cycle, and a read returns the value in the cycle in which the ``clk`` side
 executes the access. ISSUED_t counts issued instructions. ECALL, EBREAK and
-illegal instructions are never issued and are not counted, and a misaligned
-access and the instructions cancelled with it are counted. LOAD_MISSES counts
-each cacheable load once, the first time one of its accesses misses, and counts
-neither loads that wait for a store nor uncached loads.
+illegal instructions are not issued and are not counted, and a misaligned access
+and the instructions cancelled with it are counted. LOAD_MISSES counts each
+cacheable load once, the first time one of its accesses misses, and counts
+neither loads that wait for a store nor uncached loads. Each counted load also
+increments exactly one of the three class counters, so LOAD_MISSES equals their
+sum at every read. The classes are defined in the specification, section Miss
+buffer.
 
 =====  ======================================
 Cause  Halt
@@ -451,16 +483,18 @@ Halt and restart
 ================
 
 An EBREAK, ECALL, illegal instruction or misaligned access halts its thread
-precisely. The thread halts once every older instruction has completed, no
+precisely. The thread halts once all older instructions have completed, no
 younger instruction writes state, and PC_t reads as the PC of the instruction
 that halted it.
 
 A bus error halts imprecisely. Every thread with a load waiting on the failed
-fill, or a store to its line, halts at once with cause 6, and its stores to that
-line are discarded. An uncached access that fails halts its thread with cause 6.
-Work already issued completes, and PC_t reads as the PC of the oldest
-instruction not yet issued, or the next PC if the instruction buffer is empty.
-Other threads keep running.
+fill, or a store to its line, halts with cause 6 at the end of the cycle in
+which the error is seen, and its stores to that line are discarded. An uncached
+access that fails halts its thread with cause 6. The halted thread's loads in
+flight are dropped, its issued stores still receive their data and leave the
+store buffer, and its register values are undefined. PC_t reads as the PC of the
+oldest instruction not yet issued, or the next PC if the instruction buffer is
+empty. Other threads keep running.
 
 A halt request (CTRL_t bit 1) stops issue of the thread, and the thread halts
 with cause 7 once its issued instructions have completed. PC_t then reads as for
@@ -469,27 +503,40 @@ effect.
 
 While a thread is halted, its registers are read and written through REG_SELECT
 and REG_DATA. Register x0 reads as 0, and a write to it is ignored. A write
-leaves the register's scoreboard state clean, so a restart begins with no write
+leaves the register's scoreboard state clean, and a restart begins with no write
 outstanding.
 
-A restart (CTRL_t bit 0) is taken only by a halted thread. The thread's pair
-buffer is flushed, its scoreboard, outstanding instructions, queue partition and
-load data buffers are cleared, and anything left from a bus-error halt is
-dropped. A redirect to the restart PC is then sent, and the thread runs from
-there.
+A restart (CTRL_t bit 0) is taken only by a halted thread. The thread's
+instruction buffer is flushed, its scoreboard, outstanding instructions, queue
+partition and load data buffers are cleared, and anything left from a bus-error
+halt is dropped. A redirect to the restart PC is then sent, and the thread runs
+from there.
 
-A write of 1 to CACHE_CTRL bit 0 stops issue on every thread, waits until the
-queue, store buffer and miss buffer are empty, writes back every dirty line,
-invalidates every set and then lets issue resume. CACHE_CTRL bit 0 reads as 1
+After a bus error the restart takes effect once the thread's queue has emptied
+and the multiplier and divider hold none of its operations, which can take up to
+one divide per divide still queued. No register write of the halted run arrives
+after the restart. A divide that completes while the thread is halted still
+writes its register and can overwrite a register written over the ring in that
+time. After an uncached access error only the failing access is dropped, so a
+restart that comes sooner than the thread's other outstanding loads could still
+see their results. Nothing in the core prevents this. A status read and a
+restart over the ring take more than 100 ``clk`` cycles, which is longer than a
+fill normally takes.
+
+A write of 1 to CACHE_CTRL bit 0 stops issue on all threads, waits until the
+queue, store buffer and miss buffer are empty, writes back the dirty lines,
+invalidates all sets and then lets issue resume. CACHE_CTRL bit 0 reads as 1
 until the last write-back of the walk has been acknowledged.
 
 Resets
 ======
 
 Each domain's reset is asserted asynchronously and released through a two-stage
-synchronizer in its own clock. The reset ends when the synchronizer releases.
-The fetch unit and the bus interface unit share ``rst_n``, and the ring master
-shares ``ring_rst_n``, with the same release.
+synchronizer in its own clock. The reset ends at the second rising edge of the
+domain's clock at which its reset input is sampled high, and the cycle that
+follows that edge is the first cycle after the reset ends. The fetch unit and
+the bus interface unit share ``rst_n``, and the ring master shares
+``ring_rst_n``, with the same release.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +552,7 @@ shares ``ring_rst_n``, with the same release.
      - ``bus_req_valid`` and ``bus_resp_ready`` are 0. Outstanding transfers are abandoned on both sides.
      - unaffected
    * - Threads and cache
-     - every thread and every cache line is lost, dirty lines included, and the registers x1 to x31 are reset to 0
+     - all threads and cache lines are lost, dirty lines included, and the registers x1 to x31 are reset to 0
      - threads keep running, and the cache is kept
    * - Counters and ring registers in ``clk``
      - cleared
@@ -515,16 +562,16 @@ shares ``ring_rst_n``, with the same release.
      - ``ring_out_valid`` is 0 and the input is ignored. A packet in progress is lost. An access to the ``clk`` domain in flight is abandoned on both sides of the crossing.
 
 A write in flight when the ``ring_clk`` domain is reset is applied if the
-``clk`` side had taken it before the reset reached it, and otherwise not, so the
+``clk`` side had taken it before the reset reached it, and otherwise not. The
 master must read the register back. An access in flight when the ``clk`` domain
 is reset is answered not done. A write that it had already applied is undone by
 the reset, and no request is executed after the reset ends.
 
-A ring byte is taken in the first ``ring_clk`` cycle after the ring's reset
-ends. In the ``clk`` domain, ``bus_resp_ready`` is 1 from the second cycle after
-the reset ends, and ``fetch_ready`` stays 0 until the boot sequence has sent its
-redirects. A response beat or pair offered before then is not taken and must be
-held.
+A ring byte presented in the first ``ring_clk`` cycle after the ring's reset
+ends is taken. In the ``clk`` domain, ``bus_resp_ready`` is 1 from the second
+cycle after the reset ends, and each ``fetch_ready`` bit stays 0 until the boot
+sequence has sent its thread's redirect, as given in the section Boot. A
+response beat or pair offered before then is not taken and must be held.
 
 Test ports
 ==========
@@ -593,4 +640,4 @@ must accept both.
    * - Ring access and a running thread
      - REG_DATA and a restart are answered not done. A write to PC_t is taken and used at the next restart.
    * - Clean command and traffic
-     - Issue stops on every thread. The walk begins when the pipeline, store buffer, miss buffer and wait slots are empty and no uncached access is outstanding. A second clean command while one is in progress is answered not done.
+     - Issue stops on all threads. The walk begins when the pipeline, store buffer, miss buffer and wait slots are empty and no uncached access is outstanding. A second clean command while one is in progress is answered not done.

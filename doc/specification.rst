@@ -14,14 +14,14 @@ with ten SRAM macros.
 Each issued instruction is either executed early in the address pipeline
 (A-pipe) or slipped into a delayed-operand queue and executed four cycles later
 in the execute pipeline (E-pipe). A load miss therefore does not stop the thread
-that issued it. The consumers of a load hit take its data four cycles later in the
-E-pipe, and the consumers of a miss wait in the queue while independent
+that issued it. The consumers of a load hit take its data four cycles later in
+the E-pipe, and the consumers of a miss wait in the queue while independent
 instructions go on.
 
 The number of thread contexts is the parameter ``THREADS``, which accepts 1 to
 3. A context is a register file, its scoreboard, its instruction buffer, its
 load data buffers and its share of the queue. The design is signed off and laid
-out at ``THREADS = 2``, and every figure below assumes it.
+out at ``THREADS = 2``, and the figures below assume it.
 
 The signals at the ports, the ring's registers and the ordering of requests that
 meet on one resource are given in the interface specification. The chip-level
@@ -78,13 +78,16 @@ pair.
      - two ALU lanes, branch, JAL and JALR resolution, address generation, SRAM address and enables, A1 register write, queue row write
    * - A2
      - t+2
-     - tag and data SRAM read with the outputs registered at the macros, store buffer match, queue read launched
+     - tag and data SRAM read with the outputs registered at the macros, store buffer match, young queue row in its first register
    * - A3
      - t+3
-     - tag compare, bank and way select, alignment, store forwarding, miss detection, load result registered, queue row captured into the thread's head buffer
+     - tag compare, bank and way select, alignment, store forwarding, miss detection, load result registered, young queue row captured into the thread's head buffer
    * - E1
      - t+4
-     - E-pipe register read, operand select, two ALU lanes, late branch resolution, E1 register write, slipped store data, multiply and divide start
+     - E-pipe register read, operand select, two ALU lanes, late branch operands registered, multiply and divide start
+   * - EW
+     - t+5
+     - E-pipe results written to the register file, completions reported to the scoreboard, slipped store data sent, late branch compare
    * - E2, E3
      - t+5, t+6
      - partial products and their sum, registered at the end of each stage
@@ -93,8 +96,8 @@ pair.
      - multiply result written over the multiply and divide write port
 
 A load issued in cycle t has its result on the load result port in cycle t+4,
-where an E1 consumer takes it directly and the register file writes it at the
-end of the cycle. An A-pipe load whose address depends on the previous load
+where an E1 consumer takes it directly, and the register file writes it at the
+end of that cycle. An A-pipe load whose address depends on the previous load
 issues at t+4 and takes the registered load result in A1. Both give the load-hit
 latency of four cycles, and the skew of four cycles between the pipelines is
 built on it.
@@ -111,21 +114,32 @@ Operand sources
    * - A1
      - register read in I, A1 results of both lanes from the previous cycle, load result from the previous cycle, immediate, PC
    * - E1
-     - operand held in the queue entry, E-pipe register read, load result of this cycle, multiply or divide result of this cycle
+     - operand held in the queue entry, E-pipe register read, E-pipe results of the previous cycle, load result of this cycle, multiply result of this cycle
 
 A dependent A-pipe operation issues in the cycle after its producer, through the
-A1 result bypass. E1 results are not bypassed, because they are written at the
-end of E1 and read from the register file in the next E1. An A-pipe consumer of
-a slipped result therefore issues in the cycle after the producer's E1 and reads
-the register file. This keeps the E1 hold decision out of the issue path. The
-two lanes of each pipeline are kept adjacent and bit-aligned, because the
-operand select, the 32-bit add and the result select must close within one
-cycle.
+A1 result bypass. The E-pipe results leave E1 through registers and are written
+to the register file and reported to the scoreboard one cycle later, so the
+write gating of the E-pipe ports starts from flops. A row in the next E1 cycle
+takes a registered result through a bypass. An A-pipe consumer of a slipped
+result issues two cycles after the producer's E1 and reads the register file,
+which keeps the E1 hold decision out of the issue path.
+
+The load result is bypassed into E1 only for a register whose pending load is
+still its youngest writer. The multiply result is bypassed as well, and its
+arrival is known one cycle ahead from a copy of the multiplier's valid bits.
+Divide results reach E1 through the register file. The E-pipe thread pick uses
+registers only, except that each source owed by a load is compared with the load
+result's destination at the end of the pick, because a full same-cycle load
+bypass in the pick does not fit the cycle. The two lanes of each pipeline are
+kept adjacent and bit-aligned, because the operand select, the 32-bit add and
+the result select must close within one cycle.
 
 Register file
 -------------
 
 Each thread's register file holds 31 registers of 32 bits in flops, reset to 0.
+Each register is written through a clock gate of its own, which removes the hold
+multiplexers of the flops.
 
 .. list-table::
    :header-rows: 1
@@ -138,17 +152,27 @@ Each thread's register file holds 31 registers of 32 bits in flops, reset to 0.
    * - read 4 to 7
      - E-pipe, lane 0 and lane 1 sources of the row in E1
    * - write 0 to 5
-     - A1 lane 0, A1 lane 1, E1 lane 0, E1 lane 1, load result, multiply and divide
+     - A1 lane 0, A1 lane 1, E-pipe lane 0, E-pipe lane 1 (one cycle after E1), load result, multiply and divide
 
 Delayed-operand queue
 ---------------------
 
 The queue holds 256 rows of two 64-bit entries, one per lane, in four two-port
-256x32 macros. The rows are split evenly between the threads, so thread t owns
+256x32 macros. The rows are split evenly between the threads, and thread t owns
 the 128 rows from row 128t. A row is reserved at issue, and a thread stalls when
-its rows are full. The row is written at the end of A1 and read one row per
-cycle, round robin over the threads, into a head buffer of three rows per
-thread.
+its rows are full. Each thread has a head buffer of three rows, from which the
+E-pipe takes its rows.
+
+A row whose thread has no unread rows in the macros goes from A1 to the head
+buffer through two registers, reaching it at the end of A3, and its copy in the
+macros is skipped. This keeps E1 at t+4. When the E-pipe has held a thread and
+its head buffer is full, the thread's rows are written to the macros at the end
+of A1 and read back one row per cycle, round robin over the threads. The macro
+outputs go straight into a landing register at the pins, and a row read from the
+macros reaches E1 three cycles after its read at the earliest. The thread's rows
+keep going through the macros until the thread has no unread rows there. The
+read is launched from registered state only, and the E1 pop decides only whether
+it counts.
 
 =======  ========  =============================================================
 Bits     Field     Use
@@ -165,8 +189,8 @@ Bits     Field     Use
 
 A multiply or divide uses lane 1 of its row for its second captured operand. The
 E-pipe picks a thread round robin among those whose head row is ready, that is
-with every delayed source in the register file or on the load or multiply
-result, any load data buffer entry valid, no multiply or divide pending to its
+with all delayed sources in the register file or on the load or multiply result,
+any load data buffer entry valid, no multiply or divide pending to its
 destination, and the divider free when needed. A row executes as a whole.
 
 Hazards and the slip rule
@@ -206,18 +230,18 @@ Slip decision
 An instruction executes in the A-pipe when each of its sources is ready for A1
 and its destination is not blocked. Loads, stores and JALR need their address
 source ready, or their thread stalls at issue. A store whose data is not ready
-slips its data, which is sent from E1 to its store buffer entry. A conditional
-branch with a source not ready slips and is resolved in E1. Every other
-instruction that cannot execute early is slipped. Its queue entry contains the
-decoded operation and the one operand that was ready at issue, or its immediate,
-or its whole result when it slipped only because of its destination.
+slips its data, which is sent to its store buffer entry in the cycle after E1. A
+conditional branch with a source not ready slips and is resolved in E1. Every
+other instruction that cannot execute early is slipped. Its queue entry contains
+the decoded operation and the one operand that was ready at issue, or its
+immediate, or its whole result when it slipped only because of its destination.
 
 A load whose destination is blocked, or has a fill pending, still makes its
 cache access in the A-pipe but slips its register write. It reserves an entry in
 its thread's load data buffer at issue, and the thread stalls when none of the
 eight entries is free. The hit or the later repeat writes the entry and sets its
 valid bit. The load's queue entry waits at the head of the queue until the bit
-is set and then writes the register in E1. A register therefore never has two
+is set and then writes the register in E1. A register therefore cannot have two
 fills outstanding.
 
 Pairs
@@ -229,17 +253,20 @@ The second instruction is not issued with the first in these cases:
 * the second is a FENCE, ECALL, EBREAK or illegal instruction
 * both access memory
 * the second reads or writes the first one's destination
-* the first slips and the second writes one of its delayed sources
 * both slip and one of them is a multiply or divide, which uses both lanes of its row
 
 The second instruction then issues later, possibly paired with the next one. No
-bypass reaches across an E-pipe row, so a row never holds a dependent pair.
+bypass reaches across an E-pipe row, and a row does not hold a dependent pair. A
+second instruction that writes a delayed source of a slipping first one needs no
+rule of its own, because that register is owned by an unfinished writer, so the
+second instruction slips as well, and E1 reads the source before the row writes
+it.
 
 Control transfers
 -----------------
 
 A branch, JAL or JALR ends its issue group. The thread does not issue in the
-cycle after an A-pipe control transfer, so the A1 resolution can flush the
+cycle after an A-pipe control transfer, which lets the A1 resolution flush the
 instruction buffer before the next issue. A slipped branch blocks its thread
 until the cycle after its registered E1 resolution. A JALR never slips, but its
 link write can. No instruction of the thread is issued past an unresolved
@@ -248,11 +275,12 @@ control transfer.
 A control transfer whose actual next PC differs from the predicted one is
 mispredicted and redirects its thread. A JALR is always redirected to its
 target. An A-pipe redirect is registered at the end of A1 and is on the port in
-the next cycle at the earliest. A slipped branch is registered in E1 and its
-redirect is on the port two cycles after E1 at the earliest. A prediction bit
-set on an instruction that is not a control transfer is treated as a
-misprediction, with a redirect to the next instruction. The rules seen at the
-port are given in the interface specification, section Redirects.
+the next cycle at the earliest. A slipped branch has its operands registered in
+E1 and is compared in the next cycle, and its redirect is on the port two cycles
+after E1 at the earliest. A prediction bit set on an instruction that is not a
+control transfer is treated as a misprediction, with a redirect to the next
+instruction. The rules seen at the port are given in the interface
+specification, section Redirects.
 
 Register write gating
 ---------------------
@@ -263,14 +291,27 @@ dependence tracking of Hilton, Nagarakatte and Roth, "iCFP: Tolerating All-Level
 Cache Misses in In-Order Processors", HPCA 2009, section 1. Their slice
 re-execution is not used.
 
-Live is set while the register's fill is pending or its youngest writer is
-slipped and not done. Every applied write records its sequence number and sets
-last valid. Last valid is cleared in every cycle in which live is clear and no
-write is applied. While live and last valid are both set, a write from A1, E1,
-the load result port or the multiply and divide port is applied only if its
-sequence number is younger than the last applied number. Otherwise every write
-is applied. Writes to one register in one cycle are ordered by their sequence
-numbers, and the youngest is applied.
+Live is set while the register's fill is pending or its youngest writer is a
+slipped instruction, a buffered load, a multiply or a divide that has not yet
+written. Each applied write records its sequence number and sets last valid. In
+a cycle without an applied write, last valid is cleared when live is clear, when
+live rises and when a direct load (one that writes its register from the load
+result port) issues to the register. A debug write over the ring clears it as
+well. The recorded number is then always one applied during the present run of
+live writers, and every write that arrives lies within
+255 of it.
+
+The direct load is included because live can stay set across a handover. In the
+sequence ``lw x5`` (fill held), a slipped write to x5, and ``lw x5,0(x5)``
+issued 250 instructions later in the cycle the first fill returns, live never
+drops, and a slipped write 200 instructions after that would otherwise be
+compared with the number of the early slipped write and dropped. A direct load
+issues only when no older write to its register can still arrive, so forgetting
+the number there is safe. While live and last valid are both set, a write from
+A1, the E-pipe lanes, the load result port or the multiply and divide port is
+applied only if its sequence number is younger than the last applied number.
+Otherwise all writes are applied. Writes to one register in one cycle are
+ordered by their sequence numbers, and the youngest is applied.
 
 Last valid is needed because a register can go unwritten for 256 to 511
 instructions. Its recorded number then reads as younger than a new writer, and a
@@ -280,7 +321,7 @@ Sequence window
 ---------------
 
 Each thread keeps a 256-bit vector of outstanding instructions, indexed by the
-low eight bits of the sequence number. A bit is set at issue for every load,
+low eight bits of the sequence number. A bit is set at issue for each load,
 store, slipped instruction, multiply and divide. It is cleared by the load
 result of a direct load, by the release of a store buffer entry, in E1 for
 slipped instructions and load data buffer writes, and by the multiply or divide
@@ -292,7 +333,7 @@ outstanding, such as a late fill after a restart, is ignored.
 Halts
 -----
 
-ECALL, EBREAK and illegal instructions are never issued. The thread stops at the
+ECALL, EBREAK and illegal instructions are not issued. The thread stops at the
 instruction and halts once its window is empty and nothing of it is in A1. CSR
 instructions are illegal, since the core implements RV32IM without Zicsr.
 
@@ -310,9 +351,9 @@ in the interface specification, section Halt and restart.
 FENCE
 -----
 
-A FENCE issues only when its thread's window is empty, that is when every older
-load has written its data, every older store has drained, uncached stores
-included, and every slipped instruction has executed. FENCE.I is executed as a
+A FENCE issues only when its thread's window is empty, that is when all older
+loads have written their data, all older stores have drained, uncached stores
+included, and all slipped instructions have executed. FENCE.I is executed as a
 FENCE. Threads are otherwise not ordered against each other.
 
 Multiply and divide
@@ -320,7 +361,7 @@ Multiply and divide
 
 The multiplier is fully pipelined and takes one operation per cycle. Its
 operands are registered at the end of E1 with no logic in front of the
-registers, so the E1 operand select can use the whole cycle. The partial
+registers, which leaves the whole cycle to the E1 operand select. The partial
 products are registered at the end of E2 and the product at the end of E3. An
 operation in E1 of cycle c therefore has its result written at the end of cycle
 c+3.
@@ -351,11 +392,11 @@ Bits        Field        Use
 4:0         offset       byte in the line
 ==========  ===========  ================================================
 
-Each way keeps its data in two 512x64 banks, and bit 12 selects the bank, so a
-line lies wholly in one bank. Only the addressed bank of each way is enabled in
-A1. All four banks' outputs are registered at the macros in A2, and the 2:1 bank
-select is made in A3 from the registered address, in parallel with the tag
-compare. The rebanking therefore adds no stage.
+Each way keeps its data in two 512x64 banks, and bit 12 selects the bank. A line
+therefore lies wholly in one bank. Only the addressed bank of each way is
+enabled in A1. All four banks' outputs are registered at the macros in A2, and
+the 2:1 bank select is made in A3 from the registered address, in parallel with
+the tag compare. The rebanking therefore adds no stage.
 
 The tag macro of a way holds one word per set, with the tag in bits 18:0, valid
 in bit 19 and dirty in bit 20. Bits 31:21 are written as 0. The LRU bits are
@@ -419,12 +460,12 @@ Store buffer
 A store buffer of eight entries holds stores until they drain to a data bank.
 The entries are shared by the threads in allocation order, and issue gives one
 thread at most six. Each entry is tagged with its thread and sequence number and
-has a data-valid bit, set in A3, or from E1 for a slipped store.
+has a data-valid bit, set in A3, or in the cycle after E1 for a slipped store.
 
-In A2 a load is compared with every older valid entry of its own thread. Among
+In A2 a load is compared with the older valid entries of its own thread. Among
 those that overlap its bytes, the youngest decides. If that store covers all the
 load's bytes and its data is valid, the data is forwarded, and the load needs no
-cache access. Otherwise the load waits on that entry. Uncached loads are never
+cache access. Otherwise the load waits on that entry. Uncached loads are not
 forwarded.
 
 Each thread drains one store at a time, in program order, and the threads
@@ -435,7 +476,7 @@ retired in the cycle of the write. The following rules hold.
 * A drain does not start while an older load of its thread waits in a slot,
   because the load's repeat would otherwise read the younger store.
 * A drain whose line has a miss buffer entry, of either thread, waits until the
-  entry is free, so no store writes a line that is being filled or replayed.
+  entry is free. No store writes a line that is being filled or replayed.
 * A drain that misses takes or joins a miss buffer entry for the line, waits
   until the entry is free and repeats its lookup.
 * An uncached store leaves at the head of its thread as a single bus write and
@@ -445,12 +486,32 @@ Miss buffer
 -----------
 
 The miss buffer has six entries. An entry holds a line address, its victim way
-and its state. A load or drain that misses a line with an entry joins it, so one
-line read is sent per line. A miss with no other miss pending is primary, a
-further miss while one is pending is secondary, and a miss whose address depends
-on the value of a missed load is dependent, following the reference (Hilton,
-Nagarakatte and Roth, section 2). Each cacheable load is counted once in the
-ring's load-miss counter, the first time one of its accesses misses.
+and its state. A load or drain that misses a line with an entry joins it, and
+one line read is sent per line. Each cacheable load is counted once, the first
+time one of its accesses misses, and is classified at that miss, in A3,
+following the reference (Hilton, Nagarakatte and Roth, section 2). The first
+rule that matches gives the class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Class
+     - Rule
+   * - dependent
+     - the load's address register holds a value written by a replayed load, that is a load that completed after one of its accesses missed
+   * - secondary
+     - the load joins a miss buffer entry, or another entry, made by a load or a store drain, has not yet installed its line
+   * - primary
+     - any other miss
+
+Each register carries a dependent bit, set when a replayed load's write is
+applied to it and cleared by any other applied write. The bit goes with the load
+through A2, A3 and its wait slot, and a load that first waited for a store and
+misses on its repeat keeps it. Only one level is tracked. In the sequence ``lw
+x1; addi x2,x1,8; lw x3,0(x2)`` the second load is not dependent, because an ALU
+wrote x2. The class is counted in the ring's miss counters and is not stored in
+the miss buffer entry, because nothing would read it there.
 
 The fill beats are written as they arrive. The tag is written valid and clean
 with the last beat, and the entry is then done. Its waiting loads repeat and
@@ -470,17 +531,17 @@ cycle writes the tag invalid, reads the first double word and enters the line
 address in the write-back buffer, and the other three double words are read in
 the following port cycles. The line read is sent only after the last of them.
 From the tag check to the invalidation no drain lookup or write is in flight and
-none starts, so a store is either written before the copy or misses afterwards.
-A dirty victim waits while the write-back buffer is busy. A miss to a line in
-the write-back buffer waits until the write-back's response has arrived and then
-refetches the line.
+none starts. A store is therefore either written before the copy or misses
+afterwards. A dirty victim waits while the write-back buffer is busy. A miss to
+a line in the write-back buffer waits until the write-back's response has
+arrived and then refetches the line.
 
 Uncached accesses
 -----------------
 
 Addresses from 0xF000_0000 upwards are uncached and travel as single-beat
 transfers with byte enables, in program order per thread. An uncached load is
-never forwarded and never joins a miss buffer entry. Its data returns straight
+not forwarded and does not join a miss buffer entry. Its data returns straight
 to its register or load data buffer entry under the same gating. One uncached
 access is outstanding at a time.
 
@@ -498,13 +559,13 @@ Bus errors
 
 A fill that returns with an error leaves its line invalid. Every thread with a
 load waiting on that entry, or a store to that line, halts with the error
-recorded in its ring status. Every store to that line is discarded, and every
+recorded in its ring status. All stores to that line are discarded, and all
 waiting or in-flight load of those threads is dropped. Loads of another thread
 that had not yet joined the entry miss again and refetch the line. An uncached
 access that returns an error halts its thread, and an uncached store is then
 discarded. A write-back that returns an error is ignored, because no thread can
 be held responsible, and the line's data is lost. A thread holds at most six
-store buffer entries, so the other thread can always drain.
+store buffer entries, which leaves the other thread room to drain.
 
 Invalidation and clean
 ----------------------
@@ -513,7 +574,7 @@ After a core reset the cache writes both tags of its 256 sets invalid, one set
 per cycle, before the fetch link is opened. A clean command from the ring stops
 issue on every thread and waits until the pipeline, the store buffer, the miss
 buffer, the wait slots and the uncached access are all empty. It then reads both
-tags of each set, writes back every dirty way through the write-back buffer and
+tags of each set, writes back each dirty way through the write-back buffer and
 writes both tags invalid. After set 255 it waits for the last write-back's
 response and lets issue resume. A clean command during initialization starts
 once initialization has finished.
@@ -523,7 +584,7 @@ Register ring
 
 The ring node sits at the west end of the partition in the ``ring_clk`` domain.
 It frames the ring's packets, holds the ID and THREADS registers itself, and
-reaches every other register in the ``clk`` domain through a request and
+reaches all other registers in the ``clk`` domain through a request and
 acknowledge handshake with held data. The packet format and the register map are
 given in the interface specification, section Register ring.
 
@@ -604,17 +665,38 @@ Outline
 
 The outline is 4:1 with the long edges north and south, against the two
 neighbours. The starting utilization (standard cells and macros over the core
-area) is 62%. With the plan's 1.8 mm² of cells and 1.085 mm² of macros, the core
-area is (1.8 + 1.085) / 0.62 = 4.65 mm². At 4:1 the long edge is √(4 × 4.65) =
-4.31 mm and the short edge 1.08 mm.
+area) is 62%. The core area is taken from the synthesized netlist, with each
+flop counted as the scan flop that replaces it. The netlist of the trial
+synthesis at two contexts has 2.107 mm² of cells on that count, and the macros
+take 1.085 mm².
 
-The outline is fixed at RTL freeze from the synthesized netlist with its scan
-flops. Clock tree, hold buffers and repair are expected to add about ten points
-of utilization, so routability beside the macros is judged at global route.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-The area outside the macros is 4.65 − 1.085 = 3.57 mm², which the cells fill to
-1.8 / 3.57 = 50% at the start. At 72% utilization after repair, the cells occupy
-0.72 × 4.65 − 1.085 = 2.27 mm², or 64% of that area.
+   * - Figure
+     - Trial synthesis
+     - First estimate
+   * - Cells
+     - 2.107 mm²
+     - 1.8 mm²
+   * - Core area, (cells + 1.085) / 0.62
+     - 5.15 mm²
+     - 4.65 mm²
+   * - Long edge, √(4 × area)
+     - 4539 µm
+     - 4314 µm
+   * - Short edge, in whole rows of 3.78 µm
+     - 1134 µm
+     - 1079 µm
+
+The outline follows the netlist until RTL freeze and is fixed then. The figures
+below are derived for the trial synthesis. Clock tree, hold buffers and repair
+are expected to add about ten points of utilization, and routability beside the
+macros is judged at global route. The area outside the macros is 5.15 − 1.085 =
+4.06 mm², which the cells fill to 2.107 / 4.06 = 52% at the start. At 72%
+utilization after repair, the cells occupy 0.72 × 5.15 − 1.085 = 2.62 mm², or
+65% of that area.
 
 Macro strips
 ------------
@@ -642,16 +724,19 @@ core and the south macros on the core's edge.
      - MX
      - 191 µm
 
-Every macro has a halo of 20 µm on all four sides, in which no row is placed.
-Neighbouring macros stand 60 µm apart, so a 20 µm channel remains between their
-halos, which a soft blockage keeps for routing and for repair buffers. The halo
-on the pin edge is 20 µm as well. The output registers of the data banks are
-placed at the halo's edge, and the 20 µm of wire to them costs only a few
-picoseconds of the margin on that path.
+Each macro has a halo of 20 µm on all four sides, in which no row is placed.
+Neighbouring macros stand 60 µm apart, which leaves a 20 µm channel between
+their halos, which a soft blockage keeps for routing and for repair buffers. The
+halo on the pin edge is 20 µm as well, which gives the 200 or so pins of each
+data macro room for pin access. Each flop whose D input is driven by a macro
+output (the output registers of the data, tag and queue macros) is placed in the
+first rows outside the halo, at the x position of its pin but within the core,
+and fixed there before global placement. The 20 µm of wire to it costs only a
+few picoseconds of the margin on the data SRAM path.
 
 The macro sizes are 702.83 × 136.97 µm (queue), 416.64 × 118.78 µm (tag) and
 784.48 × 191.34 µm (data). The central gaps are what the macros and their
-spacing leave of the 4314 µm edge.
+spacing leave of the 4539 µm edge.
 
 .. list-table::
    :header-rows: 1
@@ -665,63 +750,104 @@ spacing leave of the 4314 µm edge.
      - Pin step (µm)
    * - North
      - 4 × 702.83 + 2 × 416.64 + 4 × 60 = 3885
-     - 429
-     - 389
+     - 655
+     - 615
      - 141
-     - 2.8
+     - 4.3
    * - South
      - 4 × 784.48 + 2 × 60 = 3258
-     - 1056
-     - 1016
+     - 1281
+     - 1241
      - 182
-     - 5.6
+     - 6.8
 
 The pin span is the gap less a halo on either side. The north gap holds the pins
 of the fetch link, the redirects, the clock and the reset, and the south gap
 those of the bus link. The layout stops if a gap leaves less than 200 µm for its
-pins.
+pins. With the first estimate's 4314 µm edge the gaps would have been 429 µm and
+1056 µm.
 
 Band between the strips
 -----------------------
 
-The band between the pin edges is 1079 − 137 − 191 = 751 µm high, and 711 µm
-between the halos. The ring and test pins (54) are spread over those 711 µm of
-the west edge, 13 µm apart.
+The north macros stand on row 263, whose edge is 263 × 3.78 = 994 µm above the
+core's south edge. The band between the pin edges is therefore 994 − 191 =
+803 µm high, and 763 µm between the halos. The ring and test pins (54) are
+spread over those 763 µm of the west edge, 14 µm apart.
 
-The issue stage and the instruction buffers sit under the north gap. The four
-lanes sit at the centre of the long axis with one register file on either side,
-so the read ports run along the long axis. Issue, lanes and the cache's central
-logic together span about 2 mm of the band, which puts the register files about
-1 mm from the lanes. The E1 operand path across that distance takes about 5.9
-ns, which fits the cycle. Each register file (14,000 cells, about 0.25 mm² at
-17.6 µm² per cell) takes about 0.7 mm of the band at the starting density of
-50%.
-
-The load aligner, store buffer, miss buffer and bus link logic sit above the
-south gap, between the two data ways. The ring node and its crossings sit at the
-west end, beside the ring and test pins.
+The logic is placed by timing-driven global placement without region
+constraints. The arrangement below is the one that the data flow calls for, not
+one that the flow enforces. The issue stage and the instruction buffers sit
+under the north gap. The four lanes sit at the centre of the long axis with one
+register file on either side, so the read ports run along the long axis. Issue,
+lanes and the cache's central logic together span about 2 mm of the band, which
+puts the register files about 1 mm from the lanes. The load aligner, store
+buffer, miss buffer and bus link logic sit above the south gap, between the two
+data ways. The ring node and its crossings sit at the west end, beside the ring
+and test pins. The two lane 0 queue macros stand at the west end of the north
+strip, about 2 mm from the queue head buffers, which is why their outputs are
+registered at the pins like those of the data macros.
 
 Die
 ---
 
 The die adds a margin of 10.08 µm on the east and west and 11.34 µm on the north
-and south, which are whole sites and whole rows. The planned die is therefore
-4334 µm × 1101 µm.
+and south, which are whole sites and whole rows. The die of the trial synthesis
+is therefore 4560 µm × 1157 µm.
 
 Power grid
 ==========
 
 The grid has Metal1 rails along every row and TopMetal1 straps, 6 µm wide at a
 50 µm pitch, which are the partition's supply pins. The rails reach the straps
-through stacked vias. The SRAMs' supply pins stand on Metal4, so Metal5 straps,
-2.2 µm wide at a 30.24 µm pitch, cross each macro and carry its supply up to
-TopMetal1. Over the logic Metal5 is left to the signals. The TopMetal1 pitch is
-kept under the 60 µm macro spacing, so that the rails in every channel between
-macros are crossed by both supplies. TopMetal2 is left to the chip.
+through stacked vias. Because the SRAMs' supply pins stand on Metal4, Metal5
+straps, 2.2 µm wide at a 30.24 µm pitch, cross each macro and carry its supply
+up to TopMetal1. Over the logic Metal5 is left to the signals. The TopMetal1
+pitch is kept under the 60 µm macro spacing, so that the rails in each channel
+between macros are crossed by both supplies. TopMetal2 is left to the chip.
 
 Signals and clocks are routed on Metal2 to Metal5, and Metal1 carries only the
 rails and the cells' own pins. Static IR drop must stay within 3% on each rail,
-and every grid segment within the technology LEF's DC current limits.
+and each grid segment within the technology LEF's DC current limits.
+
+Clock tree and routing
+======================
+
+The ``clk`` tree is built from the clock pin at the centre of the north edge.
+Sinks are clustered in groups of at most eight within 60 µm, because the kit's
+fanout limit of eight binds on clock nets. The trunk is buffered at most every
+1000 µm, since shorter distances gave a deeper tree with more latency. The tree
+aims at a slew of 0.20 ns at the slow corner and a skew of at most 0.15 ns.
+
+The four data macros are taken off the tree before it is built. Each then gets a
+buffer of its own (``sg13g2_buf_8``) at its clock pin, driven from the branch
+that clocks its output registers. Starting at the leaf net of the output
+register nearest the clock pin, the branch is climbed one level at a time until
+the macro's clock arrives at least 0.30 ns before the mean arrival at its 64
+output registers. Leaf nets already carry eight loads and a tree level is worth
+about half a nanosecond, so the lead comes out larger than 0.30 ns.
+
+Hold is repaired with a margin of 0.10 ns at both corners, because of the SRAM
+input hold. Setup and hold are repaired after the tree, with the constraints
+read again so that the port budgets follow the tree, and once more on the global
+routes. The global router reserves more of the capacity of Metal2 and Metal3
+than of Metal4 and Metal5. Antenna diodes (``sg13g2_antennanp``) are inserted
+after global routing with a ratio margin of 20%, and the detailed router cures
+the rest. Only ``sg13g2_fill_1`` and ``sg13g2_fill_2`` are used as fill, placed
+before detailed routing, because the decap cells break rule M1.b.
+
+Each port gets a buffer of its own before the clock tree is built, so that no
+port net also feeds logic inside the block. Repair keeps a margin of 20% on slew
+and capacitance, limits wires to 600 µm and keeps a setup margin of 0.2 ns at
+global route and after routing, for the 12% more capacitance of the slow corner.
+
+Every layout stage sets the resistance of Via1 to Via4 to 20 Ω per cut, as the
+technology LEF gives it and as the sign-off extraction uses. The platform's
+default of 2 Ω made the flow's timing about 1.7 ns more optimistic than sign-off
+on long nets with many layer changes.
+
+The kit's extraction rules are nominal. The slow and fast parasitics are the
+nominal extraction with the capacitance scaled by 1.12 and 0.88.
 
 Timing budgets
 ==============
@@ -739,7 +865,7 @@ path therefore has 7.8125 − 0.25 = 7.56 ns.
      - Notes
    * - Data SRAM clock to output register
      - 1.05 × 6.47 + 0.30 = 7.09 ns
-     - Binds the design. Leaves 0.47 ns for wire, skew and derate on the unshared clock path. The register abuts the pin with no cell between. The data macros are clocked 0.3 ns early, from the branch that clocks their output registers.
+     - Binds the design. Leaves 0.47 ns for wire, skew and derate on the unshared clock path. The register sits at the pin with no cell between, and its D input must see a sharp slew, because the scan flop's setup grows from about 0.33 ns to 0.58 ns or more at a degraded slew. The data macros are clocked 0.3 ns early, from the branch that clocks their output registers.
    * - Tag and queue SRAM clock to output register
      - 1.05 × (5.30 to 5.45) + 0.30 = 5.87 to 6.02 ns
      - Registered at the macro, 1.5 to 1.7 ns left.
@@ -762,64 +888,276 @@ path therefore has 7.8125 − 0.25 = 7.56 ns.
 Scan
 ====
 
-Scan flops replace every flop after the floorplan, and the chains are stitched
-by location after global placement. There are sixteen chains. Chains 0 to 14
-hold the ``clk`` domain, balanced to within one flop, and chain 15 holds the
-``ring_clk`` domain. No chain ends on the first stage of a synchronizer. The
-clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on SCE. The SRAM test ports
-are tied off, and A_DLY and B_DLY are tied to 1.
+Scan flops replace all flops after the floorplan, and the chains are stitched by
+location after global placement. There are sixteen chains. Chains 0 to 14 hold
+the ``clk`` domain, balanced to within one flop, and chain 15 holds the
+``ring_clk`` domain. No chain ends on the first stage of a synchronizer.
+
+For chains 0 to 14 the ``clk`` flops are sorted from north to south into fifteen
+bands of equal count. Each chain runs east along the upper half of its band and
+back west along the lower half, so that each chain starts and ends near the west
+edge, where the scan pins are. Each ``scan_out`` pin is driven through a buffer
+from the last flop of its chain. The clock gates are ``sg13g2_slgcp_1`` with
+``scan_en`` on SCE. The SRAM test ports are tied off, and A_DLY and B_DLY are
+tied to 1.
 
 Units and planned size
 ======================
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 15 15
+   :widths: 20 62 18
 
    * - Unit
      - Contents
-     - Estimate
-     - Synthesized
+     - First estimate
    * - issue
      - instruction buffers with predecode, thread select, scoreboards, slip decision
      - 14,000
-     - to be measured
    * - regfile (2)
      - 31 × 32 flops, 8 read and 6 write ports, write gating
      - 2 × 14,000
-     - to be measured
    * - apipe
      - two ALU lanes, branch check, address generation, bypass
      - 7,000
-     - to be measured
    * - epipe
      - two ALU lanes, bypass, 3-stage multiplier, radix-2 divider
      - 16,000
-     - to be measured
    * - delay_queue
      - per-thread pointers and head registers, load data buffers, 4 macro wrappers
      - 7,000
-     - to be measured
    * - dcache
-     - output registers, aligner, tag update, store buffer, invalidate and clean sequencer
+     - output registers, aligner, tag update, store buffer, wait slots, invalidate and clean sequencer
      - 14,000
-     - to be measured
    * - miss_buffer
      - six entries, fill and write-back buffers, bus link
      - 8,000
-     - to be measured
    * - ring_node
      - ring framing, configuration, debug and counter registers, crossings
      - 5,000
-     - to be measured
 
-The estimate is about 99,000 cells, of which one context is about 21,000 (a
-register file, about half of issue and a share of the queue). The first
-synthesis measures the count at one, two and three contexts with the settings
-that are signed off. ``THREADS`` stays 2. If the count is off the estimate, this
-section is corrected, and the design is neither padded nor cut. Fewer contexts
-would be allowed only above the 150,000 cells at which sign-off can run at this
-node.
+The first estimate was about 99,000 cells, of which one context was about
+21,000. The trial synthesis at one, two and three contexts, with the settings
+that are signed off, measured the following (run record "Trial synthesis by
+thread contexts").
+
+=======  ========  =========
+THREADS  Cells     Registers
+=======  ========  =========
+1        89,873    9,276
+2        149,334   13,369
+3        207,247   17,456
+=======  ========  =========
+
+A context therefore costs about 59,000 cells, and the planned size is corrected
+to about 149,000 cells at two contexts. A trial synthesis of the pipeline alone
+puts the largest parts of a context in the register file (about 25,000 cells for
+its eight read and six write ports, against 14,000 planned), the scoreboard and
+issue selection (about 10,000), the instruction buffer (about 7,000) and the
+sequence window (about 4,000). ``THREADS`` stays 2, which is below the 150,000
+cells at which sign-off can run at this node in one level, and the design is
+neither padded nor cut.
+
+Protocol models
+===============
+
+The ordering and replay rules of the cache and the bus link are checked with two
+Murphi models, at the smallest sizes at which requests collide. ``make model``
+runs each model with the design's rules and then once for each variant, which
+puts back exactly one rule that a review or a decision removed. The design must
+pass, and each variant must end with the error listed for it. A run that takes
+more than five minutes fails. Both models check ownership (one entry and one way
+per line, one claim per way, no line read while its write-back is outstanding),
+data (each operand equals its producer's value in program order, each load
+returns the youngest older store or the memory value, registers and memory end
+with their youngest writers), order (each uncached access reaches the bus once
+and in program order) and deadlock.
+
+Bus link model
+--------------
+
+The bus link model has two threads, one set of two ways with three lines, two
+miss buffer entries, a store buffer of three entries with two per thread, four
+operations in all and one line whose fills fail. It contains line reads with
+four response beats, write-backs of four beats with one response, uncached reads
+and writes, the transfer IDs, error responses, back-pressure on the write-back
+burst and interleaved responses. A message that a state does not expect is an
+error. A litmus program checks FENCE, with each thread storing to its line,
+fencing and loading the other's line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Variant
+     - Error found
+   * - victim invalidated when it is claimed
+     - line read while its write-back is outstanding
+   * - victim kept valid until the fill
+     - last store lost
+   * - drain writes without repeating its lookup
+     - last store lost
+   * - miss does not wait for the write-back of its line
+     - line read while its write-back is outstanding
+   * - no way claims
+     - replayed line no longer in its way
+   * - uncached load does not wait for older stores
+     - uncached access out of program order
+   * - uncached store does not wait for an older uncached load
+     - uncached access out of program order
+   * - request register advanced by the previous cycle's ready
+     - write-back beat repeated
+   * - failed entry freed at its first error beat
+     - fill beat for an entry that sent no request
+   * - stores to a failed line kept
+     - deadlock
+   * - store drains into a line with loads to replay
+     - load returns a younger store of its thread
+   * - FENCE executed as no operation
+     - both litmus loads return the old value
+
+Pipeline model
+--------------
+
+The pipeline model follows one thread cycle by cycle, with all its tables: the
+scoreboard with live, last-applied and last-valid state, the sequence window,
+the load data buffer, the store buffer with data-valid bits, the miss buffer,
+the way claim, the wait slots and the gated register writes. It has two
+registers, two lines in a one-way set, three-bit sequence numbers with a window
+of four, one load data buffer entry, two store buffer entries, two miss buffer
+entries and two wait slots. It runs nine fixed programs, which are the review
+cases, with all timings of fills, responses, repeats and drains, and all program
+of three instructions drawn from sixteen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Variant
+     - Error found
+   * - no last-valid bit
+     - compared writes more than half the number space apart
+   * - store-blocked load waits in a miss buffer entry
+     - deadlock (second review, case 2)
+   * - as above, with the blocking store allowed to drain
+     - deadlock (the three-line form of case 2)
+   * - no load data buffer valid bit
+     - buffer entry read before its data arrived
+   * - no store data-valid bit
+     - load forwarded stale store data
+   * - drain passes a parked older load and a line with loads to replay
+     - older load returns the younger store
+   * - drain passes a parked older load only, with the load waiting on the write-back buffer
+     - older load returns the younger store
+   * - no divide pending bit
+     - slipped use reads the old value
+   * - no issue window
+     - compared writes more than half the number space apart
+
+Decisions
+---------
+
+Writing the models fixed these rules, which the design follows:
+
+* a write-back is four request beats back to back
+* a dirty victim is copied into the write-back buffer and its tag invalidated
+  before the line read of the new line is sent, so a fill beat does not wait for
+  the write-back buffer and the response ready does not depend on a response still
+  to come
+* a clean victim is invalidated before the line read is sent, because a victim
+  that stays valid can take a store drain that the fill then overwrites
+* a miss buffer entry and its bus ID are freed only after the last beat, also
+  when an earlier beat carried an error
+* an uncached store waits while an older uncached load of its thread is still to
+  be sent, which the bus link model found
+* the cache's room for new loads counts each load that has not yet made its
+  first A3 access, those in A3 included, because three back-to-back loads to a
+  line in the write-back buffer otherwise ran out of wait slots
+
+The rules on the victim were reasoned for a clean victim and for a fill that
+would wait on the write-back buffer, which would need a fourth line in the set.
+The model runs them for a dirty victim only.
+
+Limits
+------
+
+The bus link model takes each response beat at once and models request
+back-pressure only on the write-back burst. Errors occur only on line reads of
+one line, on the first beat, and there are no uncached or write-back errors, no
+clean command and no reset. A line holds one value, and each line is stored by
+one thread only. Livelock is not checked, because the liveness check did not
+finish on six million states.
+
+The pipeline model has one thread and issues one instruction per cycle, without
+pairs. Multiply and divide are one unit of any latency. Loads and stores are of
+one word, and a byte store is modeled as a store that does not cover the load.
+There are no address sources (so no dependent misses), branches, redirects,
+halts, FENCE, uncached accesses or bus errors, and bus and port timing are free.
+The drain looks up and writes in one step, and the eviction lock is covered by
+the bus link model only. Free programs are three instructions long. A run with
+programs of four explored 58 million states in 20 minutes without an error and
+was stopped. Those are checked only in part. What the models leave out is
+covered by the testbench alone.
+
+Verification
+============
+
+The self-checking testbench drives the ports only. Its fetch model streams pairs
+with static prediction and sends wrong-path pairs after a misprediction. Its bus
+model returns the first fill beat 30 cycles after the request, applies
+back-pressure, interleaves responses, answers an error range with
+``bus_resp_error`` and contains an uncached device with read side effects. Its
+ring master reads all registers. An instruction-set reference model runs each
+thread's program, and the registers read over the ring after the thread halts,
+the memory after a clean over the ring and the device accesses in order are
+compared with it. Each run is selected by its ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - two threads with 5% of loads missing and 30-cycle fills, printing the throughput and the load-hit latency
+   * - ``reset_core``
+     - ``clk`` domain reset alone in mid-traffic, with a pair, a response beat and a ring access in and just after the reset
+   * - ``reset_ring``
+     - ``ring_clk`` domain reset alone with the core running, and a ring access in the first cycle after it
+   * - ``hazards``
+     - sequence number window and write gating, slipped loads, rows and multiply and divide readers, slipped store data
+   * - ``halts``
+     - misaligned, illegal, ECALL and halt-request halts, restart, register access, ring corner cases
+   * - ``uncached``
+     - device ordering, side effects and byte enables
+   * - ``redirect``
+     - mispredictions in A1 and E1 on both threads, JALR, wrong-path pairs
+   * - ``backpressure``
+     - random ``bus_req_ready``, late and interleaved responses, clean during store loops
+   * - ``bus_error``
+     - fill errors on a line used by both threads, halts and restart
+   * - ``memory_order``
+     - store and load of one word, misses to one set, dirty victim replacement
+   * - ``fence``
+     - store, fence and load of crossed addresses on both threads
+   * - ``random``
+     - random programs on both threads under back-pressure and fetch stalls
+
+The project also has its own checks:
+
+* a four-state simulation in which no control output is unknown after reset
+* a scan shift simulation through each chain at its stitched length, which
+  checks shifting but not capture
+* equivalence of the last netlist of the layout with the RTL, in functional
+  mode, with the SRAMs compared at their pins, and without glitches on clocks
+  and resets or the clock-domain crossings, which the sign-off command checks
+* a check that the signed-off configuration is at two thread contexts
+* a search for withdrawn macros in the netlists, LEF and GDS of the block
+* a check of the placed design against the floorplan and scan targets
+* a check of the grid's DC current against the technology LEF, in which the
+  current of a via array is taken as shared evenly by its cuts
+
+The results of each run are recorded with the runs and are not repeated here.
 
 References
 ==========
