@@ -105,6 +105,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# the outline stays as frozen, whatever the netlist measures now
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 set core_x0 $die_margin_x
 set core_y0 $die_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -9,6 +9,9 @@ set site_width 0.48
 # floorplan
 # cells with their scan flops and macros over the core
 set utilization 0.62
+# Frozen at RTL freeze from the netlist of commit 9cb6cd0: 2,183,137 um2 of cells with scan
+# flops and 1,084,453 um2 of macros over 4586.40 x 1149.12 um is 62.00% at 3.99:1.
+set frozen_core {4586.40 1149.12}
 set aspect_ratio 4.0
 # whole sites across and whole rows up, so the core needs no snapping
 set die_margin_x 10.08
