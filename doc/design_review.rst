@@ -4,9 +4,9 @@ Design review
 
 The plan was reviewed before design work began, by reviewers who had taken no
 part in it and who read only the requirements and the plan. They worked concrete
-cases through it and reported only faults they could show. Each fault below was
-fixed in the specification, and the last column names the test or run that
-covers it. Testbench runs are named by their ``+test`` argument, and the two
+cases through it and reported only faults they could show. Each fault of the
+first and second reviews was fixed in the specification, and the last column
+names the test or run that covers it. Testbench runs are named by their ``+test`` argument, and the two
 protocol models are described in the specification, section Protocol models.
 
 First review
@@ -152,3 +152,79 @@ fixed in the RTL, and each run named below failed on the RTL before the fix.
    * - A divide still running when its thread halts on a bus error wrote its register after the restart, with live clear, so nothing gated it.
      - The restart waits until the queue is empty and the multiplier and divider hold no operation of the thread.
      - ``bus_error``: twelve divides behind a failing load, then a restart that writes the divide's register, with and without a fill pending on it.
+
+Review of later changes
+=======================
+
+Six changes made to the architecture after the first review were reviewed in
+the same way, from the requirements and the specification alone. Four faults
+lay in the specification's text only, from which the testbench and the models
+are written, and the RTL already behaved as the fix requires. These were fixed
+in the specification. LR-3 is open in this release, and LR-4 waits for the
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 28 26 13 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Outcome
+     - Test or run
+   * - LR-1
+     - medium
+     - The specification clears a slipped instruction's window bit in E1 but applies its write one cycle later. ``lw x6`` misses and its fill is held, ``add x5,x6,x7`` slips at sequence number s, and 255 A-pipe instructions follow. ``addi x5,x0,2`` at s+256 then issues in the cycle after the add's E1 and slips on its destination. The add's write records s while live stays set, and the addi's write reads as older and is dropped, so x5 ends as x6+x7. A write at s+257 in a pair, or a multiply at s+256, is dropped in the same way.
+     - The window bit of a slipped instruction or load data buffer write is cleared when its write is applied, one cycle after E1. A writer 256 numbers younger then issues no earlier than the cycle after that write, in which live is clear, so last valid is dropped. The RTL already clears the bit there.
+     - fixed in the specification, RTL unchanged
+     - ``hazards``: a slipped write held on a 200-cycle fill, then a write to the same register at distances 255, 256 and 257. Pipeline model with a program of at least six instructions and the write one step after E1.
+   * - LR-2
+     - medium
+     - A thread halts on a failed fill, and its load is dropped. ``add x6,x5,1`` waits at the head of the queue for x5's fill, a slipped-write load waits for its load data buffer entry, and a slipped store waits for its data. As specified, none of them leaves. The restart waits for the queue to empty and never takes effect, and a later clean command stops issue on every thread for good.
+     - While a thread is halted by a bus error, its rows wait for neither fill-pending bits nor load data buffer entries and execute with undefined values, so its queue and store data drain. The RTL already does this.
+     - fixed in the specification, RTL unchanged
+     - ``bus_error``: a failing load followed by a slipped consumer, a slipped-write load and a store of the loaded value, then a restart and a clean, each checked to finish.
+   * - LR-3
+     - medium
+     - A thread stores to line A, A is evicted and its write-back returns an error. The same thread then loads A, waits for the write-back buffer, refetches and returns the value from before its own store. Nothing is halted or recorded, and a clean whose write-back fails ends with CACHE_CTRL reading idle.
+     - A write-back error sets a sticky bit in CACHE_CTRL, cleared by writing 1. A load that waits on the failed line in the write-back buffer halts its thread with cause 6.
+     - open, not fixed in this release
+     - ``bus_error``: an error on a write-back, then a load of the line by the storing thread, and an error during a clean walk.
+   * - LR-4
+     - medium
+     - The rows in the 20 µm channels between neighbouring macros have rails only 20 µm long, since no row is placed in the halos. A 6 µm TopMetal1 strap repeated every 50 µm overlaps such a channel for only about half of the possible strap positions, so some of the six channels can miss one supply. A repair buffer placed there is then unpowered, although the specification states that the 50 µm pitch feeds both supplies in every channel.
+     - Place no rows in the channels and keep them for routing only, or add a strap pair on each channel, found from the macro positions by query.
+     - open, to be checked by the grid check of the sign-off run
+     - The sign-off power grid check, with a buffer placed in each channel once. No check in CI covers it yet.
+   * - LR-5
+     - low
+     - ``lw x2`` misses and is repeated, which sets x2's dependent bit. Later, in ``lw x1; addi x2,x1,8; lw x3,0(x2)`` the third load issues in the cycle after the addi, whose write is applied only at the end of A1. A dependent bit read from the register would be the old one, and the miss would be counted as dependent. The same stale read occurs behind a load result taken in A1.
+     - The dependent bit is taken from the same bypass as the address operand, 0 from an A1 result and the replay flag from the load result. The RTL already does this.
+     - fixed in the specification, RTL unchanged
+     - ``hazards``: miss counters read over the ring after the sequence above and after a pointer chain whose nodes alternately hit and miss.
+   * - LR-6
+     - low
+     - The specification gives the partition the whole 3% IR drop on each rail, and the chip grid above it adds its own drop.
+     - The partition's limit stays at 3% per rail, counted from its TopMetal1 pins. Its own grid is measured against that limit, and what it does not use is left to the chip's levels above it.
+     - answered in the integration notes, section Power
+     - Sign-off static IR check, 0.03% (0.33 mV) in the first full sign-off run.
+   * - LR-7
+     - low
+     - After a bus error with twelve queued divides, a restart takes effect about 430 ``clk`` cycles after the request, while the ring must answer within 10 ``ring_clk`` cycles (64 ``clk`` cycles). What the ring answers and what STATUS_t reads in between is not specified.
+     - The restart is answered done when it is accepted, and STATUS_t reads halted until the restart takes effect. The RTL already does this.
+     - fixed in the specification, RTL unchanged
+     - ``bus_error``: the restart's answer time, and STATUS_t read during a pending restart.
+
+The wait slots (change 1) held in these cases: eight loads of one thread
+waiting for a store whose data comes from a missed load, six busy miss buffer
+entries with loads waiting for any entry while new loads miss, a drain behind an
+older waiting load, uncached loads and stores of one thread, and one thread
+holding all eight slots while the other waits for room. Moving the E-pipe writes
+one cycle after E1 (change 3) held for a dependent row in the next cycle, a row
+of the same thread two cycles later, an A-pipe consumer, the A-pipe write block
+and writes meeting the load result port, apart from the window bit in LR-1. The
+queue's landing registers and the bypass of the newest rows (change 4) held for
+a held thread whose head buffer fills, the return from the macros to the bypass
+and the reuse of a row, because every row is written in A1 and only its capture
+in A3 is decided.

@@ -146,10 +146,15 @@ Power
 The block's supply pins (``VDD``, ``VSS``) are TopMetal1 straps, 6 µm wide at a
 50 µm pitch, running north to south across the whole block. The chip connects
 to them from TopMetal2. Inside the block they feed the Metal1 rails through
-stacked vias and the SRAMs through Metal5 straps over the macros. The block
-keeps its static IR drop within 3% per rail, counted from its TopMetal1 pins.
-The drop of the chip's grid down to those pins adds to it and must be budgeted
-at the chip level. The power of the sustained workload is to be measured.
+stacked vias and the SRAMs through Metal5 straps over the macros.
+
+The limit locked for the block is a static IR drop of 3% of the supply per
+rail, counted from its TopMetal1 pins. The drops of the hierarchy levels add, so
+the chip's grid down to those pins may use only what the block leaves of that
+figure. The block's own grid was measured at 0.03% (0.33 mV) in the first full
+sign-off run, fed over its 276 TopMetal1 pin shapes, which leaves nearly all of
+the 3% to the chip's levels. The block used 94.6 mW on the sustained workload
+in the same run.
 
 Budgets
 =======
@@ -178,7 +183,10 @@ Budgets
      - to be measured
    * - Static IR drop
      - 3% per rail
-     - to be measured
+     - 0.03% (first full sign-off run)
+   * - Power, sustained workload
+     - none given
+     - 94.6 mW (first full sign-off run)
 
 Memory map
 ==========

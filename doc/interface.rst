@@ -492,9 +492,11 @@ fill, or a store to its line, halts with cause 6 at the end of the cycle in
 which the error is seen, and its stores to that line are discarded. An uncached
 access that fails halts its thread with cause 6. The halted thread's loads in
 flight are dropped, its issued stores still receive their data and leave the
-store buffer, and its register values are undefined. PC_t reads as the PC of the
-oldest instruction not yet issued, or the next PC if the instruction buffer is
-empty. Other threads keep running.
+store buffer, and its register values are undefined. Its queued instructions run
+on with undefined operands instead of waiting for the dropped loads, so a store
+of a value from a dropped load writes undefined data to memory. PC_t reads as
+the PC of the oldest instruction not yet issued, or the next PC if the
+instruction buffer is empty. Other threads keep running.
 
 A halt request (CTRL_t bit 1) stops issue of the thread, and the thread halts
 with cause 7 once its issued instructions have completed. PC_t then reads as for
@@ -514,14 +516,17 @@ from there.
 
 After a bus error the restart takes effect once the thread's queue has emptied
 and the multiplier and divider hold none of its operations, which can take up to
-one divide per divide still queued. No register write of the halted run arrives
-after the restart. A divide that completes while the thread is halted still
-writes its register and can overwrite a register written over the ring in that
-time. After an uncached access error only the failing access is dropped, so a
-restart that comes sooner than the thread's other outstanding loads could still
-see their results. Nothing in the core prevents this. A status read and a
-restart over the ring take more than 100 ``clk`` cycles, which is longer than a
-fill normally takes.
+one divide per divide still queued (twelve divides take about 430 ``clk``
+cycles). The restart is answered done when it is accepted, with the restart PC
+of that moment. Until it takes effect, STATUS_t reads halted with cause 6 and
+REG_DATA accesses are done. No register write of the halted run arrives after
+the restart. A divide that completes while the thread is halted still writes its
+register and can overwrite a register written over the ring in that time. After
+an uncached access error only the failing access is dropped, so a restart that
+comes sooner than the thread's other outstanding loads could still see their
+results. Nothing in the core prevents this. A status read and a restart over the
+ring take more than 100 ``clk`` cycles, which is longer than a fill normally
+takes.
 
 A write of 1 to CACHE_CTRL bit 0 stops issue on all threads, waits until the
 queue, store buffer and miss buffer are empty, writes back the dirty lines,

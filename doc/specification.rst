@@ -241,8 +241,8 @@ cache access in the A-pipe but slips its register write. It reserves an entry in
 its thread's load data buffer at issue, and the thread stalls when none of the
 eight entries is free. The hit or the later repeat writes the entry and sets its
 valid bit. The load's queue entry waits at the head of the queue until the bit
-is set and then writes the register in E1. A register therefore cannot have two
-fills outstanding.
+is set, passes E1, and its write is applied in the next cycle (EW). A register
+therefore cannot have two fills outstanding.
 
 Pairs
 -----
@@ -323,12 +323,17 @@ Sequence window
 Each thread keeps a 256-bit vector of outstanding instructions, indexed by the
 low eight bits of the sequence number. A bit is set at issue for each load,
 store, slipped instruction, multiply and divide. It is cleared by the load
-result of a direct load, by the release of a store buffer entry, in E1 for
-slipped instructions and load data buffer writes, and by the multiply or divide
-write. Issue of sequence number n stalls while bit n[7:0] is set, and for a pair
-also bit (n+1)[7:0]. Every comparison of two live sequence numbers therefore
-lies within half the number space. A load result whose sequence number is not
-outstanding, such as a late fill after a restart, is ignored.
+result of a direct load, by the release of a store buffer entry, by the multiply
+or divide write, and for slipped instructions and load data buffer writes in the
+cycle after E1, when their write is applied. Issue of sequence number n stalls
+while bit n[7:0] is set, and for a pair also bit (n+1)[7:0]. Every comparison of
+two live sequence numbers therefore lies within half the number space. A load
+result whose sequence number is not outstanding, such as a late fill after a
+restart, is ignored.
+
+The bit of a slipped write must not be cleared in E1 itself. A writer 256
+numbers younger could then issue while that write is still to be applied, keep
+live set, and have its own write compared with the older number and dropped.
 
 Halts
 -----
@@ -347,6 +352,12 @@ A bus error halts the threads concerned at once, while their work in flight
 completes. A halted thread has its ``fetch_ready`` bit at 0 and its instruction
 buffer flushed. It is inspected and restarted over the register ring, as given
 in the interface specification, section Halt and restart.
+
+While a thread is halted with cause 6, its queue rows no longer wait for
+fill-pending sources or for load data buffer entries, because the loads that
+would provide them may have been dropped. The rows execute with undefined
+operand values, and a slipped store sends undefined data to its store buffer
+entry. The queue therefore empties, which a restart waits for.
 
 FENCE
 -----
@@ -499,19 +510,23 @@ rule that matches gives the class.
    * - Class
      - Rule
    * - dependent
-     - the load's address register holds a value written by a replayed load, that is a load that completed after one of its accesses missed
+     - the load's address operand was produced by a replayed load, that is a load that completed after one of its accesses missed
    * - secondary
      - the load joins a miss buffer entry, or another entry, made by a load or a store drain, has not yet installed its line
    * - primary
      - any other miss
 
 Each register carries a dependent bit, set when a replayed load's write is
-applied to it and cleared by any other applied write. The bit goes with the load
-through A2, A3 and its wait slot, and a load that first waited for a store and
-misses on its repeat keeps it. Only one level is tracked. In the sequence ``lw
-x1; addi x2,x1,8; lw x3,0(x2)`` the second load is not dependent, because an ALU
-wrote x2. The class is counted in the ring's miss counters and is not stored in
-the miss buffer entry, because nothing would read it there.
+applied to it and cleared by any other applied write. A load takes the bit from
+the same source as its address operand. A register read gives the register's
+bit, the load result bypass gives the replay flag of that result, and an A1
+result bypass gives 0. The bit read from the register would be stale in both
+bypass cases, because neither write has yet been applied. The bit goes with the
+load through A2, A3 and its wait slot, and a load that first waited for a store
+and misses on its repeat keeps it. Only one level is tracked. In the sequence
+``lw x1; addi x2,x1,8; lw x3,0(x2)`` the second load is not dependent, because
+an ALU wrote x2. The class is counted in the ring's miss counters and is not
+stored in the miss buffer entry, because nothing would read it there.
 
 The fill beats are written as they arrive. The tag is written valid and clean
 with the last beat, and the entry is then done. Its waiting loads repeat and
@@ -803,8 +818,11 @@ The grid has Metal1 rails along every row and TopMetal1 straps, 6 µm wide at a
 through stacked vias. Because the SRAMs' supply pins stand on Metal4, Metal5
 straps, 2.2 µm wide at a 30.24 µm pitch, cross each macro and carry its supply
 up to TopMetal1. Over the logic Metal5 is left to the signals. The TopMetal1
-pitch is kept under the 60 µm macro spacing, so that the rails in each channel
-between macros are crossed by both supplies. TopMetal2 is left to the chip.
+pitch is kept under the 60 µm macro spacing. This does not by itself feed the
+rows in a channel between macros, whose rails are only 20 µm long between the
+halos, and a channel can miss one supply depending on where the straps fall.
+Whether every channel is reached by both supplies is left to the power grid
+check of the sign-off run. TopMetal2 is left to the chip.
 
 Signals and clocks are routed on Metal2 to Metal5, and Metal1 carries only the
 rails and the cells' own pins. Static IR drop must stay within 3% on each rail,
