@@ -11,6 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 include tools/tools.mk
 include tools/route.mk
+include tools/eco.mk
 include tools/xcheck.mk
 -include tools/eqcheck.mk
 -include tools/scan_shift.mk
