@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with 5% derates and 0.25 ns
+of setup uncertainty; placed and global-route figures use ideal or estimated clocks, routed
+figures extracted parasitics. The record of each run gives the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Cell area (mm2)
+     - Record
+   * - trial synthesis, 1/2/3 contexts
+     - before ``f98d85d``
+     - synthesis
+     - -2.23 (estimate, 2 contexts)
+     -
+     -
+     -
+     -
+     -
+     - ``r01-trial-synthesis.rst``
+   * - first placement
+     - before ``f98d85d``
+     - placement
+     - -5.97
+     - -23,590
+     - -0.63
+     -
+     -
+     - 2.18 (with scan)
+     - ``r02-first-placement.rst``
+   * - placement with repair
+     - about ``0a019d5``
+     - placement
+     - -0.72
+     - -668
+     -
+     -
+     -
+     -
+     - ``r02-first-placement.rst``
+   * - first full sign-off
+     - ``4b51cb4``
+     - sign-off
+     - -0.92 (flow), -2.63 (sign-off)
+     - -1,652 (flow)
+     - -0.17 (fast corner)
+     - 0
+     - 0
+     - 2.47
+     - ``r04-first-signoff.rst``
+   * - RTL timing rounds 0 to 8
+     - ``dc415ad`` to ``60b9db7``
+     - placement
+     - -0.33 to +0.26
+     - -350 to 0
+     -
+     -
+     -
+     -
+     - ``r03-rtl-timing-closure.rst``
