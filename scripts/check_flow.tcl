@@ -5,7 +5,8 @@ set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signof
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # open items
-# Each row of the pending file is a key and its reason; * stands for any text.
+# Each row of the pending file is a key and its reason; * stands for any text. The keys of these
+# checks are the project's own, so they carry no colon.
 set open_keys {}
 if {[file exists $pending_file]} {
     set handle [open $pending_file]
@@ -25,7 +26,7 @@ proc verdict {key passed text} {
         return
     }
     foreach open $open_keys {
-        if {[string match $open "core:$key"]} {
+        if {[string match $open $key]} {
             puts "open $key: $text (listed as $open)"
             return
         }
@@ -56,7 +57,7 @@ sta::redirect_file_end
 set handle [open $log_file]
 set unmatched [regexp -all -line {not found|matches nothing|no objects} [read $handle]]
 close $handle
-verdict flow:sdc [expr {$unmatched == 0}] "$unmatched constraint objects match nothing"
+verdict flow_sdc [expr {$unmatched == 0}] "$unmatched constraint objects match nothing"
 
 # unconstrained endpoints
 read_spef $flow_dir/final_slow.spef
@@ -68,7 +69,7 @@ set handle [open $flow_dir/check_flow_setup.log]
 set setup_text [string trim [read $handle]]
 close $handle
 set setup_lines [expr {$setup_text eq "" ? 0 : [llength [split $setup_text "\n"]]}]
-verdict flow:constrained [expr {$setup_lines == 0}] "check_setup reported $setup_lines lines (see check_flow_setup.log)"
+verdict flow_constrained [expr {$setup_lines == 0}] "check_setup reported $setup_lines lines (see check_flow_setup.log)"
 
 # macros and cells placed legally
 set block [ord::get_db_block]
@@ -85,14 +86,14 @@ foreach instance [$block getInsts] {
         }
     }
 }
-verdict flow:macros [expr {$macros == 10 && $outside == 0}] "$macros macros, $outside outside the die or not fixed"
+verdict flow_macros [expr {$macros == 10 && $outside == 0}] "$macros macros, $outside outside the die or not fixed"
 set placement_ok [expr {![catch {check_placement -verbose} message]}]
-verdict flow:placement $placement_ok "check_placement"
+verdict flow_placement $placement_ok "check_placement"
 
 # supplies connected
 foreach net {VDD VSS} {
     set connected [expr {![catch {check_power_grid -net $net} message]}]
-    verdict flow:grid/$net $connected "check_power_grid on $net"
+    verdict flow_grid_$net $connected "check_power_grid on $net"
 }
 
 # every signal net routed
@@ -108,7 +109,7 @@ foreach net [$block getNets] {
         incr unrouted
     }
 }
-verdict flow:routing/unrouted [expr {$unrouted == 0}] "$unrouted signal nets without wires"
+verdict flow_unrouted [expr {$unrouted == 0}] "$unrouted signal nets without wires"
 
 # router violations
 set drc_file $flow_dir/route_drc.rpt
@@ -116,16 +117,17 @@ if {[file exists $drc_file]} {
     set handle [open $drc_file]
     set markers [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
-    verdict flow:routing/violations [expr {$markers == 0}] "$markers router violations"
+    verdict flow_router_violations [expr {$markers == 0}] "$markers router violations"
 } else {
-    verdict flow:routing/violations 0 "no router report $drc_file"
+    verdict flow_router_violations 0 "no router report $drc_file"
 }
 
-# slack at the slow corner on extracted wires
+# slack at the slow corner on the flow's own extracted wires
+# Sign-off extracts afresh and decides; this figure only guards the flow against a regression.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-verdict slack:setup/func/slow_1p08V_125C [expr {$setup_slack >= 0}] [format "worst setup slack %.3f ns" [expr {$setup_slack * 1e9}]]
-verdict slack:hold/func/slow_1p08V_125C [expr {$hold_slack >= 0}] [format "worst hold slack %.3f ns" [expr {$hold_slack * 1e9}]]
+verdict flow_setup_slow [expr {$setup_slack >= 0}] [format "worst setup slack %.3f ns" [expr {$setup_slack * 1e9}]]
+verdict flow_hold_slow [expr {$hold_slack >= 0}] [format "worst hold slack %.3f ns" [expr {$hold_slack * 1e9}]]
 
 puts "check_flow: $failures unlisted failures"
 if {$failures} {

@@ -25,7 +25,7 @@ if FLOW_DIR=$bad SDC=$bad/func.sdc openroad -exit scripts/check_flow.tcl > "$bad
     echo "check-flow-bad: the bad copy passed"
     exit 1
 fi
-for item in flow:macros flow:constrained flow:sdc; do
+for item in flow_macros flow_constrained flow_sdc; do
     grep -q "^FAIL $item" "$bad/check_flow.log" || { echo "check-flow-bad: no failure of $item reported"; exit 1; }
 done
 grep '^FAIL' "$bad/check_flow.log"
