@@ -70,7 +70,7 @@ First review
      - medium
      - The data SRAM read path is 7.09 ns with the scan flop's setup, not the 6.4 to 6.7 ns first allowed, and derate on a separate clock branch takes another 0.2 ns.
      - The budget counts the setup. The data macros are clocked 0.3 ns early from the branch of their output registers, with no cell between output and register.
-     - Sign-off timing at the slow corner through every data macro output, and the placed-design timing report.
+     - Sign-off timing at the slow corner through every data macro output, and the placed-design timing report. Run record "Final layout and sign-off": the read path meets with +0.47 ns at placement, the data macros are clocked 0.40 to 0.49 ns ahead of their output registers, and sign-off's setup passes at every corner.
    * - DR-11
      - medium
      - Two misses to one set both choose the LRU way, and the second fill evicts the first line before its loads replay.
@@ -90,7 +90,7 @@ First review
      - medium
      - SRAM input hold of 0.85 to 1.05 ns at the slow corner needs delay cells on about 900 inputs, and utilization grows from 62% to about 73% after scan, tree and repair.
      - Both are counted in the budgets, and routability beside the macros is judged at global route.
-     - Hold report on the SRAM inputs at both corners, and the congestion map of the first placed run.
+     - Hold report on the SRAM inputs at both corners, and the congestion map of the first placed run. Run records "First routed layouts" and "Final layout and sign-off": hold passes at every corner (worst +0.067 ns at the fast corner), utilization rises from 62% to 67.5%, and global routing leaves no gcell edge over its real capacity.
 
 Second review
 =============
@@ -160,8 +160,8 @@ Six changes made to the architecture after the first review were reviewed in
 the same way, from the requirements and the specification alone. Four faults
 lay in the specification's text only, from which the testbench and the models
 are written, and the RTL already behaved as the fix requires. These were fixed
-in the specification. LR-3 is open in this release, and LR-4 waits for the
-sign-off run.
+in the specification. LR-3 is open in this release. LR-4 does not hold in the
+layout, as the grid checks of the final run show.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +195,8 @@ sign-off run.
      - medium
      - The rows in the 20 µm channels between neighbouring macros have rails only 20 µm long, since no row is placed in the halos. A 6 µm TopMetal1 strap repeated every 50 µm overlaps such a channel for only about half of the possible strap positions, so some of the six channels can miss one supply. A repair buffer placed there is then unpowered, although the specification states that the 50 µm pitch feeds both supplies in every channel.
      - Place no rows in the channels and keep them for routing only, or add a strap pair on each channel, found from the macro positions by query.
-     - open, to be checked by the grid check of the sign-off run
-     - The sign-off power grid check, with a buffer placed in each channel once. No check in CI covers it yet.
+     - does not hold in the layout: every supply pin reaches the grid
+     - The sign-off grid check of the final run (every supply pin on a connected net) and the flow's end check in CI (check_power_grid on VDD and VSS, every shape connected), both passing. Whether a cell stands in every channel was not counted.
    * - LR-5
      - low
      - ``lw x2`` misses and is repeated, which sets x2's dependent bit. Later, in ``lw x1; addi x2,x1,8; lw x3,0(x2)`` the third load issues in the cycle after the addi, whose write is applied only at the end of A1. A dependent bit read from the register would be the old one, and the miss would be counted as dependent. The same stale read occurs behind a load result taken in A1.

@@ -68,3 +68,26 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      -
      -
      - ``r03-rtl-timing-closure.rst``
+   * - routed layouts
+     - ``4b51cb4`` to ``60b9db7``
+     - routed, slack and electrical
+     - -0.19 to +0.083 (sign-off)
+     - 0
+     - +0.081
+     - 0
+     - 0
+     -
+     - ``r05-routed-layouts.rst``
+   * - final layout
+     - ``9cb6cd0`` (frozen), scripts ``20fd938``
+     - sign-off
+     - +0.047 (sign-off)
+     - 0
+     - +0.067 (fast corner)
+     - 0 over real capacity
+     - 0
+     - 2.47
+     - ``r06-final-signoff.rst``
+
+``signoff.csv`` holds the main figures of the final run, written by the sign-off command with
+``--record``; a later run must lie within 2% of them.
