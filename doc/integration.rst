@@ -151,10 +151,10 @@ stacked vias and the SRAMs through Metal5 straps over the macros.
 The limit locked for the block is a static IR drop of 3% of the supply per
 rail, counted from its TopMetal1 pins. The drops of the hierarchy levels add, so
 the chip's grid down to those pins may use only what the block leaves of that
-figure. The block's own grid was measured at 0.03% (0.33 mV) in the first full
-sign-off run, fed over its 276 TopMetal1 pin shapes, which leaves nearly all of
-the 3% to the chip's levels. The block used 94.6 mW on the sustained workload
-in the same run.
+figure. The block's own grid was measured at 0.029% (0.34 mV) in the final
+sign-off run (run record "Final layout and sign-off"), fed over its TopMetal1
+pin shapes, which leaves nearly all of the 3% to the chip's levels. The block
+used 99.2 mW on the sustained workload at the typical corner in the same run.
 
 Budgets
 =======
@@ -168,25 +168,25 @@ Budgets
      - Measured
    * - Standard cells
      - about 102,000 cells, 1.8 mm²
-     - 149,334 cells, 2.107 mm² with scan flops (trial synthesis)
+     - 148,295 cells synthesized, 2.18 mm² with scan flops at the floorplan, 2.47 mm² routed (final run)
    * - Macros
      - 10, 1.085 mm²
      - 10, 1.085 mm²
    * - Core area
      - 4.65 mm² at 62% utilization
-     - 5.15 mm² at 62% utilization (trial synthesis)
+     - 5.27 mm² (4586.40 x 1149.12 µm) at 62.00%, frozen at RTL freeze
    * - Setup slack, ``clk``, slow corner
      - 0 ns or more
-     - to be measured
+     - +0.047 ns (final run)
    * - Hold slack, slow and fast corners
      - 0 ns or more
-     - to be measured
+     - +0.288 ns slow, +0.067 ns fast (final run)
    * - Static IR drop
      - 3% per rail
-     - 0.03% (first full sign-off run)
+     - 0.029% (final run)
    * - Power, sustained workload
      - none given
-     - 94.6 mW (first full sign-off run)
+     - 99.2 mW at the typical corner (final run)
 
 Memory map
 ==========
