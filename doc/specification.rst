@@ -681,37 +681,35 @@ Outline
 The outline is 4:1 with the long edges north and south, against the two
 neighbours. The starting utilization (standard cells and macros over the core
 area) is 62%. The core area is taken from the synthesized netlist, with each
-flop counted as the scan flop that replaces it. The netlist of the trial
-synthesis at two contexts has 2.107 mm² of cells on that count, and the macros
-take 1.085 mm².
+flop counted as the scan flop that replaces it. The netlist of the frozen RTL
+at two contexts has 2.183 mm² of cells on that count, and the macros take
+1.085 mm².
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Figure
-     - Trial synthesis
+     - Frozen netlist
      - First estimate
    * - Cells
-     - 2.107 mm²
+     - 2.183 mm²
      - 1.8 mm²
    * - Core area, (cells + 1.085) / 0.62
-     - 5.15 mm²
+     - 5.270 mm²
      - 4.65 mm²
-   * - Long edge, √(4 × area)
-     - 4539 µm
-     - 4314 µm
-   * - Short edge, in whole rows of 3.78 µm
-     - 1134 µm
+   * - Short edge, √(area / 4) in whole rows of 3.78 µm
+     - 1149.12 µm (304 rows)
      - 1079 µm
+   * - Long edge, area / short edge in whole sites of 0.48 µm
+     - 4586.40 µm
+     - 4314 µm
 
-The outline follows the netlist until RTL freeze and is fixed then. The figures
-below are derived for the trial synthesis. Clock tree, hold buffers and repair
-are expected to add about ten points of utilization, and routability beside the
-macros is judged at global route. The area outside the macros is 5.15 − 1.085 =
-4.06 mm², which the cells fill to 2.107 / 4.06 = 52% at the start. At 72%
-utilization after repair, the cells occupy 0.72 × 5.15 − 1.085 = 2.62 mm², or
-65% of that area.
+The outline was fixed at RTL freeze from this netlist, at 62.00% and 3.99:1, and
+the floorplan keeps it whatever later netlists measure. Clock tree, hold buffers
+and repair were expected to add about ten points of utilization; the final
+layout reached 67.5%. The area outside the macros is 5.270 − 1.085 = 4.19 mm²,
+which the cells fill to 2.183 / 4.19 = 52% at the start.
 
 Macro strips
 ------------
@@ -751,7 +749,7 @@ few picoseconds of the margin on the data SRAM path.
 
 The macro sizes are 702.83 × 136.97 µm (queue), 416.64 × 118.78 µm (tag) and
 784.48 × 191.34 µm (data). The central gaps are what the macros and their
-spacing leave of the 4539 µm edge.
+spacing leave of the 4586.40 µm edge.
 
 .. list-table::
    :header-rows: 1
@@ -765,16 +763,16 @@ spacing leave of the 4539 µm edge.
      - Pin step (µm)
    * - North
      - 4 × 702.83 + 2 × 416.64 + 4 × 60 = 3885
-     - 655
-     - 615
+     - 702
+     - 662
      - 141
-     - 4.3
+     - 4.7
    * - South
      - 4 × 784.48 + 2 × 60 = 3258
-     - 1281
-     - 1241
+     - 1328
+     - 1288
      - 182
-     - 6.8
+     - 7.1
 
 The pin span is the gap less a halo on either side. The north gap holds the pins
 of the fetch link, the redirects, the clock and the reset, and the south gap
@@ -785,10 +783,10 @@ pins. With the first estimate's 4314 µm edge the gaps would have been 429 µm a
 Band between the strips
 -----------------------
 
-The north macros stand on row 263, whose edge is 263 × 3.78 = 994 µm above the
-core's south edge. The band between the pin edges is therefore 994 − 191 =
-803 µm high, and 763 µm between the halos. The ring and test pins (54) are
-spread over those 763 µm of the west edge, 14 µm apart.
+The north queue macros stand on row 267, whose edge is 267 × 3.78 = 1009 µm
+above the core's south edge, and the shorter tag macros on row 272. The band between the pin edges is therefore 1009 − 191 =
+818 µm high, and 778 µm between the halos. The ring and test pins (54) are
+spread over those 778 µm of the west edge, 14 µm apart.
 
 The logic is placed by timing-driven global placement without region
 constraints. The arrangement below is the one that the data flow calls for, not
@@ -807,8 +805,8 @@ Die
 ---
 
 The die adds a margin of 10.08 µm on the east and west and 11.34 µm on the north
-and south, which are whole sites and whole rows. The die of the trial synthesis
-is therefore 4560 µm × 1157 µm.
+and south, which are whole sites and whole rows. The die is therefore
+4606.56 µm × 1171.80 µm.
 
 Power grid
 ==========
