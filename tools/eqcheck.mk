@@ -38,13 +38,13 @@ define eqcheck_run
 	    status=$$?; grep -E 'Verdict|Found difference' eqcheck.log | head -5; exit $$status
 endef
 
-eqcheck: $(CHECK_NETLIST) $(FLOW_DIR)/synth/core.v
+equivalence: $(CHECK_NETLIST) $(FLOW_DIR)/synth/core.v
 	$(call eqcheck_job,$(EQCHECK_DIR))
 	$(call eqcheck_netlist,$(CHECK_NETLIST),$(EQCHECK_DIR)/in/net.v)
 	$(call eqcheck_run,$(EQCHECK_DIR))
 
 # two bits of the fetch PC swapped at their input pins must be found unequal (exit 1)
-eqcheck-bad: $(CHECK_NETLIST) $(FLOW_DIR)/synth/core.v
+equivalence-bad: $(CHECK_NETLIST) $(FLOW_DIR)/synth/core.v
 	$(call eqcheck_job,$(EQCHECK_DIR)_bad)
 	$(call eqcheck_netlist,$(CHECK_NETLIST),$(EQCHECK_DIR)_bad/in/unchanged.v)
 	sed 's/(fetch_pc\[2\])/(SWAP)/g; s/(fetch_pc\[3\])/(fetch_pc[2])/g; s/(SWAP)/(fetch_pc[3])/g' \
@@ -54,4 +54,4 @@ eqcheck-bad: $(CHECK_NETLIST) $(FLOW_DIR)/synth/core.v
 	    status=$$?; grep -E 'Verdict|Found difference' eqcheck.log | head -3; \
 	    test $$status -eq 1 && echo "eqcheck-bad: the swapped netlist was rejected"
 
-.PHONY: eqcheck eqcheck-bad
+.PHONY: equivalence equivalence-bad

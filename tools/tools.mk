@@ -43,3 +43,10 @@ context-counts: $(KIT_DIR)/macros.list
 	done
 
 .PHONY: context-counts
+
+# the later steps, in the order their variables need
+include tools/route.mk
+include tools/eco.mk
+include tools/xcheck.mk
+include tools/eqcheck.mk
+include tools/scan_shift.mk
