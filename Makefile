@@ -10,11 +10,6 @@ CONTENT_DATES := $(shell python3 scripts/restamp.py build/content_dates.json)
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include tools/tools.mk
-include tools/route.mk
-include tools/eco.mk
-include tools/xcheck.mk
--include tools/eqcheck.mk
--include tools/scan_shift.mk
 -include model/model.mk
 
 .PHONY: all kit synth floorplan place cts route final views ci function early check-withdrawn check-withdrawn-bad \
@@ -104,13 +99,13 @@ check-current-bad: build/kit/macros.list
 
 # the test command named in the README
 ci: function place check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad early \
-    check-threads check-threads-bad check-current-bad final check-flow eqcheck scan-shift scan-shift-bad
+    check-threads check-threads-bad check-current-bad final check-flow equivalence scan-shift scan-shift-bad
 
 signoff:
 	rm -rf build/flow build/kit
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); verdict=$$?; \
-	$(MAKE) -k check-flow check-flow-bad eqcheck eqcheck-bad scan-shift scan-shift-bad check-threads check-current xcheck \
+	$(MAKE) -k check-flow check-flow-bad equivalence equivalence-bad scan-shift scan-shift-bad check-threads check-current xcheck \
 	    check-withdrawn; scripts=$$?; \
 	echo "sign-off exit $$verdict, project checks exit $$scripts"; test $$verdict -eq 0 -a $$scripts -eq 0
 
