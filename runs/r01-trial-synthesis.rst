@@ -64,6 +64,6 @@ at about 17:15 (later committed as part of the pipeline timing work):
 A context costs about 59,000 cells, against the plan's estimate of 21,000, so two contexts give
 about 149,000 cells instead of the planned 102,000. The planned size in the specification is
 corrected to the measured count. ``THREADS`` stays 2, because the count is within the 150,000
-cells that sign-off runs in one level at this node. The locked limits state a planned size of
-204,000 cells, twice the requirements' 102,000; that row is listed as open in
-``signoff/pending``.
+cells that sign-off runs in one level at this node. The locked limits' ``cells`` figure
+(204,000) is not a planned size but the ceiling that the size check compares the synthesized
+count with; the count is well within it.

@@ -80,3 +80,8 @@ min = 1.3
 [[goal]]
 figure = "bench_load_hit_cycles"
 max = 4
+
+# outline frozen at RTL freeze: 62% starting utilization at 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 5400000
