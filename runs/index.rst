@@ -39,7 +39,7 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 2.18 (with scan)
      - ``r02-first-placement.rst``
    * - placement with repair
-     - about ``0a019d5``
+     - ``0a019d5``
      - placement
      - -0.72
      - -668

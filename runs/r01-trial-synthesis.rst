@@ -38,8 +38,8 @@ number into the register file's write gating::
 
 The gating compared the load result's sequence number with the last-applied number and
 ordered it against the five other write ports in the same cycle as the write. The compare was
-moved a cycle earlier, onto registered inputs. After that fix, with the RTL of the working tree
-at about 17:15 (later committed as part of the pipeline timing work):
+moved a cycle earlier, onto registered inputs. After that fix, with the uncommitted RTL between
+commits ``0a019d5`` and ``dc415ad`` (its changes were committed in ``dc415ad``):
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ rows at their pins before global placement; without that, placement pulled them 
 failed by 1.67 ns (three buffers and 0.58 ns of setup at a degraded slew).
 
 Fixes that followed: the gate compare of the load result moved onto registered inputs (pipeline),
-and ``repair_timing`` joined the placement stage. With the RTL of about 17:07 (synthesis estimate
+and ``repair_timing`` joined the placement stage. With the RTL of commit ``0a019d5`` (synthesis estimate
 +0.12 ns, 146,797 cells), repair took the placed WNS from -3.12 ns to -0.72 ns (TNS -668 ns); the
 worst path then ran from the queue head into the register file.
 

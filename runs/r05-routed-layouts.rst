@@ -71,19 +71,19 @@ Before and after
      - Routed
      - Hold
      - Router violations
-   * - 16:45 RTL, first settings
+   * - RTL before ``f98d85d``, first settings
      - -3.51
      - -4.22
      - -5.36
      - +0.02
      - 0
-   * - 17:07 synthesis, first settings
+   * - RTL of ``0a019d5``, first settings
      - -0.47
      - -1.75
      - -2.99
      - +0.04
      - 0
-   * - 17:13 synthesis, rule estimates, new adjustments, routed repair
+   * - RTL between ``0a019d5`` and ``dc415ad``, rule estimates, new adjustments, routed repair
      - -1.86
      - -1.79
      - -2.14

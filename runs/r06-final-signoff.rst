@@ -86,8 +86,7 @@ layout, resized 18 cells and took sign-off's setup slack to +0.204 ns in a scrat
 slack, electrical, routing and antenna checks; DRC, LVS and the rtl check were not run on it, so
 the layout judged here is the one before the ECO.
 
-Mutants that survive, and why no test at the ports catches them (each traced in the mutated
-netlist by the verification engineers):
+Mutants that survived this run, and why the tests at the ports did not catch them:
 
 .. list-table::
    :header-rows: 1
