@@ -320,8 +320,34 @@ are outstanding. An ID is used again only after the last beat of its response
 has been taken. ``bus_resp_error`` on any beat marks the whole transfer as
 failed, and the transfer still ends with its last beat. A failed fill leaves its
 line invalid and halts the threads that wait on it, as given in the section Halt
-and restart. An error on a write-back response is ignored, and the line's data
-is lost.
+and restart. A failed write-back is kept, as given in the section Write-back
+errors.
+
+Write-back errors
+-----------------
+
+A write-back whose response has ``bus_resp_error`` set sets CACHE_CTRL bit 1 in
+the cycle after the response is taken. The write-back buffer then keeps the
+failed line, and CACHE_ERROR reads its address, until the ring master writes 1
+to CACHE_CTRL bit 1. The line's data is lost, and memory holds whatever the
+failed transfer left there. While the line is kept, requests that meet it are
+handled as follows.
+
+* A load of either thread that misses on the line parks on the write-back
+  buffer and halts its thread with cause 6. The halt is the same as for a load
+  waiting on a failed fill, one cycle later. A load already parked there when
+  the error arrives halts in the same way.
+* A store to the line stays in the store buffer and drains only after the bit
+  has been cleared. A younger load of its thread that the store covers is
+  forwarded as usual, and one that it overlaps without covering waits for it.
+* No other write-back can start, so a miss whose victim is dirty waits. Fills
+  with a clean or invalid victim, and uncached accesses, are not affected.
+* A clean walk stops at its next dirty line and CACHE_CTRL bit 0 reads 1 until
+  the bit has been cleared and the walk has ended.
+
+Clearing the bit frees the write-back buffer. The next miss to the line reads it
+from memory, so a thread that resumes after the error must not rely on the
+line's contents.
 
 Register ring
 =============
@@ -373,11 +399,13 @@ at most one request outstanding and wait for its response.
 
 An access that is not done has no effect. The following accesses are not done.
 
-* a write to a read-only register (ID, THREADS, STATUS_t, CYCLES, ISSUED_t and
-  the four miss counters) or a read of CTRL_t
+* a write to a read-only register (ID, THREADS, STATUS_t, CYCLES, ISSUED_t,
+  the four miss counters and CACHE_ERROR) or a read of CTRL_t
 * an address that names no register, or a thread number of ``THREADS`` or more
-* a restart (CTRL_t bit 0) of a thread that is not halted
-* REG_DATA while the selected thread is not halted or does not exist
+* a restart (CTRL_t bit 0) of a thread that is not halted, that is one whose
+  STATUS_t reads cause 0 or bit 4 set
+* REG_DATA while STATUS_t bit 0 of the selected thread reads 0, or the thread
+  does not exist
 * a write of 1 to CACHE_CTRL bit 0 while a clean is in progress
 * any register of the ``clk`` domain while that domain is in reset, and an
   access in flight when it enters reset
@@ -408,7 +436,7 @@ domain, and all others in the ``clk`` domain. A thread number t runs from 0 to
    * - 0x10 + t
      - STATUS_t
      - R
-     - bit 0 halted, bits 3:1 halt cause, bit 4 running (booted and not halted)
+     - bit 0 halted with every register write applied, bits 3:1 halt cause, bit 4 running (booted and not halted)
    * - 0x14 + t
      - PC_t
      - R/W
@@ -452,7 +480,11 @@ domain, and all others in the ``clk`` domain. A thread number t runs from 0 to
    * - 0x40
      - CACHE_CTRL
      - R/W
-     - write bit 0 = 1 cleans and invalidates the cache, read bit 0 is busy
+     - bit 0 busy, write 1 cleans and invalidates the cache. Bit 1 write-back error, sticky, write 1 clears it. Reset to 0.
+   * - 0x41
+     - CACHE_ERROR
+     - R
+     - address of the line whose write-back failed (bits 31:5, bits 4:0 are 0) while CACHE_CTRL bit 1 is set, otherwise 0
 
 The counters are 0 during the ``clk`` domain's reset, count from the first cycle
 after it ends and wrap at 2³². Each adds the events of the previous ``clk``
@@ -490,9 +522,10 @@ that halted it.
 A bus error halts imprecisely. Every thread with a load waiting on the failed
 fill, or a store to its line, halts with cause 6 at the end of the cycle in
 which the error is seen, and its stores to that line are discarded. An uncached
-access that fails halts its thread with cause 6. The halted thread's loads in
-flight are dropped, its issued stores still receive their data and leave the
-store buffer, and its register values are undefined. Its queued instructions run
+access that fails halts its thread with cause 6, and a load of a line whose
+write-back failed halts its thread as given in the section Write-back errors.
+The halted thread's loads in flight are dropped, its issued stores still receive
+their data and leave the store buffer, and its register values are undefined. Its queued instructions run
 on with undefined operands instead of waiting for the dropped loads, so a store
 of a value from a dropped load writes undefined data to memory. PC_t reads as
 the PC of the oldest instruction not yet issued, or the next PC if the
@@ -503,8 +536,17 @@ with cause 7 once its issued instructions have completed. PC_t then reads as for
 a bus error. A halt request to a halted thread is answered done and has no
 effect.
 
-While a thread is halted, its registers are read and written through REG_SELECT
-and REG_DATA. Register x0 reads as 0, and a write to it is ignored. A write
+STATUS_t bit 0 rises only when the thread is halted, its queue is empty and the
+multiplier and divider hold none of its operations, one cycle after the last of
+these. After a precise halt or a halt request this is at most one cycle after
+the halt. After a bus error the halt cause reads 6 at once, with bits 0 and 4 at
+0, while the queued instructions and any multiply or divide of the thread still
+finish and write their registers. This can take up to one divide per divide
+still queued (twelve divides take about 430 ``clk`` cycles).
+
+While STATUS_t bit 0 reads 1, the thread's registers are read and written
+through REG_SELECT and REG_DATA, and no result of the halted run is written to
+them afterwards. Register x0 reads as 0, and a write to it is ignored. A write
 leaves the register's scoreboard state clean, and a restart begins with no write
 outstanding.
 
@@ -514,14 +556,12 @@ partition and load data buffers are cleared, and anything left from a bus-error
 halt is dropped. A redirect to the restart PC is then sent, and the thread runs
 from there.
 
-After a bus error the restart takes effect once the thread's queue has emptied
-and the multiplier and divider hold none of its operations, which can take up to
-one divide per divide still queued (twelve divides take about 430 ``clk``
-cycles). The restart is answered done when it is accepted, with the restart PC
-of that moment. Until it takes effect, STATUS_t reads halted with cause 6 and
-REG_DATA accesses are done. No register write of the halted run arrives after
-the restart. A divide that completes while the thread is halted still writes its
-register and can overwrite a register written over the ring in that time. After
+After a bus error a restart is taken as soon as the cause reads 6, before bit 0
+has risen. It is answered done when it is accepted, with the restart PC of that
+moment, and takes effect once the thread's queue has emptied and the multiplier
+and divider hold none of its operations. Until then STATUS_t reads cause 6 with
+bits 0 and 4 at 0, and REG_DATA is answered not done. No register write of the
+halted run arrives after the restart. After
 an uncached access error only the failing access is dropped, so a restart that
 comes sooner than the thread's other outstanding loads could still see their
 results. Nothing in the core prevents this. A status read and a restart over the
@@ -531,7 +571,9 @@ takes.
 A write of 1 to CACHE_CTRL bit 0 stops issue on all threads, waits until the
 queue, store buffer and miss buffer are empty, writes back the dirty lines,
 invalidates all sets and then lets issue resume. CACHE_CTRL bit 0 reads as 1
-until the last write-back of the walk has been acknowledged.
+until the last write-back of the walk has been acknowledged. A write-back that
+fails during the walk sets bit 1, and the walk then ends only after bit 1 has
+been cleared, as given in the section Write-back errors.
 
 Resets
 ======
@@ -624,6 +666,12 @@ must accept both.
      - The two are serialized. Either the store is written first, the line becomes dirty and is written back with it, or the eviction comes first and the drain misses and refetches the line. The store is kept in both cases.
    * - Miss to a line in the write-back buffer
      - The miss waits until the write-back's response has arrived and then reads the line, which contains the written-back data.
+   * - Miss to a line whose write-back failed
+     - While CACHE_CTRL bit 1 is set, a load of either thread halts its thread with cause 6 and is dropped. After the bit is cleared the miss reads the line from memory.
+   * - Store drain to a line whose write-back failed
+     - The store waits in the store buffer until CACHE_CTRL bit 1 is cleared and then misses and refetches the line. Younger loads of its thread that it covers are forwarded from it meanwhile.
+   * - Write-back error and a dirty victim or a clean walk
+     - The victim's write-back, or the walk's next dirty line, waits until CACHE_CTRL bit 1 is cleared.
    * - Miss with all six miss buffer entries busy
      - The load waits in its slot and repeats when an entry is freed.
    * - Cached and uncached traffic of one thread
@@ -644,5 +692,7 @@ must accept both.
      - Every thread with a load waiting on the entry halts with cause 6. A load of another thread that had not yet joined the entry misses again and refetches the line.
    * - Ring access and a running thread
      - REG_DATA and a restart are answered not done. A write to PC_t is taken and used at the next restart.
+   * - REG_DATA and a multiply or divide of a halted thread
+     - REG_DATA is answered not done until STATUS_t bit 0 reads 1, which follows the last multiply, divide or queued result of the thread, so a register written over the ring keeps its value until the restart.
    * - Clean command and traffic
      - Issue stops on all threads. The walk begins when the pipeline, store buffer, miss buffer and wait slots are empty and no uncached access is outstanding. A second clean command while one is in progress is answered not done.

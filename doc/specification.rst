@@ -359,6 +359,14 @@ would provide them may have been dropped. The rows execute with undefined
 operand values, and a slipped store sends undefined data to its store buffer
 entry. The queue therefore empties, which a restart waits for.
 
+The ring sees a thread as halted, and may access its registers, only one cycle
+after the thread is halted with an empty queue and no multiply or divide in
+flight. A multiply or divide, or a queued row, that finishes after a bus error
+could otherwise overwrite a register that the ring has just written. A halt for
+any other cause already waits for an empty window, so it is seen one cycle
+later. A restart is still accepted from the moment of the halt and waits for the
+same condition.
+
 FENCE
 -----
 
@@ -448,7 +456,7 @@ holds the whole load and the reason it waits.
      - repeats its access
    * - write-back
      - the write-back buffer, which holds its line, to be free
-     - repeats its access and refetches
+     - repeats its access and refetches, or halts its thread with cause 6 while the write-back error is set
    * - full
      - any of the six miss buffer entries to be free
      - repeats its access
@@ -551,6 +559,18 @@ afterwards. A dirty victim waits while the write-back buffer is busy. A miss to
 a line in the write-back buffer waits until the write-back's response has
 arrived and then refetches the line.
 
+A write-back response with an error sets a sticky error bit, and the buffer
+stays busy with the failed line's address until the ring clears the bit. The
+address compare that parks a miss on the buffer therefore keeps catching the
+line without a second compare. Each cycle the wait slots mark the threads that
+have a load parked on the failed buffer, and the marked threads are halted in
+the next cycle with cause 6, through the same kill path as a failed fill. The
+mark is registered, which keeps it out of the A3 decision and adds no depth to
+the kill path. A store drain to the line waits in its usual state for the
+buffer, and dirty victims and the clean walk wait for it as they do for any busy
+write-back. The ring reads the bit in CACHE_CTRL and the line's address in
+CACHE_ERROR. The outcome at the ports is given in the interface specification, section Write-back errors.
+
 Uncached accesses
 -----------------
 
@@ -578,9 +598,12 @@ recorded in its ring status. All stores to that line are discarded, and all
 waiting or in-flight load of those threads is dropped. Loads of another thread
 that had not yet joined the entry miss again and refetch the line. An uncached
 access that returns an error halts its thread, and an uncached store is then
-discarded. A write-back that returns an error is ignored, because no thread can
-be held responsible, and the line's data is lost. A thread holds at most six
-store buffer entries, which leaves the other thread room to drain.
+discarded. A write-back that returns an error loses the line's data. Because
+the thread that stored to the line may already have moved on, the error is not
+charged to a thread. It is kept for the ring, and any load that would refetch
+the line halts its thread until the ring clears it, as given in section
+Replacement and write-back. A thread holds at most six store buffer entries,
+which leaves the other thread room to drain.
 
 Invalidation and clean
 ----------------------
@@ -591,8 +614,10 @@ issue on every thread and waits until the pipeline, the store buffer, the miss
 buffer, the wait slots and the uncached access are all empty. It then reads both
 tags of each set, writes back each dirty way through the write-back buffer and
 writes both tags invalid. After set 255 it waits for the last write-back's
-response and lets issue resume. A clean command during initialization starts
-once initialization has finished.
+response and lets issue resume. A failed write-back keeps the buffer busy, so
+the walk waits at its next dirty line, or at its end, until the ring clears the
+error. A clean command during initialization starts once initialization has
+finished.
 
 Register ring
 =============

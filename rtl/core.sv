@@ -106,12 +106,16 @@ module core
   logic [THREADS-1:0] err_halt;
   logic        clean_start;
   logic        clean_busy;
+  logic        wb_error;
+  logic [26:0] wb_error_line;
+  logic        wb_error_clear;
   logic        pipe_idle;
   logic        cnt_load_miss;
   logic [1:0]  cnt_miss_class;
 
   // debug interface
   logic [THREADS-1:0]       thr_halted;
+  logic [THREADS-1:0]       thr_drained;
   logic [THREADS-1:0][2:0]  thr_cause;
   logic [THREADS-1:0][31:0] thr_pc;
   logic [THREADS-1:0]       thr_running;
@@ -182,6 +186,7 @@ module core
     .err_halt         (err_halt),
     .pipe_idle        (pipe_idle),
     .thr_halted       (thr_halted),
+    .thr_drained      (thr_drained),
     .thr_cause        (thr_cause),
     .thr_pc           (thr_pc),
     .thr_running      (thr_running),
@@ -243,6 +248,9 @@ module core
     .err_halt         (err_halt),
     .clean_start      (clean_start),
     .clean_busy       (clean_busy),
+    .wb_error         (wb_error),
+    .wb_error_line    (wb_error_line),
+    .wb_error_clear   (wb_error_clear),
     .pipe_idle        (pipe_idle),
     .cnt_load_miss    (cnt_load_miss),
     .cnt_miss_class   (cnt_miss_class),
@@ -272,6 +280,7 @@ module core
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
     .thr_halted       (thr_halted),
+    .thr_drained      (thr_drained),
     .thr_cause        (thr_cause),
     .thr_pc           (thr_pc),
     .thr_running      (thr_running),
@@ -289,7 +298,10 @@ module core
     .dbg_reg_ack      (dbg_reg_ack),
     .dbg_reg_rdata    (dbg_reg_rdata),
     .clean_start      (clean_start),
-    .clean_busy       (clean_busy)
+    .clean_busy       (clean_busy),
+    .wb_error         (wb_error),
+    .wb_error_line    (wb_error_line),
+    .wb_error_clear   (wb_error_clear)
   );
 
   // scan chains are stitched in layout; the ports stay tied until then

@@ -37,6 +37,7 @@ module mem_wait_slots #(
   input  logic [5:0]  mb_done,
   input  logic        mb_has_free,
   input  logic        wb_busy,
+  input  logic        wb_error,
   input  logic        error_valid,
   input  logic [2:0]  error_entry,
 
@@ -283,10 +284,28 @@ module mem_wait_slots #(
     end
   end
 
+  // loads parked on a failed write-back halt their thread one cycle later
+  logic [THREADS-1:0] write_back_threads;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_back_threads <= '0;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        write_back_threads[t] <= 1'b0;
+        for (int i = 0; i < 8; i++) begin
+          if (valid[i] && kind[i] == KIND_WRITE_BACK && wb_error && thread[i] == 2'(t)) begin
+            write_back_threads[t] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // miss buffer entries that still have loads to repeat
   always_comb begin
     mb_hold = '0;
-    error_threads = '0;
+    error_threads = write_back_threads;
     for (int i = 0; i < 8; i++) begin
       for (int k = 0; k < 6; k++) begin
         if (valid[i] && kind[i] == KIND_MISS && index[i] == 3'(k)) begin

@@ -53,6 +53,9 @@ module miss_buffer (
   output logic        clean_copy_taken,
   output logic        copy_busy,
   output logic        wb_busy,
+  output logic        wb_error,
+  output logic [26:0] wb_error_line,
+  input  logic        wb_error_clear,
 
   input  logic        uncached_req_valid,
   input  logic        uncached_req_write,
@@ -141,6 +144,7 @@ module miss_buffer (
   logic [1:0]       copy_next;
 
   assign wb_busy = wb_state != WB_IDLE;
+  assign wb_error_line = wb_error ? wb_line : '0;
   assign copy_busy = copy_active;
 
   // lookup and allocation
@@ -682,11 +686,13 @@ module miss_buffer (
     end
   end
 
+  // a failed write-back keeps the buffer and its line until the ring clears the error
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_state <= WB_IDLE;
       wb_beat <= '0;
       wb_line <= '0;
+      wb_error <= 1'b0;
     end else begin
       case (wb_state)
         WB_IDLE: begin
@@ -714,7 +720,14 @@ module miss_buffer (
         end
         default: begin
           if (head_valid && head_id == 3'd6) begin
+            if (head_error) begin
+              wb_error <= 1'b1;
+            end else begin
+              wb_state <= WB_IDLE;
+            end
+          end else if (wb_error && wb_error_clear) begin
             wb_state <= WB_IDLE;
+            wb_error <= 1'b0;
           end
         end
       endcase

@@ -64,6 +64,7 @@ module pipeline
 
   // debug
   output logic [THREADS-1:0]        thr_halted,
+  output logic [THREADS-1:0]        thr_drained,
   output logic [THREADS-1:0][2:0]   thr_cause,
   output logic [THREADS-1:0][31:0]  thr_pc,
   output logic [THREADS-1:0]        thr_running,
@@ -356,6 +357,15 @@ module pipeline
 
   // a restart also waits for the multiplier and divider, which the queue no longer sees
   assign drained = queue_empty & md_idle;
+
+  // the ring sees a halt only after the thread's last register write, so a debug write is never overwritten
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thr_drained <= '0;
+    end else begin
+      thr_drained <= drained & thr_halted;
+    end
+  end
 
   epipe #(.THREADS(THREADS)) u_epipe (
     .clk                (clk),

@@ -12,6 +12,7 @@ module ring_node #(
   output logic [7:0]                ring_out_data,
 
   input  logic [THREADS-1:0]        thr_halted,
+  input  logic [THREADS-1:0]        thr_drained,
   input  logic [THREADS-1:0][2:0]   thr_cause,
   input  logic [THREADS-1:0][31:0]  thr_pc,
   input  logic [THREADS-1:0]        thr_running,
@@ -29,7 +30,10 @@ module ring_node #(
   input  logic                      dbg_reg_ack,
   input  logic [31:0]               dbg_reg_rdata,
   output logic                      clean_start,
-  input  logic                      clean_busy
+  input  logic                      clean_busy,
+  input  logic                      wb_error,
+  input  logic [26:0]               wb_error_line,
+  output logic                      wb_error_clear
 );
 
   logic        core_up;
@@ -96,6 +100,7 @@ module ring_node #(
     .acknowledge_ok   (acknowledge_ok),
     .acknowledge_data (acknowledge_data),
     .thr_halted       (thr_halted),
+    .thr_drained      (thr_drained),
     .thr_cause        (thr_cause),
     .thr_pc           (thr_pc),
     .thr_running      (thr_running),
@@ -113,7 +118,10 @@ module ring_node #(
     .dbg_reg_ack      (dbg_reg_ack),
     .dbg_reg_rdata    (dbg_reg_rdata),
     .clean_start      (clean_start),
-    .clean_busy       (clean_busy)
+    .clean_busy       (clean_busy),
+    .wb_error         (wb_error),
+    .wb_error_line    (wb_error_line),
+    .wb_error_clear   (wb_error_clear)
   );
 
 endmodule

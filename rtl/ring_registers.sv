@@ -13,6 +13,7 @@ module ring_registers #(
   output logic [31:0]               acknowledge_data,
 
   input  logic [THREADS-1:0]        thr_halted,
+  input  logic [THREADS-1:0]        thr_drained,
   input  logic [THREADS-1:0][2:0]   thr_cause,
   input  logic [THREADS-1:0][31:0]  thr_pc,
   input  logic [THREADS-1:0]        thr_running,
@@ -30,7 +31,10 @@ module ring_registers #(
   input  logic                      dbg_reg_ack,
   input  logic [31:0]               dbg_reg_rdata,
   output logic                      clean_start,
-  input  logic                      clean_busy
+  input  logic                      clean_busy,
+  input  logic                      wb_error,
+  input  logic [26:0]               wb_error_line,
+  output logic                      wb_error_clear
 );
 
   typedef enum logic [1:0] {
@@ -71,6 +75,7 @@ module ring_registers #(
 
   // per-thread inputs widened to the four addresses of each group
   logic [3:0]       halted;
+  logic [3:0]       settled;
   logic [3:0][2:0]  cause;
   logic [3:0][31:0] pc;
   logic [3:0]       running;
@@ -78,12 +83,14 @@ module ring_registers #(
 
   always_comb begin
     halted       = '0;
+    settled      = '0;
     cause        = '0;
     pc           = '0;
     running      = '0;
     issued_count = '0;
     for (int t = 0; t < THREADS; t++) begin
       halted[t]       = thr_halted[t];
+      settled[t]      = thr_halted[t] && thr_drained[t];
       cause[t]        = thr_cause[t];
       pc[t]           = thr_pc[t];
       running[t]      = thr_running[t];
@@ -107,12 +114,13 @@ module ring_registers #(
   logic       is_misses;
   logic       is_class;
   logic       is_cache;
+  logic       is_cache_error;
 
   assign thread        = command_address[1:0];
   assign thread_valid  = 32'(thread) < THREADS;
   assign issued_thread = command_address[1:0] - 2'd1;
   assign issued_valid  = (command_address[1:0] != 2'd0) && (32'(issued_thread) < THREADS);
-  assign select_valid  = (32'(dbg_reg_thread) < THREADS) && halted[dbg_reg_thread];
+  assign select_valid  = (32'(dbg_reg_thread) < THREADS) && settled[dbg_reg_thread];
 
   assign is_status   = (command_address[7:2] == 6'h04) && thread_valid;
   assign is_pc       = (command_address[7:2] == 6'h05) && thread_valid;
@@ -124,6 +132,7 @@ module ring_registers #(
   assign is_misses   = (command_address == 8'h38);
   assign is_class    = (command_address[7:2] == 6'h0E) && (command_address[1:0] != 2'd0);
   assign is_cache    = (command_address == 8'h40);
+  assign is_cache_error = (command_address == 8'h41);
 
   // read data and completion of everything but REG_DATA
   logic [31:0] read_data;
@@ -134,7 +143,7 @@ module ring_registers #(
     read_data = '0;
     read_ok   = 1'b1;
     if (is_status) begin
-      read_data[0]   = halted[thread];
+      read_data[0]   = settled[thread];
       read_data[3:1] = cause[thread];
       read_data[4]   = running[thread];
     end else if (is_pc) begin
@@ -156,6 +165,9 @@ module ring_registers #(
       endcase
     end else if (is_cache) begin
       read_data[0] = clean_busy;
+      read_data[1] = wb_error;
+    end else if (is_cache_error) begin
+      read_data = {wb_error_line, 5'b0};
     end else begin
       read_ok = 1'b0;
     end
@@ -192,6 +204,7 @@ module ring_registers #(
       thr_restart    <= '0;
       thr_halt_req   <= '0;
       clean_start    <= 1'b0;
+      wb_error_clear <= 1'b0;
       for (int t = 0; t < THREADS; t++) begin
         restart_pc[t] <= 32'(t) << 16;
       end
@@ -200,6 +213,7 @@ module ring_registers #(
       thr_restart  <= '0;
       thr_halt_req <= '0;
       clean_start  <= 1'b0;
+      wb_error_clear <= 1'b0;
 
       case (state)
         // a request left standing from before a reset of this domain is not taken
@@ -240,6 +254,9 @@ module ring_registers #(
             end
             if (is_cache && command_data[0]) begin
               clean_start <= 1'b1;
+            end
+            if (is_cache && command_data[1]) begin
+              wb_error_clear <= 1'b1;
             end
           end
         end
