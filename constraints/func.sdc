@@ -45,20 +45,29 @@ set_output_delay {*}$ring_edge -max 25.0 $ring_out
 set_output_delay {*}$ring_edge -min 0.0 $ring_out
 
 # resets
+set reset_ports [get_ports {rst_n ring_rst_n}]
+set reset_synchronizers [get_cells {u_core_reset.stage* u_ring_reset.stage*}]
 # both resets assert asynchronously and release through two-flop synchronizers, so each is bounded
-# to one core period and keeps no hold check
-set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# to one core period and keeps no hold check. the bound ends at the synchronizer flops because
+# test_mode at 0 cuts the bypass, and every other reset pin is timed from a synchronizer output.
+set_max_delay 7.8125 -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
+set_false_path -hold -from $reset_ports -to $reset_synchronizers
 
 # crossings between clk and ring_clk
-# every crossing is a request and acknowledge handshake with held data behind a two-flop synchronizer.
-# one core period lets the held data settle before the synchronized request samples them, and hold
-# has no meaning between clocks without a phase relation.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# the acknowledge and the read data return from the ring node under the same bound
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set core_senders [get_cells {u_ring.u_registers.acknowledge* u_core_reset.stage2*}]
+set ring_receivers [get_cells {u_ring.u_acknowledge_sync.stage* u_ring.u_core_up_sync.stage* u_ring.u_packet.not_done* u_ring.u_packet.request_data*}]
+set ring_senders [get_cells {u_ring.u_packet.request* u_ring_reset.stage2*}]
+set core_receivers [get_cells {u_ring.u_request_sync.stage* u_ring.u_registers.command_*}]
+# every crossing is a request and acknowledge handshake with held data behind a two-flop synchronizer,
+# or a synchronizer cleared by the reset of the other domain. one core period lets the held data settle
+# before the synchronized request samples them, and hold has no meaning between clocks without a phase
+# relation. the lists name the crossing registers, so any other path between the clocks is timed and
+# fails.
+set_max_delay 7.8125 -ignore_clock_latency -from $core_senders -to $ring_receivers
+set_false_path -hold -from $core_senders -to $ring_receivers
+# the request, its fields and the ring reset enter the clk side under the same bound
+set_max_delay 7.8125 -ignore_clock_latency -from $ring_senders -to $core_receivers
+set_false_path -hold -from $ring_senders -to $core_receivers
 
 # scan ports, west
 # the chains carry no data while scan_en is low, but their ports keep the bus link's budget so that

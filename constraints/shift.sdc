@@ -59,10 +59,16 @@ set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
+set core_senders [get_cells {u_ring.u_registers.acknowledge*}]
+set ring_receivers [get_pins {u_ring.u_acknowledge_sync.stage1*/D u_ring.u_packet.not_done*/D u_ring.u_packet.request_data*/D}]
+set ring_senders [get_cells {u_ring.u_packet.request*}]
+set core_receivers [get_pins {u_ring.u_request_sync.stage1*/D u_ring.u_registers.command_*/D}]
 # the tester runs both clocks at 25 MHz, but the functional crossings still pass through synchronizers
-# and capture nothing while scan_en is high, so they keep the functional bound and no hold check
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# and capture nothing while scan_en is high, so they keep the functional bound and no hold check.
+# the synchronizer resets come from the ports here and fall under the reset bound above. the lists end
+# at the data pins, so a scan path between the clocks would keep its hold check.
+set_max_delay 7.8125 -ignore_clock_latency -from $core_senders -to $ring_receivers
+set_false_path -hold -from $core_senders -to $ring_receivers
 # the paths that return from the ring node are bounded alike
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.8125 -ignore_clock_latency -from $ring_senders -to $core_receivers
+set_false_path -hold -from $ring_senders -to $core_receivers
