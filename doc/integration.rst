@@ -2,191 +2,657 @@
 Levuka core integration notes
 =============================
 
-The core is a hard macro with a core area of about 4539 µm by 1134 µm inside a
-die of about 4560 µm by 1157 µm. It is placed with its long edges against the
-fetch unit on the north and the bus interface unit on the south. It contains ten
-SRAM macros of the current memory release, routes its signals on Metal2 to
-Metal5 and takes its supply on TopMetal1. TopMetal2 is left to the chip and can
-cross the block freely. The chip carries two instances of the core.
+The core is a hard macro named ``core``. Its die is 4606.56 µm by 1171.80 µm
+around a core area of 4586.40 µm by 1149.12 µm, an outline frozen at RTL freeze
+that no later layout run changes. The chip carries two instances. Each is placed
+with its long edges against the fetch unit on the north and the bus interface
+unit on the south, and takes its register ring and test ports on the west edge.
+The east edge has no pins. The block contains ten SRAM macros, routes its
+signals on Metal2 to Metal5 and takes its supply on TopMetal1. TopMetal2 is left
+to the chip.
 
-These sizes come from the trial synthesis at two contexts. The outline is fixed
-at RTL freeze from the synthesized netlist at 62% utilization and an aspect
-ratio of 4:1, as derived in the specification, section Floorplan.
+Figures measured on a layout name the run that produced them. The current ones
+come from r06 (run record "Final layout and sign-off"), in which the frozen RTL
+was laid out from a clean tree and judged by a whole sign-off run in both modes
+at the slow, typical and fast corners. Sizes of the kit and settings of the flow
+are given without a run.
 
 Pins
 ====
 
-Signal pins sit on three edges. The east edge has none, and the pins of the
-north and south edges are confined to the central gaps of the macro strips,
-because the macros block Metal1 to Metal4 next to the edge. The pins are on
-Metal4 on the north and south edges and on Metal3 on the west edge. They are
-spread evenly, in the order of the project's pin-order file
-(``flow/pin_order.cfg``), over the span that each edge leaves outside the macro
-halos.
+The floorplan places the pins in the order of the pin-order file
+(``flow/pin_order.cfg``), spread evenly over the span that each edge leaves
+outside the macro halos. The north and south pins lie in the central gaps of the
+macro strips, because the SRAMs block Metal1 to Metal4 next to those edges. The
+spans and steps below were read from the final DEF of r06.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 50 10 28
+   :widths: 9 37 7 9 22 16
 
    * - Edge
-     - Ports
+     - Ports, in order
      - Pins
-     - Placement
+     - Layer
+     - Span (µm)
+     - Step (µm)
    * - North
-     - fetch link (104), redirects (35), ``clk``, ``rst_n``
+     - redirects (35), ``fetch_ready`` and the fetch link controls, ``fetch_pc``, ``clk``, ``rst_n``, ``fetch_instr0``, ``fetch_instr1`` (fetch link 104 in all)
      - 141
-     - 615 µm span, 4.3 µm step, west to east: redirects, ``fetch_ready``, control, ``fetch_pc``, ``clk``, ``rst_n``, instructions
+     - Metal4
+     - x = 1977.60 to 2628.96
+     - 4.32 to 4.80
    * - South
-     - bus request (111), bus response (71)
+     - bus request (111), then bus response (71)
      - 182
-     - 1241 µm span, 6.8 µm step, request before response
+     - Metal4
+     - x = 1666.56 to 2940.00
+     - 6.72 to 7.20
    * - West
-     - ring (20), test (34)
+     - ring (20), chain 15, ``test_mode``, ``scan_en``, chains 0 to 14
      - 54
-     - 763 µm span, 14 µm step, north to south: ring, then the scan chains and test controls
+     - Metal3
+     - y = 986.58 to 236.88
+     - 13.86 to 14.28
    * - East
      - none
      - 0
      -
+     -
+     -
 
-The fetch link count is at ``THREADS = 2``, with one ``fetch_ready`` bit per
-thread. The supply pins are the TopMetal1 straps of the block's grid.
+The pin counts are at ``THREADS = 2``, with one ``fetch_ready`` bit per thread.
+On the west edge the pins run from north to south, and each chain's ``scan_in``
+lies just north of its ``scan_out``. The supply pins are the TopMetal1 straps
+described in the section Power.
 
-Each port has a buffer of its own at the pin, so an input presents one buffer
-input to the chip and an output is driven by one buffer. Behind that buffer,
-every output of the fetch, bus and ring links comes from a flop, and every data
+Every output of the fetch, bus and ring links comes from a flop, and every data
 and valid input goes to a flop with no logic between. The exception is
 ``bus_req_ready``, which drives the enable of the bus request output registers
-directly and so reaches the 110 request output flops through a buffer tree.
+through a buffer tree. Each port was given a buffer of its own before the clock
+tree, but in r06 the later repairs left the first buffer of some inputs up to
+about 0.5 mm from its pin, so the chip sees that wire. The input capacitance in
+the slow Liberty view of r06 is 2.6 fF to 4.4 fF on most inputs and exceeds
+20 fF on 24 of them, the largest being 133 fF on ``fetch_instr1[11]`` and
+123 fF on ``bus_resp_valid``.
 
-Clocks and constraints
-======================
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 20 50
+   :widths: 12 22 16 13 37
 
    * - Clock
-     - Mode
-     - Period
-     - Notes
+     - Pin
+     - Functional period
+     - Shift period
+     - Sinks in r06
    * - ``clk``
-     - func
+     - north, x = 2326.56 µm
      - 7.8125 ns
-     - fetch link, redirects, bus link
-   * - ``ring_clk``
-     - func
-     - 50 ns
-     - register ring, asynchronous to ``clk``
-   * - both
-     - shift
      - 40 ns
-     - ``scan_en`` and ``test_mode`` at 1
+     - 14,267 registers, 10 SRAM macros
+   * - ``ring_clk``
+     - west, y = 986.58 µm
+     - 50 ns
+     - 40 ns
+     - 85 registers
 
-Timing is signed off at the slow corner (1.08 V, 125 °C) for setup and hold and
-at the fast corner for hold, with 5% OCV on cells and nets. The setup
-uncertainty is 0.25 ns and the hold uncertainty 50 ps. Each input is driven by
-an ``sg13g2_buf_4`` and each output is loaded with 10 fF.
+The two clocks are asynchronous, and the chip needs no phase relation between
+them. Every crossing is a request and acknowledge handshake with held data
+behind a two-flop synchronizer. The constraints bound these paths to one ``clk``
+period without clock latency and exclude them from hold.
+
+The ``clk`` tree is built from the pin at the centre of the north edge, whose
+root buffer stands about 170 µm below it. Sinks are clustered in groups of at
+most eight. The four data macros are taken off the tree and clocked early, each
+through a buffer at its clock pin, from the branch that clocks its own output
+registers. In r06 the clock tree stage measured leads of 0.40 ns to 0.49 ns
+over the output registers, so the earliest clock arrivals of the block are at
+the data macros.
+
+``ring_clk`` enters at the northernmost pin of the west edge, on Metal3. In r06
+its root buffer stands next to the pin, and a tree of 26 buffers in five levels
+carries the clock about 1 mm east to the ring node. Placement put the 85
+``ring_clk`` registers (the ring framing, the ID and THREADS registers, the
+domain's reset synchronizer and the synchronizers on the ring side) between
+x = 1008 µm and 1546 µm and between y = 733 µm and 953 µm. No clock gate stands
+in this domain.
+
+Latency and skew
+----------------
+
+The table gives the insertion delay from the clock pin to the clock pins of the
+registers and the skew between them, from sign-off's timing reports of r06
+(its own extraction of each corner, the functional constraints, 5% OCV). The
+mean, the earliest and the latest arrival are taken over all registers of the
+clock, each midway between its early and late arrival, which is how sign-off
+measures them.
+The skew is the spread between the earliest and the latest register. The shift
+mode gave the same figures, because the clock paths are the same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 16 21 21 21 21
 
-   * - Interface
-     - External delay
-     - Left to the core
-     - Reference
-   * - Fetch link and redirects
-     - 3.1 ns in and out
-     - 4.46 ns
-     - ``clk``
-   * - Bus link
-     - 3.5 ns in and out
-     - 4.06 ns
-     - ``clk``
-   * - Register ring
-     - 25 ns in and out
-     - 24.75 ns
-     - ``ring_clk``, half of its period
+   * - Corner
+     - ``clk`` latency, mean (earliest to latest) (ns)
+     - ``clk`` skew (ns)
+     - ``ring_clk`` latency, mean (earliest to latest) (ns)
+     - ``ring_clk`` skew (ns)
+   * - slow (1.08 V, 125 °C)
+     - 2.021 (1.916 to 2.137)
+     - 0.221
+     - 0.870 (0.865 to 0.874)
+     - 0.009
+   * - typical (1.20 V, 25 °C)
+     - 1.310 (1.244 to 1.353)
+     - 0.109
+     - 0.551 (0.548 to 0.555)
+     - 0.006
+   * - fast (1.32 V, −40 °C)
+     - 0.907 (0.839 to 0.954)
+     - 0.114
+     - 0.372 (0.369 to 0.376)
+     - 0.006
+
+With the 5% derates applied and the SRAM macros counted, a timing session per
+corner on the same layout, parasitics and constraints (``report_clock_latency``)
+gave ``clk`` insertion delays of 1.444 ns to 2.243 ns at the slow corner and
+0.682 ns to 1.001 ns at the fast corner in r06, and ``ring_clk`` delays of
+0.822 ns to 0.918 ns and 0.351 ns to 0.394 ns. The earliest ``clk`` arrivals
+are those of the data macros, which are clocked early on purpose. In the slow
+Liberty view of r06 the clock pins present 40.4 fF (``clk``) and 14.5 fF
+(``ring_clk``).
+
+Shift clocks
+------------
+
+In shift mode both clocks have a period of 40 ns (25 MHz), with ``scan_en`` and
+``test_mode`` at 1. ``clk`` shifts chains 0 to 14 and ``ring_clk`` shifts
+chain 15. The clock gates take ``scan_en`` on their SCE input, so every
+register of a chain is clocked while it shifts.
+
+Ports
+=====
+
+Budgets
+-------
 
 External delays count from the mean arrival of the clock at the block's
-registers, not from the clock pin. The chip's clock tree must therefore deliver
-the clock to its neighbours' registers at that same mean arrival. The time left
-to the core is the period less the external delay and the setup uncertainty (for
-the fetch link 7.8125 − 3.1 − 0.25 = 4.46 ns). Because the port flops sit at the
-edge, nearly all of it is margin.
+registers, not from the clock pin, because the constraints take the register
+nearest that mean as the reference of every port delay. The chip must therefore
+treat the block's clock latency (section Clocks) as part of the path to and from
+its neighbours, which the Liberty views do. The minimum external delay is 0 on
+every port, so hold is checked against a neighbour launching or capturing at the
+same reference edge.
 
-The paths between ``clk`` and ``ring_clk`` all pass through request and
-acknowledge handshakes with held data and two-stage synchronizers. In both
-directions they are bounded by a maximum delay of one ``clk`` period, without
-clock latency, and excluded from hold checks. The reset inputs are asynchronous
-and are released through synchronizers inside the block. They are bounded in the
-same way. In functional mode the scan ports carry no data but keep a budget, 3.5
-ns against ``clk`` for chains 0 to 14 and 25 ns against ``ring_clk`` for chain
-15.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 14 14
 
-In shift mode both clocks have a period of 40 ns. The scan inputs and outputs
-have an external delay of 10 ns, against ``clk`` for chains 0 to 14 and against
-``ring_clk`` for chain 15. The ring ports keep an external delay of 20 ns, half
-of the shift period, and the fetch and bus links keep their functional delays.
+   * - Interface
+     - Ports
+     - Clock
+     - Functional delay (ns)
+     - Shift delay (ns)
+   * - Fetch link
+     - ``fetch_valid``, ``fetch_thread``, ``fetch_pc``, ``fetch_instr0``, ``fetch_instr1``, ``fetch_pred`` in, ``fetch_ready`` out
+     - ``clk``
+     - 3.1
+     - 3.1
+   * - Redirect
+     - ``redirect_valid``, ``redirect_thread``, ``redirect_pc`` out
+     - ``clk``
+     - 3.1
+     - 3.1
+   * - Bus link
+     - ``bus_req_ready`` and ``bus_resp_*`` but ``bus_resp_ready`` in, the other ``bus_req_*`` and ``bus_resp_ready`` out
+     - ``clk``
+     - 3.5
+     - 3.5
+   * - Register ring
+     - ``ring_in_valid``, ``ring_in_data`` in, ``ring_out_valid``, ``ring_out_data`` out
+     - ``ring_clk``
+     - 25 (half the period)
+     - 20
+   * - Scan, chains 0 to 14
+     - ``scan_in[14:0]`` in, ``scan_out[14:0]`` out
+     - ``clk``
+     - 3.5
+     - 10
+   * - Scan, chain 15
+     - ``scan_in[15]`` in, ``scan_out[15]`` out
+     - ``ring_clk``
+     - 25
+     - 10
+   * - Resets
+     - ``rst_n``, ``ring_rst_n``
+     - none
+     - at most 7.8125 to the synchronizers, no hold check
+     - at most 7.8125 to every reset pin, no hold check
+   * - Test controls
+     - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+
+The scan ports carry no data in functional mode but keep a budget there, so that
+the chains start and end near the west edge. In shift mode ``test_mode`` takes
+the reset synchronizers out of the path, so the reset bound reaches every
+register. Each input is assumed to be driven
+by an ``sg13g2_buf_4`` and each output to be loaded with 10 fF. A weaker driver
+on one of the inputs with a large capacitance (section Pins) is not covered by
+the block's timing.
+
+Slack at the ports
+------------------
+
+The worst slack over the ports of each interface in r06, from sign-off's timing
+reports, is given below. Setup binds at the slow corner and hold at the fast
+corner on every interface. The scan rows are from the shift mode, the others
+from the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 16 32
+
+   * - Interface
+     - Ports
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Worst setup port
+   * - Fetch link in
+     - 102
+     - +0.665
+     - +0.151
+     - ``fetch_instr1[29]``
+   * - Fetch link out
+     - 2
+     - +1.351
+     - +0.578
+     - ``fetch_ready[1]``
+   * - Redirect out
+     - 35
+     - +2.365
+     - +0.296
+     - ``redirect_thread[0]``
+   * - Bus link in
+     - 71
+     - +0.317
+     - +0.364
+     - ``bus_resp_data[12]``
+   * - Bus link out
+     - 111
+     - +0.401
+     - +0.712
+     - ``bus_req_addr[13]``
+   * - Ring in
+     - 9
+     - +21.998
+     - +0.485
+     - ``ring_in_data[7]``
+   * - Ring out
+     - 9
+     - +22.303
+     - +0.566
+     - ``ring_out_data[5]``
+   * - Scan in, chains 0 to 14
+     - 15
+     - +28.062
+     - +0.197
+     - ``scan_in[4]``
+   * - Scan out, chains 0 to 14
+     - 15
+     - +26.693
+     - +0.242
+     - ``scan_out[14]``
+   * - Scan in, chain 15
+     - 1
+     - +27.501
+     - +0.497
+     - ``scan_in[15]``
+   * - Scan out, chain 15
+     - 1
+     - +27.214
+     - +0.681
+     - ``scan_out[15]``
+
+Sign-off's skew check at the port registers read 0.062 ns in r06.
 
 Resets
 ======
 
-``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
-The chip must reset the fetch unit and the bus interface unit from the same
-``rst_n`` as the core, and the ring master from the same ``ring_rst_n`` with the
-same release, so that no link transfer spans a reset. ``scan_en`` and
-``test_mode`` must be held at 0 in functional operation. ``test_mode`` bypasses
-both reset synchronizers, and the resets are then applied directly.
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``ring_rst_n`` for ``ring_clk``. A reset is asserted asynchronously and released
+through a two-stage synchronizer in its own clock, which ``test_mode`` bypasses.
+The reset ends at the second rising edge of the domain's clock at which its
+reset input is sampled high, and the cycle after that edge is counted as
+cycle 1. The fetch unit and the bus interface unit must be reset from the same
+``rst_n`` with the same release, and the ring master from the same
+``ring_rst_n``, so that no link transfer spans a reset.
+
+The two domains may leave reset in either order, and neither waits for the
+other. A core boots and runs its threads from their boot PCs without any ring
+access, so the ring can be released before, with or after the ``clk`` domain.
+Each domain can also be reset alone while the other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Seen at
+     - ``rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - Fetch link and redirects
+     - ``fetch_ready`` and ``redirect_valid`` are 0, then the boot sequence runs
+     - unaffected
+   * - Bus link
+     - ``bus_req_valid`` and ``bus_resp_ready`` are 0, and outstanding transfers are abandoned on both sides
+     - unaffected
+   * - Threads, cache and counters
+     - lost, dirty lines included, and the ring registers in ``clk`` are cleared
+     - kept, and the threads keep running
+   * - Ring
+     - bytes are still forwarded, ID and THREADS are answered done, and every other access is answered not done
+     - ``ring_out_valid`` is 0 and the input is ignored, and a packet in progress is lost
+
+The full rules, including an access in flight when either reset is asserted, are
+given in the interface specification, section Resets.
+
+First transfers after release
+-----------------------------
+
+The table gives the first cycle in which each port takes or makes a transfer,
+counted as above. It follows from the RTL and its two-stage synchronizers, and
+was confirmed by simulation as described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Port
+     - First cycle
+     - Condition
+   * - ``bus_resp_valid`` taken
+     - ``clk`` 2
+     - ``bus_resp_ready`` is 0 in cycle 1 and rises in cycle 2
+   * - ``redirect_valid``
+     - ``clk`` 260
+     - after the cache has invalidated its 256 sets, thread 0 in cycle 260 and thread 1 in cycle 261
+   * - ``fetch_valid`` taken
+     - ``clk`` 262
+     - ``fetch_ready[0]`` rises in cycle 262 and ``fetch_ready[1]`` in cycle 263
+   * - ``bus_req_valid``
+     - ``clk`` 275
+     - no request is made before a miss, and a load in the first pair of thread 0, taken in cycle 262, sent its line read in cycle 275
+   * - ``ring_in_valid`` taken
+     - ``ring_clk`` 1
+     - a byte in the first cycle after the ring's reset ends is taken
+   * - ``ring_out_valid``
+     - ``ring_clk`` 3
+     - a byte taken in cycle 1 leaves in cycle 3, two ``ring_clk`` edges after the edge that sampled it
+   * - ring access to a ``clk`` register
+     - 2nd ``ring_clk`` edge after the ``clk`` reset ends
+     - the ring side sees the end of the ``clk`` reset through a two-stage synchronizer of its own, and a request that the node has received before then is answered not done
+
+The cycle numbers follow from the RTL and were checked in simulation of the
+present RTL. The testbench's runs ``reset_core`` and ``reset_ring`` (seed 1)
+passed. They reset each domain alone in mid-traffic, check the boot sequence
+cycle by cycle after every ``clk`` reset and send a ring access in the first
+``ring_clk`` cycle after the ring's reset ends. A separate simulation of the
+core with idle links, not kept in the repository, released the ring first and
+the ``clk`` domain about 1.9 µs later. It saw an ID read sent in ring cycle 1
+answered with its hop count in cycle 3, a STATUS read during the ``clk`` reset
+answered not done (0xC1), the ring side see the end of the ``clk`` reset at
+the second ``ring_clk`` edge after it, and the line read of the
+first load in ``clk`` cycle 275. If a reset input rises close to a clock edge,
+the first synchronizer stage can take one more cycle to release, which a
+zero-delay simulation does not show.
 
 Power
 =====
 
-The block's supply pins (``VDD``, ``VSS``) are TopMetal1 straps, 6 µm wide at a
-50 µm pitch, running north to south across the whole block. The chip connects
-to them from TopMetal2. Inside the block they feed the Metal1 rails through
-stacked vias and the SRAMs through Metal5 straps over the macros.
-
-The limit locked for the block is a static IR drop of 3% of the supply per
-rail, counted from its TopMetal1 pins. The drops of the hierarchy levels add, so
-the chip's grid down to those pins may use only what the block leaves of that
-figure. The block's own grid was measured at 0.029% (0.34 mV) in the final
-sign-off run (run record "Final layout and sign-off"), fed over its TopMetal1
-pin shapes, which leaves nearly all of the 3% to the chip's levels. The block
-used 99.2 mW on the sustained workload at the typical corner in the same run.
-
-Budgets
-=======
+The block's supply pins are the TopMetal1 straps of its grid. They run north to
+south over the whole height of the die, VDD and VSS alternating, and the chip
+connects to them from TopMetal2. Inside the block they feed the Metal1 rails
+through stacked vias and the SRAMs through Metal5 straps over the macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 12 16 14 14 14 30
 
-   * - Item
-     - Planned or required
-     - Measured
-   * - Standard cells
-     - about 102,000 cells, 1.8 mm²
-     - 148,295 cells synthesized, 2.18 mm² with scan flops at the floorplan, 2.47 mm² routed (final run)
-   * - Macros
-     - 10, 1.085 mm²
-     - 10, 1.085 mm²
-   * - Core area
-     - 4.65 mm² at 62% utilization
-     - 5.27 mm² (4586.40 x 1149.12 µm) at 62.00%, frozen at RTL freeze
-   * - Setup slack, ``clk``, slow corner
-     - 0 ns or more
-     - +0.047 ns (final run)
-   * - Hold slack, slow and fast corners
-     - 0 ns or more
-     - +0.288 ns slow, +0.067 ns fast (final run)
-   * - Static IR drop
-     - 3% per rail
-     - 0.029% (final run)
-   * - Power, sustained workload
-     - none given
-     - 99.2 mW at the typical corner (final run)
+   * - Net
+     - Layer
+     - Width (µm)
+     - Pitch (µm)
+     - Straps
+     - x of the straps' west edges (µm)
+   * - VDD
+     - TopMetal1
+     - 6.0
+     - 50.0
+     - 91
+     - 44.58 to 4544.58
+   * - VSS
+     - TopMetal1
+     - 6.0
+     - 50.0
+     - 92
+     - 19.58 to 4569.58
+
+The counts were read from the abstract LEF of r06. That LEF also carries short
+pieces of the same nets on TopMetal1 at the die edges and over the north and
+south macros.
+
+The limit is a static IR drop of 3% of the supply on each rail, counted from the
+block's TopMetal1 pins. The drops of the hierarchy levels add, so the chip's grid
+from its pads down to those pins may use only what the block leaves of the 3%.
+The block's own drop was measured by sign-off in r06 on the sustained workload,
+with the supply applied at every TopMetal1 pin shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure (r06, typical corner, 1.20 V)
+     - Value
+   * - Power on the sustained workload
+     - 99.2 mW
+   * - Current drawn (power / 1.20 V)
+     - 82.7 mA per core, 165 mA for two
+   * - Static drop on VDD
+     - 0.343 mV (0.029%)
+   * - Static drop on VSS
+     - 0.294 mV (0.025%)
+   * - Share of the 3% used by the block
+     - about 1%
+   * - Left to the chip's levels on each rail
+     - 2.97% (35.7 mV of 36 mV)
+
+The project's grid current check on sign-off's current files of r06 found every
+segment and via within the technology LEF's DC current limit, the worst a Metal1
+rail stub at 0.141 of its limit. The
+drop and the current are static. Peak currents and dynamic drop were not
+analysed.
+
+Scan
+====
+
+Scan flops replace every flop, and sixteen chains are stitched by location after
+global placement. Chains 0 to 14 hold the ``clk`` domain, balanced to within one
+flop, and chain 15 holds the ``ring_clk`` domain. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is driven through a
+buffer from the last flop of its chain. The lengths below are those of the
+stitching in r06.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Flops in all
+   * - 0 and 1
+     - ``clk``
+     - 952
+     - 1,904
+   * - 2 to 14
+     - ``clk``
+     - 951
+     - 12,363
+   * - 15
+     - ``ring_clk``
+     - 85
+     - 85
+
+The 14,352 flops on the chains are every register of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 14 14 32
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``ring_clk``
+     - ``rst_n`` and ``ring_rst_n``
+   * - Functional
+     - 0
+     - 0
+     - 7.8125 ns
+     - 50 ns
+     - functional resets
+   * - Shift
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns
+     - held at 1
+
+``test_mode`` routes both reset inputs straight to the registers, so the tester
+must hold ``rst_n`` and ``ring_rst_n`` high while it shifts, or the chains are
+cleared. Only the functional and shift modes are constrained and signed off. A
+capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) has no timing sign-off,
+and the scan shift simulation checks shifting only. In functional operation the
+``scan_out`` pins toggle with the last flop of each chain, and the ``scan_in``
+pins must be driven, for example tied to 0.
+
+Register ring
+=============
+
+The ring is byte-wide, runs on ``ring_clk`` and has no ready. A packet is seven
+valid bytes: a hop count, a command, a register address and four data bytes.
+Every access runs through the node as a request and a response of the same
+form. The packet format, the response timing, the accesses that are not done and
+the meaning of every field are given in the interface specification, section
+Register ring, which is the reference. The map below summarizes it for the
+present RTL. The r06 layout was built from the frozen RTL, which has neither
+CACHE_ERROR nor bit 1 of CACHE_CTRL. Both were added to the RTL after that
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 14 42
+
+   * - Address
+     - Register
+     - Access
+     - Domain
+     - Contents
+   * - 0x00
+     - ID
+     - R
+     - ``ring_clk``
+     - 0x4C56_4B01
+   * - 0x01
+     - THREADS
+     - R
+     - ``ring_clk``
+     - number of thread contexts
+   * - 0x10 + t
+     - STATUS_t
+     - R
+     - ``clk``
+     - halted, halt cause, running
+   * - 0x14 + t
+     - PC_t
+     - R/W
+     - ``clk``
+     - PC of the halt, restart PC
+   * - 0x18 + t
+     - CTRL_t
+     - W
+     - ``clk``
+     - restart, halt request
+   * - 0x20
+     - REG_SELECT
+     - R/W
+     - ``clk``
+     - register index and thread for REG_DATA
+   * - 0x21
+     - REG_DATA
+     - R/W
+     - ``clk``
+     - selected register of a halted thread
+   * - 0x30
+     - CYCLES
+     - R
+     - ``clk``
+     - cycles with a thread running
+   * - 0x31 + t
+     - ISSUED_t
+     - R
+     - ``clk``
+     - instructions issued by thread t
+   * - 0x38 to 0x3B
+     - LOAD_MISSES, PRIMARY_MISSES, SECONDARY_MISSES, DEPENDENT_MISSES
+     - R
+     - ``clk``
+     - load miss counters
+   * - 0x40
+     - CACHE_CTRL
+     - R/W
+     - ``clk``
+     - clean and invalidate, busy, sticky write-back error
+   * - 0x41
+     - CACHE_ERROR
+     - R
+     - ``clk``
+     - line address of the failed write-back
+
+Places of the two cores
+-----------------------
+
+Neither the specification nor the interface specification fixes the places of
+the two cores in the ring. A node takes a request whose hop count is 0
+and forwards every other request with the count lowered by one, and responses
+pass unchanged. The core that the master's output reaches first therefore
+answers hop count 0 and the other hop count 1. Both ID registers read the same
+value, so the hop count is the only way to tell the cores apart. The chip team
+must decide:
+
+* which core is first, and so answers hop count 0
+* the connections, which for a closed ring are the master's output to the first
+  core's ``ring_in_valid`` and ``ring_in_data``, the first core's
+  ``ring_out_valid`` and ``ring_out_data`` to the second core's inputs, and the
+  second core's outputs back to the master
+* how the wire from one core's west edge reaches the other's, which depends on
+  how the two cores are arranged (side by side in the same orientation, their
+  west edges are 4.6 mm apart)
+
+Each core delays every byte by two ``ring_clk`` cycles, so a response from the
+first core reaches the master two cycles later than it would without the second
+core. A node drops every byte that arrives while it holds a request, so the
+master must keep one request outstanding on the whole ring. The two cores must
+share ``ring_clk`` and ``ring_rst_n`` with the master. The output and input
+budgets of the ring (25 ns each) add up to one ``ring_clk`` period, so one core's
+outputs can drive the other's inputs directly, and the margins of r06 (section
+Ports) leave about 22 ns each side for the wire and the difference in
+``ring_clk`` arrival between the two cores.
 
 Memory map
 ==========
@@ -195,7 +661,8 @@ The data cache keeps each way in two 512x64 banks selected by address bit 12,
 and the tags in one 256x32 macro per way. The delayed-operand queue keeps each
 lane in two two-port 256x32 macros, side by side for 64-bit entries. The
 1024-word single-port macros of the earlier release are withdrawn. None is used,
-and the project's check finds none in any netlist, LEF or GDS of the block.
+and the project's check finds none in any netlist, LEF or GDS of the block. The
+sizes below are those of the kit's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -247,48 +714,58 @@ and the project's check finds none in any netlist, LEF or GDS of the block.
      - 0.0963 each
      - lane 1 entries, bits 31:0 and 63:32, 128 entries per thread
 
-The ten macros take 4 × 0.1501 + 2 × 0.0495 + 4 × 0.0963 = 1.085 mm². The first
-estimate for the queue macros was about 0.07 mm² each, and the kit's abstract
-gives 0.0963 mm², which the floorplan uses. Their BIST ports are tied off, and
-A_DLY and B_DLY are tied to 1. The LRU bits of the cache are flops, not macro
-bits.
+The ten macros take 4 × 0.1501 + 2 × 0.0495 + 4 × 0.0963 = 1.085 mm². Their
+BIST ports are tied off, and A_DLY and B_DLY are tied to 1. The LRU bits of the
+cache are flops, not macro bits.
 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off set from a clean checkout into
-``build/views/``.
+``make`` builds the hand-off views from a clean checkout into ``build/views/``.
+They are written from the last database of the layout, the one that sign-off
+judges.
+
+The views are listed below. The timing views describe the functional mode only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 14 26 60
 
    * - View
      - File
-     - Contents
+     - How it is written
    * - Layout
      - ``core.gds``
-     - the block with its macros merged
+     - the routed layout with the standard cells and the three SRAM masters merged in from the kit's GDS, top cell ``core``, every pin drawn and labelled (379 labels in r06)
    * - Abstract
      - ``core.lef``
-     - outline, pins, obstructions on Metal1 to Metal5 and the TopMetal1 supply pins
+     - written from the layout database: the die outline, the signal pins as placed from the pin-order file, obstructions over the whole outline on Metal1 to Metal5, and VDD and VSS pins on TopMetal1, with nothing on TopMetal2
    * - Timing
      - ``core_slow.lib``, ``core_typ.lib``, ``core_fast.lib``
-     - one view per corner, each written in a session of its own
+     - one corner per session, from the layout database, that corner's parasitics and the functional constraints with the ``set_driving_cell`` line removed, so that a chip-level run does not count the assumed driver twice
    * - Netlist
      - ``core.v``
-     - the final netlist with the scan chains stitched
+     - the netlist of the layout with the scan chains stitched, fill cells left out
    * - Parasitics
      - ``core_slow.spef``, ``core_fast.spef``
-     - extracted from the routed block
+     - the nominal extraction of the layout with the kit's rules, with the capacitance scaled by 1.12 (slow) and 0.88 (fast)
    * - Constraints
      - ``core_func.sdc``, ``core_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, copied unchanged
    * - Pin order
      - ``flow/pin_order.cfg``
-     - the order of the pins on each edge
+     - the order of the pins on each edge, as the floorplan reads it
 
-The timing views describe the functional mode only. They are written without the
-driving cell of the clock port, so that a chip-level timing run does not count
-it twice. The slow and fast parasitics are the nominal extraction with the
-capacitance scaled by 1.12 and 0.88, and the typical view uses the nominal one.
+In the LEF of r06 the obstruction also covers TopMetal1 over the whole outline,
+under and around the supply pins. The constraints source the sign-off command's
+helper (``/opt/signoff/sdc.tcl``) for the reference of the port delays, so they
+can be read only where that command is installed.
+
+``make views-check`` holds the views to the layout that they were written from.
+It checks the LEF against the routed DEF and the pin-order file (outline, pin
+names, directions, positions and edges, supply pins, obstructions and the
+layers left to the chip), compares the port arcs of each corner's Liberty with a
+timing session on the routed layout at that corner (within 5% or 20 ps,
+whichever is larger), and
+searches the views for withdrawn macros. ``make views-check-bad`` gives each of
+these checks a bad input, which it must reject.
