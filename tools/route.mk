@@ -1,4 +1,4 @@
-# clock tree, routing, final layout and hand-off views, included by the Makefile after tools.mk
+# clock tree, routing, final layout, extraction and hand-off views, included by the Makefile after tools.mk
 
 VIEWS_DIR ?= build/views
 PYTHON_EXE ?= python3
@@ -21,10 +21,23 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/groute.odb flow/route.tcl tools/hooks/routed_
 	$(call run_logged,FLOW_DIR=$(FLOW_DIR) $(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit flow/route.tcl,$(FLOW_DIR)/route.log)
 	@echo "router violations: $$(grep -c 'violation type' $(FLOW_DIR)/route_drc.rpt || true)"
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.lef \
-$(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_typ.spef $(FLOW_DIR)/final_fast.spef &: $(FLOW_DIR)/route.odb flow/finish.tcl
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.lef &: $(FLOW_DIR)/route.odb flow/finish.tcl
 	$(call run_logged,FLOW_DIR=$(FLOW_DIR) $(LAYOUT_TOOL) -exit flow/finish.tcl,$(FLOW_DIR)/finish.log)
-	@grep -A1 'worst slack\|^tns' $(FLOW_DIR)/final_timing.rpt
+
+# parasitics of a routed layout, extracted from its DEF as sign-off extracts them. The layout tool's
+# own extraction read 1.5 to 1.9% more capacitance per net from the same rules, and the r06 layout
+# 47 ps less setup slack at the slow corner than sign-off.
+$(FLOW_DIR)/%_typ.spef $(FLOW_DIR)/%_slow.spef $(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.def flow/extract.tcl
+	$(call run_logged,FLOW_DIR=$(FLOW_DIR) STAGE=$* $(EXTRACT_TOOL) -exit flow/extract.tcl,$(FLOW_DIR)/$*_extract.log)
+
+# the views and the checks read them after make has finished
+.SECONDARY: $(foreach stage,final eco,$(foreach corner,typ slow fast,$(FLOW_DIR)/$(stage)_$(corner).spef))
+
+# timing of a routed layout on those parasitics, both corners
+$(FLOW_DIR)/final_timing.rpt $(FLOW_DIR)/eco_timing.rpt: $(FLOW_DIR)/%_timing.rpt: \
+    $(FLOW_DIR)/%.odb $(FLOW_DIR)/%_slow.spef $(FLOW_DIR)/%_fast.spef flow/report.tcl constraints/func.sdc
+	$(call run_logged,FLOW_DIR=$(FLOW_DIR) STAGE=$* $(LAYOUT_TOOL) -exit flow/report.tcl,$(FLOW_DIR)/$*_report.log)
+	@grep '^corner\|^tns' $@
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(call run_logged,$(PYTHON_EXE) scripts/merge_gds.py --def $< --map $(LAYER_MAP) --out $@ \
@@ -32,28 +45,28 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	    --gds $(KIT_DIR)/gds/sg13g2_stdcell.gds $(ROUTE_MACROS:%=$(KIT_DIR)/gds/%.gds),$(FLOW_DIR)/merge_gds.log)
 	@tail -1 $(FLOW_DIR)/merge_gds.log
 
-# hand-off views
+# hand-off views, all from the layout after the ECO
 $(FLOW_DIR)/views_func.sdc: constraints/func.sdc
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell\|^set_timing_derate' $< > $@
 
-$(VIEWS_DIR)/core_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_%.spef $(FLOW_DIR)/views_func.sdc flow/views.tcl
+$(VIEWS_DIR)/core_%.lib: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_%.spef $(FLOW_DIR)/views_func.sdc flow/views.tcl
 	@mkdir -p $(@D)
 	$(call run_logged,FLOW_DIR=$(FLOW_DIR) CORNER=$* SDC=$(FLOW_DIR)/views_func.sdc LIBERTY=$@ \
 	    $(LAYOUT_TOOL) -exit flow/views.tcl,$(FLOW_DIR)/views_$*.log)
 
-$(VIEWS_DIR)/core.gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/core.gds: $(FLOW_DIR)/eco.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/core.lef: $(FLOW_DIR)/final.lef
+$(VIEWS_DIR)/core.lef: $(FLOW_DIR)/eco.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/core.v: $(FLOW_DIR)/final.v
+$(VIEWS_DIR)/core.v: $(FLOW_DIR)/eco.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/core_%.spef: $(FLOW_DIR)/final_%.spef
+$(VIEWS_DIR)/core_%.spef: $(FLOW_DIR)/eco_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 

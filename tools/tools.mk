@@ -2,6 +2,7 @@
 
 SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
+EXTRACT_TOOL ?= openroad
 THREADS ?= 2
 FLOW_DIR ?= build/flow
 KIT_DIR := build/kit
