@@ -1,6 +1,6 @@
 THREADS ?= 2
 FLOW_DIR ?= build/flow/core
-CHECK_NETLIST := $(FLOW_DIR)/final.v
+CHECK_NETLIST := $(FLOW_DIR)/eco.v
 CI_DIR ?= build/ci
 SIGNOFF_CONFIG := signoff/core.toml
 
@@ -10,13 +10,14 @@ CONTENT_DATES := $(shell python3 scripts/restamp.py build/content_dates.json)
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include tools/tools.mk
+include scripts/views.mk
 -include model/model.mk
 
 .PHONY: all kit synth floorplan place cts route final views ci function early check-withdrawn check-withdrawn-bad \
         check-floorplan check-floorplan-bad layout-image signoff clean \
         check-flow check-flow-bad check-threads check-threads-bad check-current check-current-bad
 
-all: views
+all: views views-check
 
 kit: build/kit/macros.list
 synth: $(FLOW_DIR)/synth/core.v
@@ -24,9 +25,9 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
-final: $(FLOW_DIR)/final.gds
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_timing.rpt
 
-views: $(ROUTE_VIEWS) layout-image
+views: $(ROUTE_VIEWS) $(FLOW_DIR)/eco_timing.rpt layout-image
 
 # testbench, coverage and mutants through the sign-off command
 function:
@@ -35,9 +36,9 @@ function:
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(CI_DIR)/early
 
-check-withdrawn: $(FLOW_DIR)/final.gds
+check-withdrawn: $(FLOW_DIR)/eco.gds
 	scripts/check_withdrawn.sh build/kit $(FLOW_DIR)/synth/core.v $(FLOW_DIR)/place.def \
-	    $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.lef $(FLOW_DIR)/final.gds
+	    $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco.lef $(FLOW_DIR)/eco.gds
 
 check-withdrawn-bad:
 	scripts/withdrawn_bad_input.sh $(CI_DIR)/withdrawn_bad
@@ -49,19 +50,24 @@ check-floorplan: $(FLOW_DIR)/place.odb
 check-floorplan-bad: $(FLOW_DIR)/place.odb
 	scripts/floorplan_bad_input.sh $(FLOW_DIR)/place.def $(CI_DIR)/floorplan_bad
 
-layout-image: $(FLOW_DIR)/final.gds
+layout-image: $(FLOW_DIR)/eco.gds $(FLOW_DIR)/congestion.png
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/place.def IMAGE=$(FLOW_DIR)/place.png openroad -exit scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$(FLOW_DIR)/final.png openroad -exit scripts/layout_image.tcl
+	python3 scripts/layout_units.py --def $(FLOW_DIR)/eco.def --lef-dir build/kit/lef --output $(FLOW_DIR)/eco.png
+
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/groute.odb scripts/congestion_image.py scripts/layout_units.py
+	python3 scripts/congestion_image.py --def $(FLOW_DIR)/place.def --lef-dir build/kit/lef \
+	    --report $(FLOW_DIR)/congestion_repair.rpt --output $@
 
 # the README's picture, committed with the run that made it
-doc/layout.png: $(FLOW_DIR)/final.gds
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$@ WIDTH=900 openroad -exit scripts/layout_image.tcl
+doc/layout.png: $(FLOW_DIR)/eco.def scripts/layout_units.py
+	python3 scripts/layout_units.py --def $(FLOW_DIR)/eco.def --lef-dir build/kit/lef --output $@
 
-# the flow's own end checks: constraints, macros, supplies, routing and slack against signoff/pending
-check-flow: $(FLOW_DIR)/final.gds
-	FLOW_DIR=$(FLOW_DIR) openroad -exit scripts/check_flow.tcl
+# the flow's own end checks on the signed layout: constraints, macros, supplies, routing and slack
+# against signoff/pending
+check-flow: $(FLOW_DIR)/eco.gds $(FLOW_DIR)/eco_slow.spef
+	FLOW_DIR=$(FLOW_DIR) LAYOUT=eco openroad -exit scripts/check_flow.tcl
 
-check-flow-bad: $(FLOW_DIR)/final.gds
+check-flow-bad: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_slow.spef
 	scripts/check_flow_bad.sh $(FLOW_DIR) $(CI_DIR)/flow_bad
 
 check-threads: $(FLOW_DIR)/synth/core.v
@@ -86,7 +92,7 @@ CURRENT_LEF := $(addprefix build/kit/lef/,sg13g2_stdcell.lef RM_IHPSG13_1P_512x6
 
 check-current:
 	scripts/check_current.py --lef build/kit/lef/sg13g2_tech.lef --cell-lef $(CURRENT_LEF) \
-	    --def $(FLOW_DIR)/final.def $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
+	    --def $(FLOW_DIR)/eco.def $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
 
 check-current-bad: build/kit/macros.list
 	@mkdir -p $(CI_DIR)
@@ -99,14 +105,16 @@ check-current-bad: build/kit/macros.list
 
 # the test command named in the README
 ci: function place check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad early \
-    check-threads check-threads-bad check-current-bad final check-flow equivalence scan-shift scan-shift-bad
+    check-threads check-threads-bad check-current-bad final check-flow equivalence scan-shift scan-shift-bad \
+    views-check views-check-bad
 
+# from a clean tree through the ECO, then the release run and the project's own checks
 signoff:
-	rm -rf build/flow build/kit
+	rm -rf $(FLOW_DIR) build/kit $(VIEWS_DIR)
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); verdict=$$?; \
-	$(MAKE) -k check-flow check-flow-bad equivalence equivalence-bad scan-shift scan-shift-bad check-threads check-current xcheck \
-	    check-withdrawn; scripts=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT); verdict=$$?; \
+	$(MAKE) -k -j 3 check-flow check-flow-bad equivalence equivalence-bad scan-shift scan-shift-bad check-threads check-current xcheck \
+	    check-withdrawn views-check views-check-bad; scripts=$$?; \
 	echo "sign-off exit $$verdict, project checks exit $$scripts"; test $$verdict -eq 0 -a $$scripts -eq 0
 
 clean:

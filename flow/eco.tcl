@@ -19,10 +19,11 @@ source flow/wire_values.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # parasitics
-# sign-off's own extraction is read where a sign-off run has made one, and the flow's otherwise,
-# while the nets that the repair changes are estimated from their new global routes
-read_spef -corner slow $::env(SLOW_SPEF)
-read_spef -corner fast $::env(FAST_SPEF)
+# the final layout's own extraction, made as sign-off makes it, while the nets that the repair
+# changes are estimated from their new global routes
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/final_$corner.spef
+}
 
 # timing before the repair
 report_worst_slack -max
@@ -106,12 +107,26 @@ global_route -end_incremental
 
 # detailed route
 # the thread count is fixed, so that a rerun gives the same wires
-set_thread_count 8
+set_thread_count 4
 detailed_route \
     -bottom_routing_layer Metal2 \
     -top_routing_layer Metal5 \
     -output_drc $flow_dir/eco_drc.rpt \
     -verbose 1
+
+# antennas
+# rerouted long nets can break the ratio again, so diodes and the router take turns
+set diodes 0
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    set before_diodes [llength [get_cells -filter "ref_name == sg13g2_antennanp" *]]
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    incr diodes [expr {[llength [get_cells -filter "ref_name == sg13g2_antennanp" *]] - $before_diodes}]
+    detailed_route \
+        -bottom_routing_layer Metal2 \
+        -top_routing_layer Metal5 \
+        -output_drc $flow_dir/eco_drc.rpt \
+        -verbose 1
+}
 set_thread_count $cpu_threads
 
 # fill
@@ -126,36 +141,6 @@ write_def $flow_dir/eco.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $flow_dir/eco.v
 write_abstract_lef -bloat_occupied_layers $flow_dir/eco.lef
 
-# parasitics of the repaired layout
-# the slow and fast files scale the nominal capacitance by 1.12 and 0.88, as the final stage does
-extract_parasitics -ext_model_file $kit/rc/IHP_rcx_patterns.rules
-write_spef $flow_dir/eco_typ.spef
-set nominal [open $flow_dir/eco_typ.spef]
-set text [read $nominal]
-close $nominal
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef [open $flow_dir/eco_$corner.spef w]
-    puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $spef
-    read_spef -corner $corner $flow_dir/eco_$corner.spef
-}
-
-# reports
-set reports $flow_dir/eco_timing.rpt
-set summary [open $reports w]
-puts $summary "eco: $added cells added, $resized resized, $moved moved, [dict size $touched] nets rerouted"
+set summary [open $flow_dir/eco_changes.rpt w]
+puts $summary "eco: $added cells added, $resized resized, $moved moved, [dict size $touched] nets rerouted, $diodes diodes"
 close $summary
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $reports
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports
-foreach corner {slow fast} {
-    set summary [open $reports a]
-    puts $summary "corner $corner"
-    close $summary
-    report_checks -path_delay max -scenes $corner -format slack_only >> $reports
-    report_checks -path_delay min -scenes $corner -format slack_only >> $reports
-}
-report_worst_slack -max >> $reports
-report_worst_slack -min >> $reports
-report_tns >> $reports
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
-report_design_area >> $reports

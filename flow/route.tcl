@@ -26,7 +26,7 @@ check_placement
 
 # detailed route
 # the thread count is fixed, so that a rerun gives the same wires
-set_thread_count 8
+set_thread_count 4
 detailed_route \
     -bottom_routing_layer Metal2 \
     -top_routing_layer Metal5 \

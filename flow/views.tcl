@@ -8,12 +8,13 @@ read_liberty [glob $kit/lib/sg13g2_stdcell_${corner}_*.lib]
 foreach memory $memories {
     read_liberty [glob $kit/lib/${memory}_${corner}_*.lib]
 }
-read_db $flow_dir/final.odb
+read_db $flow_dir/eco.odb
 
-# the constraints carry no driving cell, which the model would add into every input arc
+# the constraints carry no driving cell, which the model would add into every input arc, and no
+# derates, because the chip applies its own on-chip variation to the model's arcs
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/final_$corner.spef
+read_spef $flow_dir/eco_$corner.spef
 
 write_timing_model -library_name core_$corner -cell_name core $::env(LIBERTY)

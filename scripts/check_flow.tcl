@@ -1,5 +1,6 @@
-# FLOW_DIR=... [PENDING=signoff/pending] [SDC=constraints/func.sdc] openroad -exit scripts/check_flow.tcl
+# FLOW_DIR=... [LAYOUT=final|eco] [PENDING=signoff/pending] [SDC=constraints/func.sdc] openroad -exit scripts/check_flow.tcl
 set flow_dir $::env(FLOW_DIR)
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "final"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -45,7 +46,7 @@ read_liberty build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach memory $memories {
     read_liberty [lindex [glob build/kit/lib/${memory}_slow_*.lib] 0]
 }
-read_def $flow_dir/final.def
+read_def $flow_dir/$layout.def
 
 # constraints that match nothing
 # The timer warns for every object that an SDC command names and does not find.
@@ -60,7 +61,7 @@ close $handle
 verdict flow_sdc [expr {$unmatched == 0}] "$unmatched constraint objects match nothing"
 
 # unconstrained endpoints
-read_spef $flow_dir/final_slow.spef
+read_spef $flow_dir/${layout}_slow.spef
 set_propagated_clock [all_clocks]
 sta::redirect_file_begin $flow_dir/check_flow_setup.log
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
@@ -112,7 +113,7 @@ foreach net [$block getNets] {
 verdict flow_unrouted [expr {$unrouted == 0}] "$unrouted signal nets without wires"
 
 # router violations
-set drc_file $flow_dir/route_drc.rpt
+set drc_file $flow_dir/[dict get {final route_drc.rpt eco eco_drc.rpt} $layout]
 if {[file exists $drc_file]} {
     set handle [open $drc_file]
     set markers [regexp -all -line {^\s*violation type:} [read $handle]]
@@ -122,8 +123,7 @@ if {[file exists $drc_file]} {
     verdict flow_router_violations 0 "no router report $drc_file"
 }
 
-# slack at the slow corner on the flow's own extracted wires
-# Sign-off extracts afresh and decides; this figure only guards the flow against a regression.
+# slack at the slow corner on the flow's extraction, which is made as sign-off makes it
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 verdict flow_setup_slow [expr {$setup_slack >= 0}] [format "worst setup slack %.3f ns" [expr {$setup_slack * 1e9}]]

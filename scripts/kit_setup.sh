@@ -22,8 +22,10 @@ mkdir -p "$kit"/{lef,lib,gds,verilog,cdl,rc}
 cells=$pdk/libs.ref/sg13g2_stdcell
 ln -s "$platform/lef/sg13g2_tech.lef" "$kit/lef/"
 ln -s "$cells/lef/sg13g2_stdcell.lef" "$kit/lef/"
+# the timing views are the flow platform's too, because sign-off times with them and the kit's newer
+# tables read about 0.1 ns slower on the worst paths
 for corner in $corners; do
-    ln -s "$cells/lib/sg13g2_stdcell_$corner.lib" "$kit/lib/"
+    ln -s "$platform/lib/sg13g2_stdcell_$corner.lib" "$kit/lib/"
 done
 ln -s "$cells/gds/sg13g2_stdcell.gds" "$kit/gds/"
 ln -s "$cells/verilog/sg13g2_stdcell.v" "$cells/verilog/sg13g2_udp.v" "$kit/verilog/"
@@ -34,6 +36,9 @@ sram=$pdk/libs.ref/sg13g2_sram
 for view in lef lib gds verilog cdl; do
     for file in "$sram/$view"/*; do
         is_withdrawn "$file" && continue
+        if [[ $view == lib && -e $platform/lib/$(basename "$file") ]]; then
+            file=$platform/lib/$(basename "$file")
+        fi
         ln -s "$file" "$kit/$view/"
     done
 done

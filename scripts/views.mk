@@ -1,9 +1,9 @@
 # checks of the hand-off views against the routed layout, included by the Makefile after tools/tools.mk
 
 # the layout that the views were written from, as a path without its extension (final or eco)
-VIEWS_LAYOUT ?= $(FLOW_DIR)/final
+VIEWS_LAYOUT ?= $(FLOW_DIR)/eco
 VIEWS_CHECK_DIR ?= build/views_check
-VIEWS_SDC ?= $(VIEWS_DIR)/core_func.sdc
+VIEWS_SDC ?= $(FLOW_DIR)/views_func.sdc
 VIEW_CORNERS := slow typ fast
 VIEWS_CASES := tests/cases/views
 

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/core/synth/core.v"
-def = "build/flow/core/final.def"
-gds = "build/flow/core/final.gds"
+def = "build/flow/core/eco.def"
+gds = "build/flow/core/eco.gds"
 
 # macros of the new memory release
 [[macro]]
