@@ -888,7 +888,13 @@ default of 2 Ω made the flow's timing about 1.7 ns more optimistic than sign-of
 on long nets with many layer changes.
 
 The kit's extraction rules are nominal. The slow and fast parasitics are the
-nominal extraction with the capacitance scaled by 1.12 and 0.88.
+nominal extraction with the capacitance scaled by 1.12 and 0.88. The routed and
+ECO layouts are extracted by OpenROAD from their DEF with these rules and the
+LEF's cut resistances, because the router's own extraction read 1.5% to 1.9%
+more capacitance per net and 47 ps less setup slack than sign-off. Every stage
+times with the flow platform's Liberty views of the standard cells and of the
+512x64 macro, which sign-off also reads. The kit's newer standard-cell tables
+read the worst paths about 0.1 ns slower.
 
 Timing budgets
 ==============
