@@ -21,7 +21,9 @@ $(VIEWS_CHECK_DIR)/port_timing_%.txt: $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT)_%.spef
 	    openroad -exit -threads 1 scripts/port_timing.tcl > $(@D)/port_timing_$*.log 2>&1 || (tail -20 $(@D)/port_timing_$*.log; false)
 	mv $@.part $@
 
-views-check-liberty: $(VIEW_CORNERS:%=$(VIEWS_DIR)/core_%.lib) $(VIEW_CORNERS:%=$(VIEWS_CHECK_DIR)/port_timing_%.txt)
+# the three sessions take about 15 minutes each, so they run side by side
+views-check-liberty: $(VIEW_CORNERS:%=$(VIEWS_DIR)/core_%.lib)
+	$(MAKE) -j 3 $(VIEW_CORNERS:%=$(VIEWS_CHECK_DIR)/port_timing_%.txt)
 	status=0; for corner in $(VIEW_CORNERS); do \
 	    scripts/check_liberty.py --liberty $(VIEWS_DIR)/core_$$corner.lib --measured $(VIEWS_CHECK_DIR)/port_timing_$$corner.txt \
 	        --report $(VIEWS_CHECK_DIR)/liberty_$$corner.csv || status=1; \
