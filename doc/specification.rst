@@ -892,8 +892,8 @@ nominal extraction with the capacitance scaled by 1.12 and 0.88. The routed and
 ECO layouts are extracted by OpenROAD from their DEF with these rules and the
 LEF's cut resistances, because the router's own extraction read 1.5% to 1.9%
 more capacitance per net and 47 ps less setup slack than sign-off. Every stage
-times with the flow platform's Liberty views of the standard cells and of the
-512x64 macro, which sign-off also reads. The kit's newer standard-cell tables
+times with the flow platform's Liberty views of the standard cells, which
+sign-off also reads. The kit's newer standard-cell tables
 read the worst paths about 0.1 ns slower.
 
 Timing budgets

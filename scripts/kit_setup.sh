@@ -36,9 +36,6 @@ sram=$pdk/libs.ref/sg13g2_sram
 for view in lef lib gds verilog cdl; do
     for file in "$sram/$view"/*; do
         is_withdrawn "$file" && continue
-        if [[ $view == lib && -e $platform/lib/$(basename "$file") ]]; then
-            file=$platform/lib/$(basename "$file")
-        fi
         ln -s "$file" "$kit/$view/"
     done
 done
