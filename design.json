@@ -71,7 +71,7 @@
       "tb/ring_master.sv",
       "tb/core_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 15,
     "timescale": "1ns/1ps",
@@ -84,7 +84,7 @@
       "+test=uncached",
       "+test=redirect",
       "+test=backpressure",
-      "+test=bus_error",
+      "+test=bus_error,write_back_error,halt_pending",
       "+test=memory_order",
       "+test=fence",
       "+test=random +seed=1"

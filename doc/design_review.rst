@@ -193,7 +193,7 @@ final run show.
      - A thread stores to line A, A is evicted and its write-back returns an error. The same thread then loads A, waits for the write-back buffer, refetches and returns the value from before its own store. Nothing is halted or recorded, and a clean whose write-back fails ends with CACHE_CTRL reading idle.
      - A write-back error sets a sticky bit in CACHE_CTRL, cleared by writing 1. A load that waits on the failed line in the write-back buffer halts its thread with cause 6.
      - fixed. A write-back error sets CACHE_CTRL bit 1, which is cleared by writing 1, and the write-back buffer keeps the failed line, whose address CACHE_ERROR reads, until then. A load of either thread that parks on the line halts its thread with cause 6. A store to the line, a dirty victim and a clean walk wait until the bit is cleared.
-     - ``write_back_error``, not yet in the testbench: an error on a write-back, then a load of the line by the storing thread and by the other thread, a store to the line, a dirty eviction, an error during a clean walk, and CACHE_CTRL and CACHE_ERROR read and cleared.
+     - ``write_back_error``, which runs after ``bus_error`` in one bench run: an error on a write-back in mid-traffic, then a load of the line by the storing thread and by the other thread, a store to the line, a clean fill, a device read, a dirty eviction and a clean command while the bit is set, an error during a clean walk, CACHE_CTRL and CACHE_ERROR read and cleared, and every stored word loaded back and compared with the reference model.
    * - LR-4
      - medium
      - The rows in the 20 µm channels between neighbouring macros have rails only 20 µm long, since no row is placed in the halos. A 6 µm TopMetal1 strap repeated every 50 µm overlaps such a channel for only about half of the possible strap positions, so some of the six channels can miss one supply. A repair buffer placed there is then unpowered, although the specification states that the 50 µm pitch feeds both supplies in every channel.
@@ -217,7 +217,7 @@ final run show.
      - After a bus error with twelve queued divides, a restart takes effect about 430 ``clk`` cycles after the request, while the ring must answer within 10 ``ring_clk`` cycles (64 ``clk`` cycles). What the ring answers and what STATUS_t reads in between is not specified.
      - The restart is answered done when it is accepted. STATUS_t bit 0 and REG_DATA wait until the thread's queue is empty and its multiply and divide results are written.
      - fixed, with a later change to the RTL. STATUS_t bit 0 rises, and REG_DATA is done, only once the halted thread's queue is empty and its multiply and divide results have been written, so a divide can no longer overwrite a register written over the ring. A restart is still answered done when it is accepted, and STATUS_t reads cause 6 with bit 0 at 0 until the restart takes effect.
-     - ``bus_error``: the restart's answer time. ``halt_pending``, not yet in the testbench: divides queued behind a failing load, REG_DATA and STATUS_t read and a register written over the ring while they finish, then read back after them.
+     - ``bus_error``: the restart's answer time. ``halt_pending``, in the same bench run: twenty divides and five multiplies queued behind a failing load and behind a halt request, STATUS_t and REG_DATA read and a register written over the ring while they finish, then every result and the written registers read back after them.
 
 The wait slots (change 1) held in these cases: eight loads of one thread
 waiting for a store whose data comes from a missed load, six busy miss buffer

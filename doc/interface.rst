@@ -193,7 +193,8 @@ A redirect tells the fetch unit to fetch the thread from ``redirect_pc``, from
 the next cycle onwards. It is sent for each thread at boot, for each
 misprediction and JALR, and for each restart over the ring. At most one redirect
 is sent per cycle. When several wait, the oldest request is sent first, and
-requests of one cycle go in thread order, lowest first.
+requests of one cycle go in thread order, lowest first. While
+``redirect_valid`` is 0, ``redirect_thread`` and ``redirect_pc`` are 0.
 
 A misprediction of a control transfer executed in the A-pipe is resolved in A1,
 and its redirect is on the port in the next cycle at the earliest. A slipped
@@ -524,8 +525,10 @@ fill, or a store to its line, halts with cause 6 at the end of the cycle in
 which the error is seen, and its stores to that line are discarded. An uncached
 access that fails halts its thread with cause 6, and a load of a line whose
 write-back failed halts its thread as given in the section Write-back errors.
-The halted thread's loads in flight are dropped, its issued stores still receive
-their data and leave the store buffer, and its register values are undefined. Its queued instructions run
+The halted thread's loads in flight are dropped, and its issued stores still
+receive their data and leave the store buffer. A register written by a dropped
+load, or by an instruction that used such a value, is undefined. Every other
+register holds the result of the last instruction that wrote it. Its queued instructions run
 on with undefined operands instead of waiting for the dropped loads, so a store
 of a value from a dropped load writes undefined data to memory. PC_t reads as
 the PC of the oldest instruction not yet issued, or the next PC if the
@@ -535,6 +538,10 @@ A halt request (CTRL_t bit 1) stops issue of the thread, and the thread halts
 with cause 7 once its issued instructions have completed. PC_t then reads as for
 a bus error. A halt request to a halted thread is answered done and has no
 effect.
+
+While a precise halt or a halt request is waiting for older instructions to
+complete, STATUS_t bits 3:1 already read the cause and bit 4 still reads 1.
+Bit 4 falls when the halt is complete.
 
 STATUS_t bit 0 rises only when the thread is halted, its queue is empty and the
 multiplier and divider hold none of its operations, one cycle after the last of

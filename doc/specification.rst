@@ -1149,7 +1149,8 @@ covered by the testbench alone.
 Verification
 ============
 
-The self-checking testbench drives the ports only. Its fetch model streams pairs
+The self-checking testbench drives the ports only. Sign-off allows twelve runs,
+so some runs hold several tests, each from its own power-up. Its fetch model streams pairs
 with static prediction and sends wrong-path pairs after a misprediction. Its bus
 model returns the first fill beat 30 cycles after the request, applies
 back-pressure, interleaves responses, answers an error range with
@@ -1172,17 +1173,17 @@ compared with it. Each run is selected by its ``+test`` argument.
    * - ``reset_ring``
      - ``ring_clk`` domain reset alone with the core running, and a ring access in the first cycle after it
    * - ``hazards``
-     - sequence number window and write gating, slipped loads, rows and multiply and divide readers, slipped store data
+     - sequence number window and write gating, slipped loads, rows and multiply and divide readers, slipped store data, a replayed fill against a younger slipped write of the same register at 64 distances
    * - ``halts``
      - misaligned, illegal, ECALL and halt-request halts, restart, register access, ring corner cases
    * - ``uncached``
      - device ordering, side effects and byte enables
    * - ``redirect``
-     - mispredictions in A1 and E1 on both threads, JALR, wrong-path pairs
+     - mispredictions in A1 and E1 on both threads, JALR, wrong-path pairs, code at addresses with bits 31 and 30 set with both threads redirecting in adjacent cycles, links of JAL, JALR and AUIPC there, ``redirect_thread`` and ``redirect_pc`` at 0 in every idle cycle
    * - ``backpressure``
      - random ``bus_req_ready``, late and interleaved responses, clean during store loops
    * - ``bus_error``
-     - fill errors on a line used by both threads, halts and restart
+     - fill errors on a line used by both threads, halts and restart, then in the same run ``write_back_error`` (a write-back error in mid-traffic, loads of the line from each thread, stores, fills, evictions and a clean while the error bit is set, then cleared) and ``halt_pending`` (ring reads and writes of registers while a halted thread's divides and multiplies finish)
    * - ``memory_order``
      - store and load of one word, misses to one set, dirty victim replacement
    * - ``fence``

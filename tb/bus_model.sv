@@ -51,6 +51,8 @@ module bus_model (
   logic [31:0] device_error = 32'hffff_ffff;
   int stretch [logic [31:0]];
   bit probe_after_reset = 0;
+  logic [31:0] writeback_error_line = 32'hffff_ffff;
+  int writeback_errors = 0;
 
   // state
   beat_t pending [$];
@@ -60,6 +62,7 @@ module bus_model (
   bit writeback_busy = 0;
   int writeback_beats = 0;
   logic [31:0] writeback_line;
+  bit writeback_failing = 0;
   bit uncached_busy = 0;
   bit request_held = 0;
   logic [144:0] request_fields;
@@ -80,6 +83,9 @@ module bus_model (
   longint first_error = -1;
   longint last_uncached_write = -1;
   logic [31:0] written_back [$];
+  logic [31:0] failed_writebacks [$];
+  longint writeback_error_taken = -1;
+  longint last_read [logic [31:0]];
 
   function automatic bit valid_strobe(logic [31:0] address, logic [7:0] strobe);
     for (int bytes = 1; bytes <= 4; bytes *= 2)
@@ -121,6 +127,7 @@ module bus_model (
 
     read_busy[id] = 1;
     read_line[id] = line;
+    last_read[line] = cycle;
     fills++;
     if (error)
       error_fills++;
@@ -143,17 +150,27 @@ module bus_model (
       if (writeback_busy)
         check::fail("bus: write-back started before the previous one was answered");
       writeback_line = bus_req_addr;
+      writeback_failing = writeback_errors > 0 || bus_req_addr == writeback_error_line;
     end
     if (bus_req_addr != writeback_line || bus_req_addr[4:0] != 0 || bus_req_strobe != 8'hff || bus_req_last != (writeback_beats == 3))
       check::fail($sformatf("bus: malformed write-back beat %0d addr %h strobe %h last %b", writeback_beats, bus_req_addr, bus_req_strobe, bus_req_last));
-    memory.write64(writeback_line + 8 * writeback_beats, bus_req_data, 8'hff);
+    // a failed write-back leaves memory as it was
+    if (!writeback_failing)
+      memory.write64(writeback_line + 8 * writeback_beats, bus_req_data, 8'hff);
     writeback_beats++;
     if (writeback_beats == 4) begin
       written_back.push_back(writeback_line);
       writeback_beats = 0;
       writeback_busy = 1;
       writebacks++;
-      schedule(WRITEBACK_ID, '0, 1, 0, cycle + write_latency - 1);
+      if (writeback_failing) begin
+        failed_writebacks.push_back(writeback_line);
+        if (writeback_line == writeback_error_line)
+          writeback_error_line = 32'hffff_ffff;
+        else
+          writeback_errors--;
+      end
+      schedule(WRITEBACK_ID, '0, 1, writeback_failing, cycle + write_latency - 1);
     end
   endfunction
 
@@ -282,6 +299,8 @@ module bus_model (
           first_error = cycle;
         if (bus_resp_error && bus_resp_last)
           failed_transfers++;
+        if (bus_resp_error && pending[presented].id == WRITEBACK_ID)
+          writeback_error_taken = cycle;
         retire(pending[presented]);
         pending.delete(presented);
         presented = -1;

@@ -173,6 +173,22 @@ module core_tb;
       core_release <= {core_release[0], 1'b1};
   end
 
+  // the redirect fields are 0 in every cycle without a redirect, once reset has acted
+  bit reset_seen = 0;
+  int unsigned idle_redirect_cycles = 0;
+
+  always @(negedge rst_n)
+    reset_seen = 1;
+
+  always @(posedge clk) begin
+    if (reset_seen && redirect_valid !== 1'b1) begin
+      idle_redirect_cycles++;
+      if (redirect_valid !== 1'b0 || redirect_thread !== 2'd0 || redirect_pc !== 32'd0)
+        check::fail($sformatf("ports: redirect_valid %b with thread %b and pc %h", redirect_valid,
+                              redirect_thread, redirect_pc));
+    end
+  end
+
   always @(posedge clk) begin
     cycle++;
     if (cycle > cycle_limit) begin
@@ -228,6 +244,7 @@ module core_tb;
 
   task automatic finish();
     check::truth("no boot sequence was checked", boots_checked > 0);
+    check::truth("no cycle without a redirect was checked", idle_redirect_cycles > 0);
     $display("boot sequence checked cycle by cycle after %0d clk resets", boots_checked);
     $display("checks passed %0d, failed %0d, %0d cycles, %0d ring accesses of which %0d not done",
              check::passes, check::failures, cycle, ring.accesses, ring.not_done);
@@ -682,6 +699,7 @@ module core_tb;
     logic [31:0] base = programs::data_base(1);
     logic [31:0] second [THREADS];
     logic [31:0] wrap_code [2][THREADS];
+    logic [31:0] meet_code [THREADS];
 
     p = builder(0);
     programs::sequence_first(p, stretched, held);
@@ -704,6 +722,12 @@ module core_tb;
         programs::wrap_case(p, line, wrap_gap(round, thread));
         bus.stretch[line] = 1000;
       end
+    for (int thread = 0; thread < THREADS; thread++) begin
+      meet_code[thread] = programs::boot_pc(thread) + 32'h8000;
+      p = builder(thread);
+      p.org(meet_code[thread]);
+      programs::fill_against_write(p, programs::data_base(thread) + 32'ha000, 56, 64);
+    end
     bus.stretch[stretched] = 250;
     prepare(100000);
     power_up();
@@ -736,6 +760,17 @@ module core_tb;
                     wrap_gap(round, 0), wrap_gap(round, 1)));
     end
     check::equal("stretched fills", bus.stretched, 5);
+
+    // replayed fills against younger slipped writes of the same register, one thread at a time so
+    // that each issues alone and the distance grows by half a cycle per round
+    for (int thread = 0; thread < THREADS; thread++) begin
+      restart(thread, meet_code[thread]);
+      reference[thread].restart(meet_code[thread]);
+      reference[thread].run(100000);
+      skip[thread] = ~(32'h1 << 24 | 32'h1 << 6 | 32'h1 << 20);
+      finish_threads();
+      say($sformatf("thread %0d: fill of x24 against a younger slipped write of x24 at 64 distances", thread));
+    end
   endtask
 
   // precise halts, halt request, restarts, register writes over the ring, ring forwarding
@@ -839,6 +874,9 @@ module core_tb;
 
   task automatic run_redirect();
     program_builder p;
+    logic [31:0] far [2][THREADS];
+    int unsigned back_to_back;
+
     for (int thread = 0; thread < THREADS; thread++) begin
       logic [31:0] array = programs::data_base(thread) + 32'h2800;
       p = builder(thread);
@@ -846,6 +884,22 @@ module core_tb;
         p.word(array + 4 * index, (index * 7 + thread) % 3 == 0 ? 0 : index + 1);
       programs::redirect(p, thread, array, 32);
     end
+
+    // one thread redirects from A1 every few cycles while the other resolves branches in E1, then
+    // the other way round, all with code at addresses that have bits 31 and 30 set
+    for (int section = 0; section < 2; section++)
+      for (int thread = 0; thread < THREADS; thread++) begin
+        logic [31:0] data = programs::data_base(thread) + 32'h3c00 + 32'h40 * section;
+        far[section][thread] = programs::far_code(thread) + 32'h1000 * section;
+        p.org(far[section][thread]);
+        programs::far_links(p);
+        if ((thread + section) % 2 == 0)
+          programs::far_early_branches(p, data, 200);
+        else
+          programs::far_late_branches(p, data, 24);
+        programs::far_halt(p);
+      end
+
     fetch.offer_unready = 1;
     prepare(100000);
     power_up();
@@ -855,6 +909,22 @@ module core_tb;
              fetch.redirects[0], fetch.redirects[1], fetch.redirects_back_to_back);
     $display("old-path pairs taken in the cycle of their redirect: %0d", fetch.stale_pairs_taken);
     say("DR-6: mispredictions resolved in A1 and E1 on both threads with wrong-path stores and device writes, fetch streaming and stalling");
+
+    for (int section = 0; section < 2; section++) begin
+      back_to_back = fetch.redirects_back_to_back;
+      for (int thread = 0; thread < THREADS; thread++) begin
+        restart(thread, far[section][thread]);
+        reference[thread].restart(far[section][thread]);
+        reference[thread].run(100000);
+      end
+      finish_threads();
+      check::truth($sformatf("far section %0d: no two threads redirected in adjacent cycles", section),
+                   fetch.redirects_back_to_back > back_to_back);
+      $display("far section %0d: %0d times one thread right after the other", section,
+               fetch.redirects_back_to_back - back_to_back);
+      say($sformatf("code at %h and %h: A1 redirects of thread %0d against E1 redirects of thread %0d, links, AUIPC, ECALL after a branch",
+                    far[section][0], far[section][1], section, 1 - section));
+    end
   endtask
 
   task automatic run_backpressure();
@@ -1085,6 +1155,8 @@ module core_tb;
     say($sformatf("random programs of seed %0d on both threads under back-pressure and fetch stalls", seed));
   endtask
 
+  `include "error_runs.svh"
+
   task automatic run_test(string test, int unsigned seed);
     case (test)
       "workload": run_workload();
@@ -1099,6 +1171,8 @@ module core_tb;
       "memory_order": run_memory_order();
       "fence": run_fence();
       "random": run_random(seed);
+      "write_back_error": run_write_back_error();
+      "halt_pending": run_halt_pending();
       default: check::fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -1110,7 +1184,7 @@ module core_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    if (test == "backpressure")
+    if (test == "backpressure" || test == "hazards")
       cycle_limit = 150000;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     fetch.random_state ^= seed * 32'h9e37_79b9;
@@ -1119,7 +1193,7 @@ module core_tb;
     image = new();
     $timeformat(-9, 1, " ns", 12);
     $display("test %s, seed %0d, clk %.4f ns, ring_clk %.1f ns", test, seed, period_ns, ring_period_ns);
-    run_test(test, seed);
+    run_tests(test, seed);
     finish();
   end
 

@@ -207,6 +207,23 @@ package programs;
     p.put(ebreak());
   endfunction
 
+  // a missing load and a younger slipped write to its register, the write one instruction later
+  // in each round, so that in some rounds the replayed fill and the write meet in one cycle
+  function automatic void fill_against_write(program_builder p, logic [31:0] region, int first_gap, int rounds);
+    p.li(20, region);
+    p.li(6, 0);
+    for (int round = 0; round < rounds; round++) begin
+      p.put(lw(24, 20, 0));
+      p.nops(first_gap + round);
+      p.put(addi(24, 0, round + 1));
+      p.put(fence());
+      p.put(add(6, 6, 24));
+      p.put(sw(24, 20, 4));
+      p.put(addi(20, 20, 32));
+    end
+    p.put(ebreak());
+  endfunction
+
   // cold-array sum in which every load slips its register write
   function automatic void slip_first(program_builder p, logic [31:0] array, int length);
     logic [31:0] top;
@@ -433,6 +450,77 @@ package programs;
     p.put(addi(31, 31, 7));
     p.put(sw(31, 15, 12));
     p.put(sw(31, 13, 24));
+  endfunction
+
+  // code with address bits 31 and 30 set, so that every redirect, link and AUIPC value carries them
+  function automatic logic [31:0] far_code(int thread);
+    return 32'hc000_0000 + 32'h0001_0000 * thread;
+  endfunction
+
+  // AUIPC, then a JAL and a JALR through its link, each over a poisoned instruction
+  function automatic void far_links(program_builder p);
+    logic [31:0] jump;
+    logic [31:0] link;
+    p.put(auipc(1, 0));
+    p.put(auipc(2, 32'h8_0001));
+    jump = p.hole();
+    p.put(addi(31, 31, 1));
+    p.patch(jump, jal(3, p.offset_to(jump, p.here)));
+    link = p.hole();
+    p.put(addi(31, 31, 2));
+    p.patch(link, jalr(4, 3, p.offset_to(jump + 4, p.here)));
+  endfunction
+
+  // a forward branch taken in every round, so that the thread redirects from A1 every few cycles
+  function automatic void far_early_branches(program_builder p, logic [31:0] data, int rounds);
+    logic [31:0] top;
+    logic [31:0] skip;
+    p.li(11, rounds);
+    p.li(12, 0);
+    p.li(13, data);
+    p.li(14, 0);
+    align(p);
+    top = p.here;
+    p.put(addi(12, 12, 1));
+    skip = p.hole();
+    p.put(sw(12, 13, 0));
+    p.patch(skip, beq(0, 0, p.offset_to(skip, p.here)));
+    p.put(auipc(15, 0));
+    p.put(add(14, 14, 15));
+    p.put(addi(11, 11, -1));
+    loop_back(p, 11, 0, top);
+    p.put(sw(14, 13, 8));
+  endfunction
+
+  // a taken forward branch on a divide result, resolved in E1; the 0 to 11 instructions in front
+  // of each divide move its redirect across the other thread's
+  function automatic void far_late_branches(program_builder p, logic [31:0] data, int rounds);
+    logic [31:0] skip;
+    p.li(6, 1000);
+    p.li(7, 7);
+    p.li(8, 142);
+    p.li(9, 0);
+    p.li(13, data);
+    p.li(16, 0);
+    for (int round = 0; round < rounds; round++) begin
+      p.nops(round % 12);
+      p.put(div(5, 6, 7));
+      skip = p.hole();
+      p.put(sw(5, 13, 4));
+      p.patch(skip, beq(5, 8, p.offset_to(skip, p.here)));
+      p.put(add(9, 9, 5));
+      p.put(auipc(10, 0));
+      p.put(add(16, 16, 10));
+    end
+    p.put(sw(16, 13, 8));
+  endfunction
+
+  // a mispredicted branch with an ECALL at its target
+  function automatic void far_halt(program_builder p);
+    logic [31:0] skip = p.hole();
+    p.put(addi(31, 31, 4));
+    p.patch(skip, beq(0, 0, p.offset_to(skip, p.here)));
+    p.put(ecall());
   endfunction
 
   // stores to every line of a region larger than the thread's share of the cache,
