@@ -45,13 +45,12 @@ set_output_delay {*}$ring_edge -max 25.0 $ring_out
 set_output_delay {*}$ring_edge -min 0.0 $ring_out
 
 # resets
-set reset_ports [get_ports {rst_n ring_rst_n}]
-set reset_synchronizers [get_cells {u_core_reset.stage* u_ring_reset.stage*}]
 # both resets assert asynchronously and release through two-flop synchronizers, so each is bounded
-# to one core period and keeps no hold check. the bound ends at the synchronizer flops because
-# test_mode at 0 cuts the bypass, and every other reset pin is timed from a synchronizer output.
-set_max_delay 7.8125 -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
-set_false_path -hold -from $reset_ports -to $reset_synchronizers
+# to one core period and keeps no hold check. the bound also covers the test_mode bypass to every
+# reset pin, which case analysis cuts at sign-off, because the layout leaves test_mode free and must
+# repair that path for shift mode.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
 set core_senders [get_cells {u_ring.u_registers.acknowledge* u_core_reset.stage2*}]

@@ -55,6 +55,18 @@ set dbu [$block getDbUnitsPerMicron]
 # port buffers
 # every switching port gets a buffer of its own, so that no port net also feeds logic inside
 buffer_ports -inputs -outputs
+
+# later timing repair takes buffers out of critical paths, port buffers too, so these are kept
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        $buffer setDoNotTouch 1
+    }
+}
 detailed_placement
 
 # data macros off the tree

@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 # repair
 # only sizing and buffering, and no change to the clock tree, so that the routed design moves little
 global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -sequence {size buffer} -skip_last_gasp -setup_margin 0.10
 repair_timing -hold -hold_margin 0.05 -hold_missed_only
 
