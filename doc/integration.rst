@@ -12,10 +12,14 @@ signals on Metal2 to Metal5 and takes its supply on TopMetal1. TopMetal2 is left
 to the chip.
 
 Figures measured on a layout name the run that produced them. The current ones
-come from r06 (run record "Final layout and sign-off"), in which the frozen RTL
-was laid out from a clean tree and judged by a whole sign-off run in both modes
-at the slow, typical and fast corners. Sizes of the kit and settings of the flow
-are given without a run.
+come from r07 (run record "Closure"), in which the RTL with the fixes made after
+the freeze was laid out twice. The second closing layout, on which the hand-off views are
+written, was judged by sign-off's slack, electrical and exception checks in both
+modes at the slow, typical and fast corners. Power, static IR drop, grid current
+and the skew at the port registers were not measured on it. Those figures come
+from the whole sign-off run of the first closing layout of the same record, which
+has the same RTL and differs in three fixes of the layout scripts, and each of
+them says so. Sizes of the kit and settings of the flow are given without a run.
 
 Pins
 ====
@@ -24,7 +28,8 @@ The floorplan places the pins in the order of the pin-order file
 (``flow/pin_order.cfg``), spread evenly over the span that each edge leaves
 outside the macro halos. The north and south pins lie in the central gaps of the
 macro strips, because the SRAMs block Metal1 to Metal4 next to those edges. The
-spans and steps below were read from the final DEF of r06.
+spans and steps below were read from the ECO DEF of r07 and are the same as in
+r06.
 
 .. list-table::
    :header-rows: 1
@@ -70,11 +75,13 @@ Every output of the fetch, bus and ring links comes from a flop, and every data
 and valid input goes to a flop with no logic between. The exception is
 ``bus_req_ready``, which drives the enable of the bus request output registers
 through a buffer tree. Each port was given a buffer of its own before the clock
-tree, but in r06 the later repairs left the first buffer of some inputs up to
-about 0.5 mm from its pin, so the chip sees that wire. The input capacitance in
-the slow Liberty view of r06 is 2.6 fF to 4.4 fF on most inputs and exceeds
-20 fF on 24 of them, the largest being 133 fF on ``fetch_instr1[11]`` and
-123 fF on ``bus_resp_valid``.
+tree, but in r07 placement put the bus response registers at the west end of the
+block, and the later repairs left the first cell of every bus response input
+(70 ports) and of ``scan_in[0]`` 0.4 mm to 1.1 mm from its pin, so the chip sees
+that wire. In the slow Liberty view of r07 the input capacitance is 3.1 fF to
+5.5 fF on most inputs, 64 fF to 239 fF on the bus response inputs (the largest
+on ``bus_resp_data[50]``), 107 fF on ``scan_in[0]`` and 29 fF on
+``ring_rst_n``.
 
 Clocks
 ======
@@ -87,12 +94,12 @@ Clocks
      - Pin
      - Functional period
      - Shift period
-     - Sinks in r06
+     - Sinks in r07
    * - ``clk``
      - north, x = 2326.56 µm
      - 7.8125 ns
      - 40 ns
-     - 14,267 registers, 10 SRAM macros
+     - 14,273 registers, 10 SRAM macros
    * - ``ring_clk``
      - west, y = 986.58 µm
      - 50 ns
@@ -104,27 +111,27 @@ them. Every crossing is a request and acknowledge handshake with held data
 behind a two-flop synchronizer. The constraints bound these paths to one ``clk``
 period without clock latency and exclude them from hold.
 
-The ``clk`` tree is built from the pin at the centre of the north edge, whose
-root buffer stands about 170 µm below it. Sinks are clustered in groups of at
-most eight. The four data macros are taken off the tree and clocked early, each
-through a buffer at its clock pin, from the branch that clocks its own output
-registers. In r06 the clock tree stage measured leads of 0.40 ns to 0.49 ns
-over the output registers, so the earliest clock arrivals of the block are at
-the data macros.
+The ``clk`` tree is built from the pin at the centre of the north edge. In r07
+its root (an ``sg13g2_inv_16``) stands about 20 µm below the pin. Sinks are
+clustered in groups of at most eight. The four data macros are taken off the
+tree and clocked early, each through a buffer at its clock pin, from the branch
+that clocks its own output registers. In r07 the clock tree stage measured
+leads of 0.34 ns to 0.48 ns over the output registers, so the earliest clock
+arrivals of the block are at the data macros.
 
-``ring_clk`` enters at the northernmost pin of the west edge, on Metal3. In r06
-its root buffer stands next to the pin, and a tree of 26 buffers in five levels
-carries the clock about 1 mm east to the ring node. Placement put the 85
-``ring_clk`` registers (the ring framing, the ID and THREADS registers, the
-domain's reset synchronizer and the synchronizers on the ring side) between
-x = 1008 µm and 1546 µm and between y = 733 µm and 953 µm. No clock gate stands
+``ring_clk`` enters at the northernmost pin of the west edge, on Metal3. In r07
+its root stands about 70 µm east of the pin, and a tree of 28 buffers and inverters
+in five levels carries the clock to the ring node at the west end. Placement put
+the 85 ``ring_clk`` registers (the ring framing, the ID and THREADS registers,
+the domain's reset synchronizer and the synchronizers on the ring side) between
+x = 264 µm and 951 µm and between y = 412 µm and 987 µm. No clock gate stands
 in this domain.
 
 Latency and skew
 ----------------
 
 The table gives the insertion delay from the clock pin to the clock pins of the
-registers and the skew between them, from sign-off's timing reports of r06
+registers and the skew between them, from sign-off's timing reports of r07
 (its own extraction of each corner, the functional constraints, 5% OCV). The
 mean, the earliest and the latest arrival are taken over all registers of the
 clock, each midway between its early and late arrival, which is how sign-off
@@ -142,28 +149,28 @@ mode gave the same figures, because the clock paths are the same.
      - ``ring_clk`` latency, mean (earliest to latest) (ns)
      - ``ring_clk`` skew (ns)
    * - slow (1.08 V, 125 °C)
-     - 2.021 (1.916 to 2.137)
-     - 0.221
-     - 0.870 (0.865 to 0.874)
-     - 0.009
+     - 1.911 (1.831 to 2.019)
+     - 0.188
+     - 0.712 (0.707 to 0.720)
+     - 0.012
    * - typical (1.20 V, 25 °C)
-     - 1.310 (1.244 to 1.353)
-     - 0.109
-     - 0.551 (0.548 to 0.555)
-     - 0.006
+     - 1.236 (1.183 to 1.310)
+     - 0.127
+     - 0.446 (0.438 to 0.449)
+     - 0.011
    * - fast (1.32 V, −40 °C)
-     - 0.907 (0.839 to 0.954)
-     - 0.114
-     - 0.372 (0.369 to 0.376)
-     - 0.006
+     - 0.846 (0.795 to 0.903)
+     - 0.108
+     - 0.299 (0.290 to 0.303)
+     - 0.013
 
 With the 5% derates applied and the SRAM macros counted, a timing session per
 corner on the same layout, parasitics and constraints (``report_clock_latency``)
-gave ``clk`` insertion delays of 1.444 ns to 2.243 ns at the slow corner and
-0.682 ns to 1.001 ns at the fast corner in r06, and ``ring_clk`` delays of
-0.822 ns to 0.918 ns and 0.351 ns to 0.394 ns. The earliest ``clk`` arrivals
+gave ``clk`` insertion delays of 1.347 ns to 2.119 ns at the slow corner and
+0.619 ns to 0.948 ns at the fast corner in r07, and ``ring_clk`` delays of
+0.672 ns to 0.756 ns and 0.276 ns to 0.318 ns. The earliest ``clk`` arrivals
 are those of the data macros, which are clocked early on purpose. In the slow
-Liberty view of r06 the clock pins present 40.4 fF (``clk``) and 14.5 fF
+Liberty view of r07 the clock pins present 44.4 fF (``clk``) and 19.2 fF
 (``ring_clk``).
 
 Shift clocks
@@ -249,7 +256,7 @@ the block's timing.
 Slack at the ports
 ------------------
 
-The worst slack over the ports of each interface in r06, from sign-off's timing
+The worst slack over the ports of each interface in r07, from sign-off's timing
 reports, is given below. Setup binds at the slow corner and hold at the fast
 corner on every interface. The scan rows are from the shift mode, the others
 from the functional mode.
@@ -265,61 +272,62 @@ from the functional mode.
      - Worst setup port
    * - Fetch link in
      - 102
-     - +0.665
-     - +0.151
-     - ``fetch_instr1[29]``
+     - +0.811
+     - +0.082
+     - ``fetch_pc[31]``
    * - Fetch link out
      - 2
-     - +1.351
-     - +0.578
+     - +1.920
+     - +0.627
      - ``fetch_ready[1]``
    * - Redirect out
      - 35
-     - +2.365
-     - +0.296
-     - ``redirect_thread[0]``
+     - +0.882
+     - +0.681
+     - ``redirect_pc[24]``
    * - Bus link in
      - 71
-     - +0.317
-     - +0.364
-     - ``bus_resp_data[12]``
+     - +0.246
+     - +0.343
+     - ``bus_resp_data[53]``
    * - Bus link out
      - 111
-     - +0.401
-     - +0.712
-     - ``bus_req_addr[13]``
+     - +0.257
+     - +0.532
+     - ``bus_req_addr[20]``
    * - Ring in
      - 9
-     - +21.998
-     - +0.485
-     - ``ring_in_data[7]``
+     - +23.062
+     - +0.247
+     - ``ring_in_data[4]``
    * - Ring out
      - 9
-     - +22.303
-     - +0.566
-     - ``ring_out_data[5]``
+     - +22.445
+     - +0.380
+     - ``ring_out_data[0]``
    * - Scan in, chains 0 to 14
      - 15
-     - +28.062
-     - +0.197
-     - ``scan_in[4]``
+     - +26.660
+     - +0.109
+     - ``scan_in[0]``
    * - Scan out, chains 0 to 14
      - 15
-     - +26.693
-     - +0.242
+     - +27.258
+     - +0.215
      - ``scan_out[14]``
    * - Scan in, chain 15
      - 1
-     - +27.501
-     - +0.497
+     - +28.698
+     - +0.182
      - ``scan_in[15]``
    * - Scan out, chain 15
      - 1
-     - +27.214
-     - +0.681
+     - +27.820
+     - +0.519
      - ``scan_out[15]``
 
-Sign-off's skew check at the port registers read 0.062 ns in r06.
+Sign-off's skew check at the port registers was not run on the second closing
+layout of r07. On the first it read 0.087 ns.
 
 Resets
 ======
@@ -442,38 +450,39 @@ through stacked vias and the SRAMs through Metal5 straps over the macros.
      - 92
      - 19.58 to 4569.58
 
-The counts were read from the abstract LEF of r06. That LEF also carries short
-pieces of the same nets on TopMetal1 at the die edges and over the north and
-south macros.
+The counts were read from the abstract LEF of r07 and are the same as in r06.
+That LEF also carries short pieces of the same nets on TopMetal1 at the die
+edges and over the north and south macros.
 
 The limit is a static IR drop of 3% of the supply on each rail, counted from the
 block's TopMetal1 pins. The drops of the hierarchy levels add, so the chip's grid
 from its pads down to those pins may use only what the block leaves of the 3%.
-The block's own drop was measured by sign-off in r06 on the sustained workload,
-with the supply applied at every TopMetal1 pin shape.
+The block's own drop was measured by sign-off on the sustained workload, with the
+supply applied at every TopMetal1 pin shape. It was measured on the first closing
+layout of r07 and not on the second, whose grid is built by the same scripts.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (r06, typical corner, 1.20 V)
+   * - Figure (r07, first closing layout, typical corner, 1.20 V)
      - Value
    * - Power on the sustained workload
-     - 99.2 mW
+     - 96.9 mW
    * - Current drawn (power / 1.20 V)
-     - 82.7 mA per core, 165 mA for two
+     - 80.7 mA per core, 161 mA for two
    * - Static drop on VDD
-     - 0.343 mV (0.029%)
+     - 0.429 mV (0.036%)
    * - Static drop on VSS
-     - 0.294 mV (0.025%)
+     - 0.516 mV (0.043%)
    * - Share of the 3% used by the block
-     - about 1%
+     - about 1.4%
    * - Left to the chip's levels on each rail
-     - 2.97% (35.7 mV of 36 mV)
+     - 2.96% (35.5 mV of 36 mV)
 
-The project's grid current check on sign-off's current files of r06 found every
-segment and via within the technology LEF's DC current limit, the worst a Metal1
-rail stub at 0.141 of its limit. The
+The project's grid current check on sign-off's current files of the first
+closing layout of r07 found every segment and via within the technology LEF's DC
+current limit, the worst a short Metal1 segment at 0.153 of its limit. The
 drop and the current are static. Peak currents and dynamic drop were not
 analysed.
 
@@ -485,7 +494,7 @@ global placement. Chains 0 to 14 hold the ``clk`` domain, balanced to within one
 flop, and chain 15 holds the ``ring_clk`` domain. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is driven through a
 buffer from the last flop of its chain. The lengths below are those of the
-stitching in r06.
+stitching in r07.
 
 .. list-table::
    :header-rows: 1
@@ -495,20 +504,20 @@ stitching in r06.
      - Clock
      - Flops each
      - Flops in all
-   * - 0 and 1
+   * - 0 to 7
      - ``clk``
      - 952
-     - 1,904
-   * - 2 to 14
+     - 7,616
+   * - 8 to 14
      - ``clk``
      - 951
-     - 12,363
+     - 6,657
    * - 15
      - ``ring_clk``
      - 85
      - 85
 
-The 14,352 flops on the chains are every register of the block.
+The 14,358 flops on the chains are every register of the block.
 
 .. list-table::
    :header-rows: 1
@@ -549,10 +558,9 @@ valid bytes: a hop count, a command, a register address and four data bytes.
 Every access runs through the node as a request and a response of the same
 form. The packet format, the response timing, the accesses that are not done and
 the meaning of every field are given in the interface specification, section
-Register ring, which is the reference. The map below summarizes it for the
-present RTL. The r06 layout was built from the frozen RTL, which has neither
-CACHE_ERROR nor bit 1 of CACHE_CTRL. Both were added to the RTL after that
-layout.
+Register ring, which is the reference. The map below summarizes it for the RTL
+of r07, which added bit 1 of CACHE_CTRL and the register CACHE_ERROR after the
+freeze. The r06 layout has neither.
 
 .. list-table::
    :header-rows: 1
@@ -617,12 +625,12 @@ layout.
      - CACHE_CTRL
      - R/W
      - ``clk``
-     - clean and invalidate, busy, sticky write-back error
+     - bit 0 busy, a write of 1 cleans and invalidates the cache. Bit 1 sticky write-back error, a write of 1 clears it
    * - 0x41
      - CACHE_ERROR
      - R
      - ``clk``
-     - line address of the failed write-back
+     - line address (bits 31:5) of the failed write-back while CACHE_CTRL bit 1 is set, otherwise 0
 
 Places of the two cores
 -----------------------
@@ -650,7 +658,7 @@ core. A node drops every byte that arrives while it holds a request, so the
 master must keep one request outstanding on the whole ring. The two cores must
 share ``ring_clk`` and ``ring_rst_n`` with the master. The output and input
 budgets of the ring (25 ns each) add up to one ``ring_clk`` period, so one core's
-outputs can drive the other's inputs directly, and the margins of r06 (section
+outputs can drive the other's inputs directly, and the margins of r07 (section
 Ports) leave about 22 ns each side for the wire and the difference in
 ``ring_clk`` arrival between the two cores.
 
@@ -736,13 +744,13 @@ The views are listed below. The timing views describe the functional mode only.
      - How it is written
    * - Layout
      - ``core.gds``
-     - the routed layout with the standard cells and the three SRAM masters merged in from the kit's GDS, top cell ``core``, every pin drawn and labelled (379 labels in r06)
+     - the routed layout with the standard cells and the three SRAM masters merged in from the kit's GDS, top cell ``core``, every pin drawn and labelled (379 labels in r07)
    * - Abstract
      - ``core.lef``
      - written from the layout database: the die outline, the signal pins as placed from the pin-order file, obstructions over the whole outline on Metal1 to Metal5, and VDD and VSS pins on TopMetal1, with nothing on TopMetal2
    * - Timing
      - ``core_slow.lib``, ``core_typ.lib``, ``core_fast.lib``
-     - one corner per session, from the layout database, that corner's parasitics and the functional constraints with the ``set_driving_cell`` line removed, so that a chip-level run does not count the assumed driver twice
+     - one corner per session, from the layout database, that corner's parasitics and the functional constraints without the ``set_driving_cell`` line and without the derates
    * - Netlist
      - ``core.v``
      - the netlist of the layout with the scan chains stitched, fill cells left out
@@ -756,10 +764,16 @@ The views are listed below. The timing views describe the functional mode only.
      - ``flow/pin_order.cfg``
      - the order of the pins on each edge, as the floorplan reads it
 
-In the LEF of r06 the obstruction also covers TopMetal1 over the whole outline,
+In the LEF of r07 the obstruction also covers TopMetal1 over the whole outline,
 under and around the supply pins. The constraints source the sign-off command's
 helper (``/opt/signoff/sdc.tcl``) for the reference of the port delays, so they
 can be read only where that command is installed.
+
+The Liberty views carry neither the assumed driver nor the block's 5% derates.
+A chip-level run times its own drivers into the input arcs and applies its own
+on-chip variation to the arcs of the model, so neither is counted twice. The
+arcs are therefore nominal for their corner, whereas the figures of the
+sections Clocks and Ports include the block's derates.
 
 ``make views-check`` holds the views to the layout that they were written from.
 It checks the LEF against the routed DEF and the pin-order file (outline, pin
