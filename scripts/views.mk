@@ -35,7 +35,9 @@ views-check-withdrawn: $(ROUTE_VIEWS)
 # each bad input alone must be rejected
 VIEWS_BAD := $(VIEWS_CHECK_DIR)/bad
 
-views-check-bad: $(VIEWS_CHECK_DIR)/port_timing_slow.txt
+# the bad Liberty is judged against the good run's slow measurement, which only the Liberty check
+# writes, so two parallel jobs never write the same file
+views-check-bad: | views-check-liberty
 	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	scripts/check_lef.py --lef $(VIEWS_CASES)/block.lef --def $(VIEWS_CASES)/block.def --pin-order $(VIEWS_CASES)/pin_order.cfg
 	! scripts/check_lef.py --lef $(VIEWS_CASES)/bad.lef --def $(VIEWS_CASES)/block.def \
