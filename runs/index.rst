@@ -88,6 +88,28 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0
      - 2.47
      - ``r06-final-signoff.rst``
+   * - first closing layout
+     - ``9714366``, scripts ``4367ef5``
+     - sign-off
+     - +0.117 (func), -2.137 (shift recovery)
+     - 0 (func)
+     - +0.055 (fast corner)
+     - 0 over real capacity
+     - 0
+     - 2.49
+     - ``r07-closure.rst``
+   * - release run
+     - ``9714366``, scripts ``a5d19e5``, commit ``11b309c``
+     - sign-off with release bars
+     - +0.104 (sign-off)
+     - 0
+     - +0.051 (fast corner)
+     - 0 over real capacity
+     - 0
+     - 2.45
+     - ``r07-closure.rst``
 
-``signoff.csv`` holds the main figures of the final run, written by the sign-off command with
-``--record``; a later run must lie within 2% of them.
+``signoff.csv`` holds the main figures that the sign-off command wrote with ``--record``: those
+of the whole run of the first closing layout, with the slack and exception figures renewed by a
+run of those checks on the second layout. A later run must lie within 2% of them (a slack within
+2% of the period).

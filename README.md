@@ -11,65 +11,87 @@ Each issued instruction either executes early in the address pipeline or slips i
 delayed-operand queue and executes four cycles later in the execute pipeline, so a load miss
 stalls only the instructions that need its data. The design is described in
 `doc/specification.rst`, its ports and registers in `doc/interface.rst`, the reviews of the plan
-in `doc/design_review.rst` and the chip-level view in `doc/integration.rst`.
+in `doc/design_review.rst`, the chip-level view in `doc/integration.rst` and the release in
+`doc/release.rst`.
 
-![routed core, 4.6 mm by 1.2 mm](doc/layout.png)
+![routed core, 4.6 mm by 1.2 mm, cells shaded by unit](doc/layout.png)
 
-The picture is the routed layout of run r06, written by `make doc/layout.png`;
-supply wires are hidden, the magenta is Metal5.
+The picture is the routed layout of the closing runs (run record "Closure"), drawn
+by `make doc/layout.png` from the ECO stage's DEF. The SRAM strips lie along the north and south
+edges, with the signal pins in their central gaps and on the west edge. Standard cells are shaded
+by unit: flops keep their unit's name, and other logic cells take the unit of most of their
+netlist neighbours, so the borders between units are approximate. Buffers, the clock tree and
+fill are pale, and wires are hidden.
 
-**The design is not signed off.** The last whole sign-off run ended SIGNOFF OPEN, with every check passing but the mutant check; the open
-items are listed below and in `signoff/pending`.
+**The design is not signed off.** The release run of `make signoff` on commit `11b309c` ended
+SIGNOFF FAIL under the release bars: every check of the sign-off command passed except the
+mutant check, which caught 24 of 30 mutants where 26 are needed. The six survivors cannot be
+seen at the ports (run record "Closure"), and the test rules keep the bench at the
+ports, so the check stays open in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run r06 on the layout built with the scripts of commit `20fd938` (RTL frozen
-at `9cb6cd0`, outline frozen at `ab27c77`), unless the run column says otherwise. Slack is at the
-slow corner (1.08 V, 125 C) with 5% OCV and extracted parasitics, hold also at the fast corner.
+Figures come from the release run of `make signoff` on commit `11b309c` (run record "Closure"),
+unless the run column says otherwise. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and extracted parasitics, hold at every corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.8125 ns (128 MHz), setup uncertainty 0.25 ns, 5% OCV | setup slack +0.047 ns (slow), +1.829 (typical), +2.583 (fast) | r06 |
-| Hold | uncertainty 50 ps, every corner | +0.067 ns worst (fast corner), +0.288 ns at the slow corner | r06 |
-| Scan shift mode | 25 MHz | setup +0.462 ns, hold +0.067 ns; shift through all 16 chains passes | r06, CI |
-| Ring clock | 20 MHz, asynchronous, ring ports at 25 ns | crossings and port budgets pass | r06 |
-| Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass; port skew 0.06 ns | r06 |
+| Core clock | 7.8125 ns (128 MHz), setup uncertainty 0.25 ns, 5% OCV | setup slack +0.104 ns (slow), +1.714 (typical), +2.538 (fast) | r07 |
+| Hold | uncertainty 50 ps, every corner | +0.051 ns worst (fast corner), +0.249 ns at the slow corner | r07 |
+| Scan shift mode | 25 MHz | setup +0.905 ns, hold +0.051 ns; shift through all 16 chains passes | r07 |
+| Ring clock | 20 MHz, asynchronous, ring ports at 25 ns | crossings and port budgets pass | r07 |
+| Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass | r07 |
 | Sustained throughput | at least 1.3 instructions per cycle | 1.694 (two threads, 5.3% of loads missing, 30-cycle fills) | bench `workload` |
 | Load hit latency | at most 4 cycles | 4 cycles per dependent hit load | bench `workload` |
-| Size | about 102,000 cells estimated by the requirements; sign-off's ceiling 204,000 | 148,295 synthesized, 135,655 without buffers and ties; corrected planned size | r01, r06 |
+| Size | about 102,000 cells estimated by the requirements; sign-off's ceiling 204,000 | 147,920 synthesized, 134,961 without buffers and ties | r07 |
 | Thread contexts | 2 (1 to 3 accepted) | 2; 89,873 / 149,334 / 207,247 cells at 1 / 2 / 3 | r01 |
-| Outline | 4:1, 62% starting utilization | core 4586.40 x 1149.12 um, 62.00% at the floorplan, 67.5% final | r06 |
-| Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | r06, CI |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, no wire on TopMetal2 | r06 |
-| Static IR drop | at most 3% per rail | 0.029% (0.34 mV) on VDD and VSS, fed over the TopMetal1 pins | r06 |
-| Grid current | within the LEF's DC current limits | every segment and via within its limit, worst Metal1 at 0.141 of it (`make check-current` on the final run's current files) | r06, own check |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 router violations, 0 antenna violations | r06 |
-| Electrical | slew, capacitance, fanout 8 | pass | r06 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | r06 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | r06 |
-| Power | none set | 99.2 mW on the sustained workload (typical corner) | r06 |
+| Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 62.00% at the floorplan, 67.1% final; die 5,397,967 um2 | r07 |
+| Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | r07, CI |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, no wire on TopMetal2 | r07 |
+| Static IR drop | at most 3% per rail | 0.031% (0.38 mV) on the worse rail, fed over the TopMetal1 pins | r07 |
+| Grid current | within the LEF's DC current limits | every segment and via within its limit, worst a Metal1 rail stub at 0.137 of it (`make check-current` on the release run's current files) | r07, own check |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 router violations, 0 antenna violations, on the ECO layout | r07 |
+| Electrical | slew, capacitance, fanout 8, a buffer at every port | pass | r07 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | r07 |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (fails), 19 of 20 | r07 |
+| Power | none set | 97.2 mW on the sustained workload (typical corner) | r07 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, and all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing | r07 |
 
 ## Closed and open
 
-Closed: the RTL of every unit with the review's fixes, frozen at `9cb6cd0`; the self-checking
-testbench with twelve runs and its reference model; the two Murphi models; constraints by mode;
-synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO and view stages;
-the hand-off views (`make`); a whole sign-off run in both modes at three corners on the routed
-GDS in which every check passes except the mutant check.
+Closed: the RTL of every unit with the review's fixes, frozen at `9cb6cd0`, and the two fixes
+made after the freeze for review findings (commit `9714366`: a write-back answered with an error
+is recorded and halts the loads of its line, and a halt waits for the thread's multiply and divide
+results); the self-checking testbench with twelve runs and its reference model; the two Murphi
+models; constraints by mode, with each exception reaching only the registers it is written for;
+synthesis, scan, floorplan, power grid, placement, clock tree, routing and the ECO stage, whose
+layout is the one signed; the flow's own timing, which agrees with sign-off's within a few
+picoseconds; the hand-off views with their checks (`make`); and the release run, in which every
+sign-off check but the mutant check passed.
 
 Open, each listed in `signoff/pending`:
 
-- Mutants: 25 of 30 caught over all modules, one short of the bar. The five survivors cannot
-  be seen at the ports; each is traced in `runs/r06-final-signoff.rst`.
-- A write-back answered with `bus_resp_error` is ignored (review finding LR-3 in
-  `doc/design_review.rst`), so a later load of that line can return data older than its own
-  thread's store. Not fixed in this release.
-- The flow's own extraction reads the final setup slack as -0.06 ns where sign-off reads
-  +0.047 ns; sign-off decides, and the ECO stage (`make eco`) adds margin but was not judged by
-  DRC and LVS.
+- Mutants: 24 of 30 caught over all modules (26 needed), 19 of 20 in control logic. Each of
+  the six survivors changes no port in any state the core can reach, or only at a clock edge
+  that a zero-delay simulation does not show, and each was missed by three different tests. A
+  check of state inside the design would catch one of them, but the bench must stay at the
+  ports. This keeps the release from being signed off.
 
-The figures above come from the run records in `runs/`; `runs/signoff.csv` holds the final run's
-main figures as the sign-off command recorded them.
+Noticed and not acted on (also in the run records and the integration notes):
+
+- Placement put the data cache's central logic at the west end of the block instead of over the
+  south gap. The bus response inputs therefore reach their first cell 0.4 to 1.1 mm from the pin,
+  and present 64 to 239 fF to the chip.
+- The routed repair still times on the router's own extraction and keeps a 0.45 ns margin for it.
+- Equivalence is proved in functional mode only, and the scan test checks shifting, not capture.
+- The bench does not pin down the cycle in which the write-back error bit is set, nor a load
+  already waiting on the line when the error arrives.
+- The constraints source the sign-off command's helper for port budgets, so the chip team needs
+  it to read the hand-off SDC.
+
+`runs/signoff.csv` holds the main figures that the sign-off command recorded for the closing
+layout, and every later run is compared with them.
 
 ## Memory map of the rebanked macros
 
@@ -90,24 +112,25 @@ or GDS of the block (`make check-withdrawn`).
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock,
-design, testbench, coverage and mutant checks, the flow at full size through detailed routing,
-the sign-off command's early constraint check on the placed design, equivalence of the routed
-netlist with the RTL, a scan shift through all sixteen chains, and the project's own checks of
-the floorplan and scan targets, of the thread count, of withdrawn macros and of the routed
-design against `signoff/pending`. Each project check is also run once on a deliberately bad
-input and must reject it.
+design, testbench, coverage and mutant checks, the flow at full size through the ECO stage, the
+sign-off command's early constraint check on the placed design, equivalence of the final netlist
+with the RTL, a scan shift through all sixteen chains, the checks of the hand-off views, and the
+project's own checks of the floorplan and scan targets, of the thread count, of withdrawn macros
+and of the routed design against `signoff/pending`. Each project check is also run once on a
+deliberately bad input and must reject it.
 
 | Command | What it does |
 |---|---|
-| `make` | the hand-off views in `build/views/`: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC by mode; the pin-order file is `flow/pin_order.cfg` |
+| `make` | the hand-off views in `build/views/` (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC by mode; the pin-order file is `flow/pin_order.cfg`) and their checks |
 | `make ci` | the checks above |
-| `make signoff` | rebuilds from a clean tree to GDS and runs the whole sign-off command and the project's own scripts |
-| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`) |
+| `make signoff` | rebuilds from a clean tree through the ECO stage and the views, runs the sign-off command with its release bars, then the project's own checks |
+| `make views-check` | the LEF against the final DEF and the pin order, the Liberty's port arcs against the block's own timing at each corner, withdrawn macros in the views |
 | `make model` | the Murphi models of the bus link and of the pipeline's tables (outside CI) |
 | `make xcheck` | the four-state reset simulation: no control output unknown after reset |
 
 The tools needed are the machine's `signoff` command, which is the project's sign-off, the
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
-KLayout, Verilator and, for `make model`, Debian's rumur. `build/` may be a link to a cache
-folder; nothing in it is committed. The partition has no hierarchy below it, so flat timing
-across levels does not apply. `runs/index.rst` lists every run that decided something.
+KLayout with its Python module, Verilator and, for `make model`, Debian's rumur. `build/` may be
+a link to a cache folder; nothing in it is committed. The partition has no hierarchy below it,
+so flat timing across levels does not apply. `runs/index.rst` lists every run that decided
+something, and the README's figures come from the commit named above.
