@@ -766,7 +766,7 @@ The views are listed below. The timing views describe the functional mode only.
 
 In the LEF of r07 the obstruction also covers TopMetal1 over the whole outline,
 under and around the supply pins. The constraints source the sign-off command's
-helper (``/opt/signoff/sdc.tcl``) for the reference of the port delays, so they
+SDC procedures (``/opt/signoff/sdc.tcl``) for the reference of the port delays, so they
 can be read only where that command is installed.
 
 The Liberty views carry neither the assumed driver nor the block's 5% derates.

@@ -87,8 +87,8 @@ Noticed and not acted on (also in the run records and the integration notes):
 - Equivalence is proved in functional mode only, and the scan test checks shifting, not capture.
 - The bench does not pin down the cycle in which the write-back error bit is set, nor a load
   already waiting on the line when the error arrives.
-- The constraints source the sign-off command's helper for port budgets, so the chip team needs
-  it to read the hand-off SDC.
+- The constraints source the sign-off command's SDC procedures for port budgets, so the chip
+  team needs them to read the hand-off SDC.
 
 `runs/signoff.csv` holds the main figures that the sign-off command recorded for the closing
 layout, and every later run is compared with them.
