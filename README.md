@@ -64,9 +64,9 @@ Closed: the RTL of every unit with the review's fixes, frozen at `9cb6cd0`, and 
 made after the freeze for review findings (commit `9714366`: a write-back answered with an error
 is recorded and halts the loads of its line, and a halt waits for the thread's multiply and divide
 results); the self-checking testbench with twelve runs and its reference model; the two Murphi
-models; constraints by mode, with each exception reaching only the registers it is written for;
+models; constraints by mode, with the clock crossing exceptions naming their registers;
 synthesis, scan, floorplan, power grid, placement, clock tree, routing and the ECO stage, whose
-layout is the one signed; the flow's own timing, which agrees with sign-off's within a few
+layout is the one that sign-off judges; the flow's own timing, which agrees with sign-off's within a few
 picoseconds; the hand-off views with their checks (`make`); and the release run, in which every
 sign-off check but the mutant check passed.
 
