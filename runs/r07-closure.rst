@@ -589,8 +589,8 @@ but the queue restarts empty and every row is written again before it is read. N
 test can see this mutant. A simulation with the macro's timing would, and the write clock pin
 is covered by the sign-off timing checks of the macro.
 
-Mutant 27 (``owner_seq`` never reset) was proved equivalent in the final sign-off run and was
-left undecided by the proof in this run. The value is compared only where the register's owner
+Mutant 27 (``owner_seq`` never reset) was proved equivalent in r06 and was
+left undecided by the proof in the closing runs. The value is compared only where the register's owner
 kind is a slipped instruction, and reset sets the kind to 0, so it is always written before it
 is read. Mutant 103 of the control draw (lane 1 of the A-pipe never marked beaten, thread 1)
 survives for the same kind of reason: the two A-pipe lanes never write one register in one
@@ -618,7 +618,7 @@ cycle, and no other port is younger than an A1 write in the same cycle.
      - 12.2 s
      - 14.2 s
 
-The mutant figures before are those of the final sign-off run. The run figures before are from
+The mutant figures before are those of r06. The run figures before are from
 the previous bench on the same RTL, and the times are the wall times of the bench check on a
 shared machine. The ``bus_error`` entry now also runs the write-back error and pending-result
 cases (3.08 s), and every run stays below the budget of 15 s.
