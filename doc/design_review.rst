@@ -193,7 +193,7 @@ final run show.
      - A thread stores to line A, A is evicted and its write-back returns an error. The same thread then loads A, waits for the write-back buffer, refetches and returns the value from before its own store. Nothing is halted or recorded, and a clean whose write-back fails ends with CACHE_CTRL reading idle.
      - A write-back error sets a sticky bit in CACHE_CTRL, cleared by writing 1. A load that waits on the failed line in the write-back buffer halts its thread with cause 6.
      - fixed. A write-back error sets CACHE_CTRL bit 1, which is cleared by writing 1, and the write-back buffer keeps the failed line, whose address CACHE_ERROR reads, until then. A load of either thread that parks on the line halts its thread with cause 6. A store to the line, a dirty victim and a clean walk wait until the bit is cleared.
-     - ``write_back_error``, which runs after ``bus_error`` in one bench run: an error on a write-back in mid-traffic, then a load of the line by the storing thread and by the other thread, a store to the line, a clean fill, a device read, a dirty eviction and a clean command while the bit is set, an error during a clean walk, CACHE_CTRL and CACHE_ERROR read and cleared, and every stored word loaded back and compared with the reference model.
+     - ``write_back_error``, which runs after ``bus_error`` in one bench run: an error on a write-back in mid-traffic, then a load of the line by the storing thread and by the other thread, a store to the line, a clean fill, a device read, a dirty eviction and a clean command while the bit is set, an error during a clean walk, a load of each thread parked on a write-back whose response comes 1,500 cycles late and fails, CACHE_CTRL and CACHE_ERROR read and cleared, and every stored word loaded back and compared with the reference model.
    * - LR-4
      - medium
      - The rows in the 20 µm channels between neighbouring macros have rails only 20 µm long, since no row is placed in the halos. A 6 µm TopMetal1 strap repeated every 50 µm overlaps such a channel for only about half of the possible strap positions, so some of the six channels can miss one supply. A repair buffer placed there is then unpowered, although the specification states that the 50 µm pitch feeds both supplies in every channel.

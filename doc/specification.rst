@@ -1183,7 +1183,7 @@ compared with it. Each run is selected by its ``+test`` argument.
    * - ``backpressure``
      - random ``bus_req_ready``, late and interleaved responses, clean during store loops
    * - ``bus_error``
-     - fill errors on a line used by both threads, halts and restart, then in the same run ``write_back_error`` (a write-back error in mid-traffic, loads of the line from each thread, stores, fills, evictions and a clean while the error bit is set, then cleared) and ``halt_pending`` (ring reads and writes of registers while a halted thread's divides and multiplies finish)
+     - fill errors on a line used by both threads, halts and restart, then in the same run ``write_back_error`` (a write-back error in mid-traffic, loads of the line from each thread, stores, fills, evictions and a clean while the error bit is set, then cleared, and loads of both threads parked on a write-back before its error response) and ``halt_pending`` (ring reads and writes of registers while a halted thread's divides and multiplies finish)
    * - ``memory_order``
      - store and load of one word, misses to one set, dirty victim replacement
    * - ``fence``

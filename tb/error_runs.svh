@@ -16,7 +16,8 @@
     foreach (names[index]) begin
       if (index > 0)
         fresh_models();
-      cycle_limit = cycle + budget;
+      // the write-back error test reads back every register of both threads five times over the ring
+      cycle_limit = cycle + ((names[index] == "write_back_error") ? 90000 : budget);
       $display("run %s from cycle %0d", names[index], cycle);
       run_test(names[index], seed);
     end
@@ -166,6 +167,11 @@
     int unsigned uncached_reads;
     int unsigned walk_start;
     logic [31:0] walk_line;
+    logic [31:0] parked_line = programs::data_base(0) + 32'h0600;
+    logic [31:0] flag_word = programs::data_base(0) + 32'h1400;
+    logic [31:0] late_code [THREADS];
+    logic [31:0] late_load [THREADS];
+    longint parked_cycle;
 
     exact_counts = 0;
     region[0] = programs::data_base(0) + 32'h3000;
@@ -247,6 +253,39 @@
         words[thread].push_back(programs::data_base(thread) + 32'h0c00 + 32'h200 * thread + 32 * line + 4 * line);
     end
 
+    // a load of each thread parks on a write-back whose response comes late and fails: thread 0
+    // evicts the line and then loads it, thread 1 waits for a flag that thread 0 stores once the
+    // evicting fill has returned, and then loads it
+    late_code[0] = programs::boot_pc(0) + 32'h2800;
+    p = builder(0);
+    p.org(late_code[0]);
+    evict_line(p, parked_line, 32'h5555_0005);
+    p.li(23, flag_word);
+    p.put(rv32::ori(24, 3, 1));
+    p.put(rv32::sw(24, 23, 0));
+    p.put(rv32::andi(25, 24, 0));
+    p.put(rv32::add(26, 20, 25));
+    late_load[0] = p.here;
+    p.put(rv32::lw(6, 26, 12));
+    p.put(rv32::ebreak());
+
+    image.load_word(flag_word, 0);
+    late_code[1] = programs::boot_pc(1) + 32'h2800;
+    p = builder(1);
+    p.org(late_code[1]);
+    p.li(23, flag_word);
+    p.li(20, parked_line);
+    begin
+      logic [31:0] poll = p.here;
+      p.put(rv32::lw(5, 23, 0));
+      p.put(rv32::beq(5, 0, p.offset_to(p.here, poll)));
+    end
+    p.put(rv32::andi(25, 5, 0));
+    p.put(rv32::add(26, 20, 25));
+    late_load[1] = p.here;
+    p.put(rv32::lw(6, 26, 8));
+    p.put(rv32::ebreak());
+
     // every line read back at the end
     for (int index = 0; index < 32; index++)
       words[0].push_back(region[0] + 24 * index + 4 * (index % 2));
@@ -255,6 +294,10 @@
     words[0].push_back(dirty_line);
     words[0].push_back(dirty_line + 32'h2004);
     words[0].push_back(failed_line + 32'h2000);
+    words[0].push_back(parked_line);
+    words[0].push_back(parked_line + 32'h8);
+    words[0].push_back(parked_line + 32'h2000);
+    words[0].push_back(flag_word);
     for (int thread = 0; thread < THREADS; thread++) begin
       check_code[thread] = programs::boot_pc(thread) + 32'h2000;
       p = builder(thread);
@@ -384,6 +427,61 @@
     check::equal("CACHE_CTRL after the walk", value, 0);
     check::equal("write-backs of the walk", bus.writebacks - walk_start, 12);
     say($sformatf("clean walk whose write-back of line %h failed stopped until the clear, then wrote back the other 11 lines", walk_line));
+
+    // loads parked on a write-back that fails after they have parked
+    bus.write_latency = 1500;
+    bus.writeback_error_line = parked_line;
+    error_cycle = bus.writeback_error_taken;
+    reference[0].restart(late_code[0]);
+    run_to(0, late_load[0]);
+    reference[1].memory.data[flag_word >> 3] = reference[0].memory.read64(flag_word);
+    reference[1].restart(late_code[1]);
+    run_to(1, late_load[1]);
+    for (int thread = 0; thread < THREADS; thread++) begin
+      reference[thread].error_base = parked_line;
+      reference[thread].error_limit = parked_line + 32;
+      reference[thread].run(10);
+    end
+    check::equal("thread 1 reference halts at its load of the parked line", reference[1].cause, 6);
+    check::equal("thread 0 reference halts at its load of the parked line", reference[0].cause, 6);
+    restart(1, late_code[1]);
+    restart(0, late_code[0]);
+    for (int count = 0; count < 3000 && !(parked_line inside {bus.written_back}); count++)
+      @(posedge clk);
+    check::truth("write-back of the parked line not seen", parked_line inside {bus.written_back});
+    parked_cycle = bus.cycle;
+    repeat (100) @(posedge clk);
+    expect_not_halted(0, "with its load parked on a write-back that has no response yet");
+    expect_not_halted(1, "with its load parked on a write-back that has no response yet");
+    check::truth("response of the parked line's write-back came before both threads were seen parked",
+                 bus.writeback_error_taken == error_cycle);
+    check::truth("parked line read from memory before its write-back was answered",
+                 !bus.last_read.exists(parked_line) || bus.last_read[parked_line] < parked_cycle);
+    wait_bus(bus.writeback_error_taken, "failed write-back of the parked line", 3000);
+    wait_halted('1, 20);
+    for (int thread = 0; thread < THREADS; thread++) begin
+      expect_status(thread, 5'b01101, "after the write-back that its load waited on failed");
+      skip[thread] = '0;
+      skip[thread][6] = 1;
+      check_thread(thread, 0);
+    end
+    expect_register(CACHE_CTRL, 2, "CACHE_CTRL after the parked line's write-back failed");
+    expect_register(CACHE_ERROR, parked_line, "CACHE_ERROR after the parked line's write-back failed");
+    forget_line(parked_line);
+    bus.write_latency = 12;
+    ring.write(CACHE_CTRL, 2);
+    for (int poll = 0; poll < 100; poll++) begin
+      read(CACHE_CTRL, value);
+      if (value == 0)
+        break;
+    end
+    check::equal("CACHE_CTRL after clearing the parked line's error", value, 0);
+    for (int thread = 0; thread < THREADS; thread++) begin
+      reference[thread].error_base = 32'hffff_ffff;
+      reference[thread].error_limit = 32'hffff_ffff;
+      skip[thread] = '0;
+    end
+    say("loads of both threads parked on a write-back with a late response, neither halted until the error arrived, then both halted with cause 6");
 
     // every line read back against the reference
     share_line(failed_line, 1, 0);
