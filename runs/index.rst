@@ -27,7 +27,7 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      -
      -
      -
-     - ``r01-trial-synthesis.rst``
+     - "Trial synthesis by thread contexts"
    * - first placement
      - before ``f98d85d``
      - placement
@@ -37,7 +37,7 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      -
      -
      - 2.18 (with scan)
-     - ``r02-first-placement.rst``
+     - "First placement at full size"
    * - placement with repair
      - ``0a019d5``
      - placement
@@ -47,7 +47,7 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      -
      -
      -
-     - ``r02-first-placement.rst``
+     - "First placement at full size"
    * - first full sign-off
      - ``4b51cb4``
      - sign-off
@@ -57,7 +57,7 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0
      - 0
      - 2.47
-     - ``r04-first-signoff.rst``
+     - "First full sign-off run"
    * - RTL timing rounds 0 to 8
      - ``dc415ad`` to ``60b9db7``
      - placement
@@ -67,7 +67,7 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      -
      -
      -
-     - ``r03-rtl-timing-closure.rst``
+     - "Placed timing closed in the RTL"
    * - routed layouts
      - ``4b51cb4`` to ``60b9db7``
      - routed, slack and electrical
@@ -77,7 +77,7 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0
      - 0
      -
-     - ``r05-routed-layouts.rst``
+     - "First routed layouts"
    * - final layout
      - ``9cb6cd0`` (frozen), scripts ``20fd938``
      - sign-off
@@ -87,7 +87,7 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0 over real capacity
      - 0
      - 2.47
-     - ``r06-final-signoff.rst``
+     - "Final layout and sign-off"
    * - first closing layout
      - ``9714366``, scripts ``4367ef5``
      - sign-off
@@ -97,7 +97,7 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0 over real capacity
      - 0
      - 2.49
-     - ``r07-closure.rst``
+     - "Closure"
    * - release run
      - ``9714366``, scripts ``a5d19e5``, commit ``11b309c``
      - sign-off with release bars
@@ -107,7 +107,7 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0 over real capacity
      - 0
      - 2.45
-     - ``r07-closure.rst``
+     - "Closure"
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with ``--record``: those
 of the whole run of the first closing layout, with the slack and exception figures renewed by a
