@@ -1,16 +1,41 @@
 Release 1.0
 ===========
 
-Release 1.0 of the core partition was run on commit ``11b309c``. ``make signoff`` was run
-once in a fresh clone of that commit, with an empty build folder. It built the run-time kit,
-synthesized the RTL, laid the block out through the ECO stage, wrote the hand-off views, ran the
-sign-off command with its release bars (``signoff run signoff/core.toml --release``) and then the
-project's own checks. The whole run took 78 minutes.
+Release 1.0 of the core partition has had two release runs, each of ``make signoff`` once in a
+fresh clone with an empty build folder. Each built the run-time kit, synthesized the RTL, laid
+the block out through the ECO stage, wrote the hand-off views, ran the sign-off command with its
+release bars (``signoff run signoff/core.toml --release``) and then the project's own checks.
 
-The release is not signed off. The sign-off command passed every check but one under its
-release bars, and failed the mutant check, which caught 24 of 30 mutants where 26 are needed.
-Commit ``11b309c`` is therefore the candidate of release 1.0, not a signed release. The block's
-layout, views and figures below are those of that run.
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Changed from the one before
+     - Sign-off verdict
+     - Project checks
+     - Time
+   * - ``11b309c``
+     - first candidate
+     - FAIL, mutants only
+     - failed: the view checks, from two make targets writing one file (fixed in ``f8b88ce``, then passed on the same build)
+     - 78 minutes
+   * - ``6891df3``
+     - bench only: the ``write_back_error`` test adds loads of both threads parked on a write-back whose response comes late and fails
+     - FAIL, mutants only
+     - all passed
+     - 66 minutes
+
+The parked case in the second candidate holds one write-back response for 1,500 cycles while
+thread 0, which evicted the line, and thread 1, which waits for a flag from thread 0, each load
+the line. Neither thread may halt while the response is outstanding, and both must halt with
+cause 6 once it arrives with an error. On a copy of the RTL in which only loads that park after
+the error halt their thread, the run failed (thread 0 did not halt); on ``6891df3`` it passes.
+
+The release is not signed off. In both runs the sign-off command passed every check but one under
+its release bars, and failed the mutant check, which caught 24 of 30 mutants where 26 are needed.
+Commit ``6891df3`` is therefore the present candidate of release 1.0, not a signed release. Both
+runs built the same layout (their ECO DEFs are the same file, byte for byte). The verdict,
+figures and views below are those of the run of ``6891df3``.
 
 Verdict
 -------
@@ -26,7 +51,7 @@ Verdict
     FAIL  mutants      1 of 2 items passed
             fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
     SIGNOFF FAIL core (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
-    sign-off exit 1, project checks exit 2
+    sign-off exit 1, project checks exit 0
 
 Main figures
 ------------
@@ -68,7 +93,7 @@ Main figures
      - 1.694, 4
      - 1.3 or more, 4 or less
    * - Coverage, lines / branches
-     - 99.2% / 98.4%
+     - 99.2% / 98.5%
      - 90%
    * - Mutants, all / control
      - 24 of 30 / 19 of 20
@@ -77,24 +102,25 @@ Main figures
 What was run
 ------------
 
-The release run of ``make signoff`` (78 minutes): the kit links, synthesis, floorplan and scan,
-power grid, placement and chains, clock tree, global and detailed routing with repair,
-extraction, the ECO stage, the GDS merge and the hand-off views; the whole sign-off command with
-``--release`` (lock, design, bench, coverage, mutants, gate simulation, size, equivalence of the
-final and synthesized netlists, the check of the final netlist against the RTL (a proof, with
-142 of 45,916 compare points settled over 20,000 random cycles), structure, crossings, placement, macros, grid,
-routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC,
-constraints, exceptions, goals and the record); then the project's checks with ``make -k -j 3``:
-the flow's end check and its bad copy, equivalence of the final netlist with the RTL and its bad
-netlist, the scan shift through all sixteen chains and its miswired chain, the thread count, the
-grid current, the four-state reset simulation, withdrawn macros and the view checks. All of them
-passed but the view checks. Two view-check targets ran side by side and wrote the same
-measurement file, so the Liberty check could not read the slow corner's and the bad-input check
-did not run. The view check rule was fixed in commit ``f8b88ce``, and ``make -k -j 3 views-check
-views-check-bad`` was run again on the same build folder: the LEF, the withdrawn-macro search and all 1,356 link arcs of each corner's Liberty passed,
-and every bad input was rejected. The layout that the release
-run rebuilt is the one on which the slack, electrical and exception checks had been run with
-``--record`` (its ECO DEF is the same file, byte for byte).
+The release run of ``make signoff`` on ``6891df3`` (66 minutes): the kit links, synthesis,
+floorplan and scan, power grid, placement and chains, clock tree, global and detailed routing
+with repair, extraction, the ECO stage, the GDS merge and the hand-off views; the whole sign-off
+command with ``--release`` (lock, design, bench, coverage, mutants, gate simulation, size,
+equivalence of the final and synthesized netlists, the check of the final netlist against the
+RTL (a proof, with 142 of 45,916 compare points resting on 64 random runs of 20,000 cycles),
+structure, crossings, placement, macros, grid, routing, antennas, power, IR drop, DRC, LVS,
+corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, goals and the
+record); then the project's checks with ``make -k -j 3``: the flow's end check and its bad copy,
+equivalence of the final netlist with the RTL and its bad netlist, the scan shift through all
+sixteen chains and its miswired chain, the thread count, the grid current, the four-state reset
+simulation, withdrawn macros, and the view checks with their bad inputs. All of them passed: the
+LEF matches the DEF and the pin order, all 1,356 link arcs of each corner's Liberty lie within 5%
+or 20 ps of the block's own timing, and every bad input was rejected.
+
+In the first release run, on ``11b309c``, the project's checks passed but the view checks: two
+view-check targets ran side by side and wrote the same measurement file. The rule was fixed in
+``f8b88ce``, and the view checks then passed on the same build folder. The layout of both runs is
+the one on which the slack, electrical and exception checks had been run with ``--record``.
 
 What was not run
 ----------------

@@ -108,6 +108,16 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0
      - 2.45
      - "Closure"
+   * - second release run (bench with the parked write-back error case)
+     - ``9714366``, layout scripts ``a5d19e5``, view checks ``f8b88ce``, commit ``6891df3``
+     - sign-off with release bars
+     - +0.104 (sign-off)
+     - 0
+     - +0.051 (fast corner)
+     - 0 over real capacity
+     - 0
+     - 2.45
+     - "Release 1.0"
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with ``--record``: those
 of the whole run of the first closing layout, with the slack and exception figures renewed by a

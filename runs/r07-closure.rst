@@ -644,7 +644,8 @@ right after it (0 instead of ffffffff). The existing ``bus_error`` run covers fi
 accesses answered with an error, and passes unchanged.
 
 Not checked by these tests: the exact cycle in which CACHE_CTRL bit 1 is set, and a load already
-parked on the line when the error arrives.
+parked on the line when the error arrives. The bench of commit ``6891df3`` adds the second case
+(release record "Release 1.0").
 
 Hand-off views
 --------------

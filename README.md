@@ -23,40 +23,42 @@ by unit: flops keep their unit's name, and other logic cells take the unit of mo
 netlist neighbours, so the borders between units are approximate. Buffers, the clock tree and
 fill are pale, and wires are hidden.
 
-**The design is not signed off.** The release run of `make signoff` on commit `11b309c` ended
-SIGNOFF FAIL under the release bars: every check of the sign-off command passed except the
-mutant check, which caught 24 of 30 mutants where 26 are needed. The six survivors cannot be
+**The design is not signed off.** The latest release run of `make signoff`, on commit `6891df3`,
+ended SIGNOFF FAIL under the release bars: every check of the sign-off command passed except the
+mutant check, which caught 24 of 30 mutants where 26 are needed, and every project check passed. The six survivors cannot be
 seen at the ports (run record "Closure"), and the test rules keep the bench at the
 ports, so the check stays open in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the release run of `make signoff` on commit `11b309c` (run record "Closure"),
-unless the run column says otherwise. Slack is at the slow corner
+Figures come from the release run of `make signoff` on commit `6891df3` (release record
+"Release 1.0"), named "release" in the run column, unless that column names another run. That
+run built the same layout as the closing runs (run record "Closure"), whose ECO DEF it matches
+byte for byte. Slack is at the slow corner
 (1.08 V, 125 C) with 5% OCV and extracted parasitics, hold at every corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.8125 ns (128 MHz), setup uncertainty 0.25 ns, 5% OCV | setup slack +0.104 ns (slow), +1.714 (typical), +2.538 (fast) | r07 |
-| Hold | uncertainty 50 ps, every corner | +0.051 ns worst (fast corner), +0.249 ns at the slow corner | r07 |
-| Scan shift mode | 25 MHz | setup +0.905 ns, hold +0.051 ns; shift through all 16 chains passes | r07 |
-| Ring clock | 20 MHz, asynchronous, ring ports at 25 ns | crossings and port budgets pass | r07 |
-| Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass | r07 |
+| Core clock | 7.8125 ns (128 MHz), setup uncertainty 0.25 ns, 5% OCV | setup slack +0.104 ns (slow), +1.714 (typical), +2.538 (fast) | release |
+| Hold | uncertainty 50 ps, every corner | +0.051 ns worst (fast corner), +0.249 ns at the slow corner | release |
+| Scan shift mode | 25 MHz | setup +0.905 ns, hold +0.051 ns; shift through all 16 chains passes | release |
+| Ring clock | 20 MHz, asynchronous, ring ports at 25 ns | crossings and port budgets pass | release |
+| Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass | release |
 | Sustained throughput | at least 1.3 instructions per cycle | 1.694 (two threads, 5.3% of loads missing, 30-cycle fills) | bench `workload` |
 | Load hit latency | at most 4 cycles | 4 cycles per dependent hit load | bench `workload` |
-| Size | about 102,000 cells estimated by the requirements; sign-off's ceiling 204,000 | 147,920 synthesized, 134,961 without buffers and ties | r07 |
+| Size | about 102,000 cells estimated by the requirements; sign-off's ceiling 204,000 | 147,920 synthesized, 134,961 without buffers and ties | release |
 | Thread contexts | 2 (1 to 3 accepted) | 2; 89,873 / 149,334 / 207,247 cells at 1 / 2 / 3 | r01 |
-| Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 62.00% at the floorplan, 67.1% final; die 5,397,967 um2 | r07 |
-| Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | r07, CI |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, no wire on TopMetal2 | r07 |
-| Static IR drop | at most 3% per rail | 0.031% (0.38 mV) on the worse rail, fed over the TopMetal1 pins | r07 |
-| Grid current | within the LEF's DC current limits | every segment and via within its limit, worst a Metal1 rail stub at 0.137 of it (`make check-current` on the release run's current files) | r07, own check |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 router violations, 0 antenna violations, on the ECO layout | r07 |
-| Electrical | slew, capacitance, fanout 8, a buffer at every port | pass | r07 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | r07 |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (fails), 19 of 20 | r07 |
-| Power | none set | 97.2 mW on the sustained workload (typical corner) | r07 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, and all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing | r07 |
+| Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 62.00% at the floorplan, 67.1% final; die 5,397,967 um2 | release |
+| Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | release, CI |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, no wire on TopMetal2 | release |
+| Static IR drop | at most 3% per rail | 0.031% (0.38 mV) on the worse rail, fed over the TopMetal1 pins | release |
+| Grid current | within the LEF's DC current limits | every segment and via within its limit, worst a Metal1 rail stub at 0.137 of it (`make check-current` on the release run's current files) | release, own check |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 router violations, 0 antenna violations, on the ECO layout | release |
+| Electrical | slew, capacitance, fanout 8, a buffer at every port | pass | release |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | release |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (fails), 19 of 20 | release |
+| Power | none set | 97.2 mW on the sustained workload (typical corner) | release |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, and all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing | release |
 
 ## Closed and open
 
@@ -68,7 +70,7 @@ models; constraints by mode, with the clock crossing exceptions naming their reg
 synthesis, scan, floorplan, power grid, placement, clock tree, routing and the ECO stage, whose
 layout is the one that sign-off judges; the flow's own timing, which agrees with sign-off's within a few
 picoseconds; the hand-off views with their checks (`make`); and the release run, in which every
-sign-off check but the mutant check passed.
+sign-off check but the mutant check passed, twice (commits `11b309c` and `6891df3`).
 
 Open, each listed in `signoff/pending`:
 
@@ -85,8 +87,8 @@ Noticed and not acted on (also in the run records and the integration notes):
   and present 64 to 239 fF to the chip.
 - The routed repair still times on the router's own extraction and keeps a 0.45 ns margin for it.
 - Equivalence is proved in functional mode only, and the scan test checks shifting, not capture.
-- The bench does not pin down the cycle in which the write-back error bit is set, nor a load
-  already waiting on the line when the error arrives.
+- The bench does not pin down the cycle in which the write-back error bit is set. Loads already
+  waiting on the line when the error arrives are checked since commit `6891df3`.
 - The constraints source the sign-off command's SDC procedures for port budgets, so the chip
   team needs them to read the hand-off SDC.
 
