@@ -9,10 +9,10 @@ a byte-wide register ring on its west edge.
 
 Each issued instruction either executes early in the address pipeline or slips into a
 delayed-operand queue and executes four cycles later in the execute pipeline, so a load miss
-stalls only the instructions that need its data. The design is described in
-`doc/specification.rst`, its ports and registers in `doc/interface.rst`, the reviews of the plan
-in `doc/design_review.rst`, the chip-level view in `doc/integration.rst` and the release in
-`doc/release.rst`.
+stalls only the instructions that need its data. The design is described in the
+document "Levuka core specification", its ports and registers in "Levuka core interface", the
+reviews of the plan in "Design review", the chip-level view in "Levuka core integration notes"
+and the release in "Release 1.0", all in the `doc` folder.
 
 ![routed core, 4.6 mm by 1.2 mm, cells shaded by unit](doc/layout.png)
 
@@ -131,8 +131,8 @@ deliberately bad input and must reject it.
 | `make xcheck` | the four-state reset simulation: no control output unknown after reset |
 
 The tools needed are the machine's `signoff` command, which is the project's sign-off, the
-synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
+synthesis, layout, simulation and equivalence tools named in the document "Tools" in the `tools` folder, OpenROAD,
 KLayout with its Python module, Verilator and, for `make model`, Debian's rumur. `build/` may be
 a link to a cache folder; nothing in it is committed. The partition has no hierarchy below it,
-so flat timing across levels does not apply. `runs/index.rst` lists every run that decided
+so flat timing across levels does not apply. The document "Runs" in the `runs` folder lists every run that decided
 something, and the README's figures come from the commit named above.
