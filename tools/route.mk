@@ -6,7 +6,7 @@ LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 ROUTE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 LAYOUT_HOOKS := ESTIMATES_HOOK=tools/hooks/estimates.tcl ROUTED_REPAIR_HOOK=tools/hooks/routed_repair.tcl
 ROUTE_VIEWS := $(addprefix $(VIEWS_DIR)/,core.gds core.lef core.v core_slow.lib core_typ.lib core_fast.lib \
-    core_slow.spef core_fast.spef core_func.sdc core_shift.sdc)
+    core_slow.spef core_fast.spef)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.tcl constraints/func.sdc $(LAYOUT_SETTINGS) tools/hooks/estimates.tcl
 	$(call run_logged,FLOW_DIR=$(FLOW_DIR) $(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit flow/cts.tcl,$(FLOW_DIR)/cts.log)
@@ -70,6 +70,4 @@ $(VIEWS_DIR)/core_%.spef: $(FLOW_DIR)/eco_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/core_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# the hand-off SDC by mode and corner is written by the rules in scripts/views.mk
