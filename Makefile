@@ -27,7 +27,7 @@ cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_timing.rpt
 
-views: $(ROUTE_VIEWS) $(FLOW_DIR)/eco_timing.rpt layout-image
+views: $(ROUTE_VIEWS) handoff-sdc $(FLOW_DIR)/eco_timing.rpt layout-image
 
 # testbench, coverage and mutants through the sign-off command
 function:
