@@ -758,16 +758,26 @@ The views are listed below. The timing views describe the functional mode only.
      - ``core_slow.spef``, ``core_fast.spef``
      - the nominal extraction of the layout with the kit's rules, with the capacitance scaled by 1.12 (slow) and 0.88 (fast)
    * - Constraints
-     - ``core_func.sdc``, ``core_shift.sdc``
-     - the block's constraints by mode, copied unchanged
+     - ``core_func_slow.sdc``, ``core_func_typ.sdc``, ``core_func_fast.sdc``, and the same three for ``shift``
+     - the block's constraints by mode, one file per corner, with the reference of the port delays resolved on the routed layout (below)
    * - Pin order
      - ``flow/pin_order.cfg``
      - the order of the pins on each edge, as the floorplan reads it
 
 In the LEF of r07 the obstruction also covers TopMetal1 over the whole outline,
-under and around the supply pins. The constraints source the sign-off command's
-SDC procedures (``/opt/signoff/sdc.tcl``) for the reference of the port delays, so they
-can be read only where that command is installed.
+under and around the supply pins.
+
+The block's own constraints take the reference of the port delays, the mean
+clock arrival at the registers (section Budgets), from the sign-off command's
+SDC procedures, so they can be read only where that command is installed. The
+hand-off SDC files need nothing outside themselves. In each, the reference is
+resolved on the routed layout at one corner: every port delay is given against
+``clk`` or ``ring_clk`` with ``-reference_pin`` on the clock pin of the register
+whose arrival is the mean, and the file ends with ``set_propagated_clock``. That
+register differs by corner, and a file read at another corner than its own moves
+the port slack by up to about 40 ps (the slow file at the typical corner), so each
+corner has its own file. The files keep the block's driving cell, load and 5%
+derates, as sign-off timed them.
 
 The Liberty views carry neither the assumed driver nor the block's 5% derates.
 A chip-level run times its own drivers into the input arcs and applies its own
@@ -780,6 +790,8 @@ It checks the LEF against the routed DEF and the pin-order file (outline, pin
 names, directions, positions and edges, supply pins, obstructions and the
 layers left to the chip), compares the port arcs of each corner's Liberty with a
 timing session on the routed layout at that corner (within 5% or 20 ps,
-whichever is larger), and
+whichever is larger), checks that each hand-off SDC file sources nothing and
+gives the same worst setup and hold slack through every signal port as the
+block's constraints at its corner (within 1 ps), and
 searches the views for withdrawn macros. ``make views-check-bad`` gives each of
 these checks a bad input, which it must reject.

@@ -89,8 +89,10 @@ Noticed and not acted on (also in the run records and the integration notes):
 - Equivalence is proved in functional mode only, and the scan test checks shifting, not capture.
 - The bench does not pin down the cycle in which the write-back error bit is set. Loads already
   waiting on the line when the error arrives are checked since commit `6891df3`.
-- The constraints source the sign-off command's SDC procedures for port budgets, so the chip
-  team needs them to read the hand-off SDC.
+- The block's constraints source the sign-off command's SDC procedures for the reference of the
+  port delays. The hand-off SDC files resolve that reference on the routed layout and need
+  nothing outside themselves, but the reference register differs by corner, so there is one
+  file per mode and corner.
 
 `runs/signoff.csv` holds the main figures that the sign-off command recorded for the closing
 layout, and every later run is compared with them.
@@ -123,10 +125,10 @@ deliberately bad input and must reject it.
 
 | Command | What it does |
 |---|---|
-| `make` | the hand-off views in `build/views/` (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC by mode; the pin-order file is `flow/pin_order.cfg`) and their checks |
+| `make` | the hand-off views in `build/views/` (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC by mode and corner; the pin-order file is `flow/pin_order.cfg`) and their checks |
 | `make ci` | the checks above |
 | `make signoff` | rebuilds from a clean tree through the ECO stage and the views, runs the sign-off command with its release bars, then the project's own checks |
-| `make views-check` | the LEF against the final DEF and the pin order, the Liberty's port arcs against the block's own timing at each corner, withdrawn macros in the views |
+| `make views-check` | the LEF against the final DEF and the pin order, the Liberty's port arcs against the block's own timing at each corner, the hand-off SDC's port slack against the block's constraints at each corner, withdrawn macros in the views |
 | `make model` | the Murphi models of the bus link and of the pipeline's tables (outside CI) |
 | `make xcheck` | the four-state reset simulation: no control output unknown after reset |
 
