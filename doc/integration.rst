@@ -546,7 +546,9 @@ The 14,358 flops on the chains are every register of the block.
 must hold ``rst_n`` and ``ring_rst_n`` high while it shifts, or the chains are
 cleared. Only the functional and shift modes are constrained and signed off. A
 capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) has no timing sign-off,
-and the scan shift simulation checks shifting only. In functional operation the
+and the scan shift simulation checks shifting only. The equivalence proof holds
+``scan_en`` at 0 and leaves ``test_mode`` free, so the next state that a capture
+cycle loads is proved equal to the RTL's. In functional operation the
 ``scan_out`` pins toggle with the last flop of each chain, and the ``scan_in``
 pins must be driven, for example tied to 0.
 

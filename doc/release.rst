@@ -125,8 +125,9 @@ the one on which the slack, electrical and exception checks had been run with ``
 What was not run
 ----------------
 
-Equivalence is proved in functional mode only, with the scan outputs removed, and the scan
-test shifts each chain without a capture cycle. The sign-off command's DRC ran without the kit's
+Equivalence is proved with ``scan_en`` held at 0 and ``test_mode`` free (which includes the next
+state of a capture cycle) and with the scan outputs removed; shift mode is simulated, not proved,
+and the scan test shifts each chain without a capture cycle. The sign-off command's DRC ran without the kit's
 extra rules (a design of over 10,000 cells) and without density. The SRAM macros are black boxes
 to DRC and LVS. No simulation with cell or macro delays was run, and no silicon exists.
 

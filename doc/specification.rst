@@ -1195,9 +1195,10 @@ The project also has its own checks:
 
 * a four-state simulation in which no control output is unknown after reset
 * a scan shift simulation through each chain at its stitched length, which
-  checks shifting but not capture
-* equivalence of the last netlist of the layout with the RTL, in functional
-  mode, with the SRAMs compared at their pins, and without glitches on clocks
+  checks shifting; no simulation captures a pattern and shifts it out
+* equivalence of the last netlist of the layout with the RTL, with ``scan_en``
+  held at 0 and ``test_mode`` left free (so the next state that a capture cycle
+  loads is included), with the SRAMs compared at their pins, and without glitches on clocks
   and resets or the clock-domain crossings, which the sign-off command checks
 * a check that the signed-off configuration is at two thread contexts
 * a search for withdrawn macros in the netlists, LEF and GDS of the block

@@ -86,7 +86,9 @@ Noticed and not acted on (also in the run records and the integration notes):
   south gap. The bus response inputs therefore reach their first cell 0.4 to 1.1 mm from the pin,
   and present 64 to 239 fF to the chip.
 - The routed repair still times on the router's own extraction and keeps a 0.45 ns margin for it.
-- Equivalence is proved in functional mode only, and the scan test checks shifting, not capture.
+- Equivalence is proved with `scan_en` held at 0 and `test_mode` left free, so it includes the
+  next state that a capture cycle loads. Shift mode is simulated by the scan shift test, not
+  proved, and no simulation captures a pattern and shifts it out.
 - The bench does not pin down the cycle in which the write-back error bit is set. Loads already
   waiting on the line when the error arrives are checked since commit `6891df3`.
 - The block's constraints source the sign-off command's SDC procedures for the reference of the
