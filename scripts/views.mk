@@ -36,7 +36,7 @@ $(SDC_DIR)/handoff_$(1)_$(2).txt: $(VIEWS_DIR)/core_$(1)_$(2).sdc $(VIEWS_LAYOUT
 endef
 $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_sessions,$(mode),$(corner)))))
 
-# the sessions take about two minutes each, four side by side
+# the sessions take three to five minutes each, four side by side
 handoff-sdc:
 	$(MAKE) -j 4 $(HANDOFF_SDC)
 
@@ -47,6 +47,16 @@ views-check-sdc: handoff-sdc
 	        --original $(SDC_DIR)/constraints_$${mode}_$$corner.txt \
 	        --handoff $(SDC_DIR)/handoff_$${mode}_$$corner.txt || status=1; \
 	done; done; exit $$status
+
+views-check-lef: $(VIEWS_DIR)/core.lef $(VIEWS_LAYOUT).def flow/pin_order.cfg
+	scripts/check_lef.py --lef $(VIEWS_DIR)/core.lef --def $(VIEWS_LAYOUT).def --pin-order flow/pin_order.cfg
+
+# one STA session a corner on the routed DEF, because the router's database is not readable by OpenROAD
+$(VIEWS_CHECK_DIR)/port_timing_%.txt: $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT)_%.spef $(VIEWS_SDC) scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	LAYOUT=$(VIEWS_LAYOUT).def CORNER=$* SDC=$(VIEWS_SDC) SPEF=$(VIEWS_LAYOUT)_$*.spef OUT=$@.part \
+	    openroad -exit -threads 1 scripts/port_timing.tcl > $(@D)/port_timing_$*.log 2>&1 || (tail -20 $(@D)/port_timing_$*.log; false)
+	mv $@.part $@
 
 # the three sessions take about 15 minutes each, so they run side by side
 views-check-liberty: $(VIEW_CORNERS:%=$(VIEWS_DIR)/core_%.lib)
