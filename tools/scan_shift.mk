@@ -19,7 +19,7 @@ $(FLOW_DIR)/scan_chains.rpt: $(FLOW_DIR)/place.odb
 # chain lengths come from the stitching report, one plusarg a chain
 define scan_shift_run
 	$(SIM_TOOL) sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threads 4 --top scan_shift_tb \
-	    $(addprefix -v ,$(SCAN_SHIFT_MODELS)) $(1) tools/scan_shift/scan_shift_tb.sv \
+	    $(addprefix -v ,$(SCAN_SHIFT_MODELS)) $(1) tb/scan_shift_tb.sv \
 	    $$(awk '$$1 == "chain" {printf "+chain%d=%d ", $$2, $$4}' $(CHECK_CHAINS)) > $(2) 2>&1
 endef
 

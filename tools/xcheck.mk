@@ -18,6 +18,6 @@ XCHECK_MODELS := \
 xcheck:
 	mkdir -p $(XCHECK_OUT)
 	poppy sim +define+FUNCTIONAL -nospecify --threads 4 --top xcheck_tb \
-	  $(addprefix -v ,$(XCHECK_MODELS)) $(XCHECK_RTL) tools/xcheck/xcheck_tb.sv \
+	  $(addprefix -v ,$(XCHECK_MODELS)) $(XCHECK_RTL) tb/xcheck_tb.sv \
 	  > $(XCHECK_OUT)/xcheck.log 2>&1; \
 	  status=$$?; grep -E '^xcheck|XCHECK|rror' $(XCHECK_OUT)/xcheck.log; exit $$status
