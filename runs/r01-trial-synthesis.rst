@@ -32,9 +32,9 @@ kept as written, clock gates kept). The RTL was the working tree shortly before 
 
 At two and three contexts the clock was out of reach, so synthesis relaxed the whole clock,
 which inflates the counts. The worst path ran from the registered load result's sequence
-number into the register file's write gating::
-
-    [FLOW-046] the latest path runs from u_dcache.lres_seq[6]$_DFF_P_/Q to u_pipe.g_regfile[1].u_regfile.registers[893]$_DFFE_PP0P_/D
+number (``u_dcache.lres_seq[6]``) into the register file's write gating (data input of
+``u_pipe.g_regfile[1].u_regfile.registers[893]``). Synthesis's own line for it is kept in the
+document "Log excerpts".
 
 The gating compared the load result's sequence number with the last-applied number and
 ordered it against the five other write ports in the same cycle as the write. The compare was
