@@ -1,22 +1,10 @@
 #!/usr/bin/env python3
 """Hand-off SDC of one mode at one corner, and its check.
 
-The block's constraints (constraints/func.sdc, constraints/shift.sdc) count the port delays from the
-mean clock arrival at the registers, which they take from the sign-off command's SDC procedures, so
-they can only be read where that command is installed. The hand-off SDC of a mode and corner is the
-same file with the procedures' source line removed and each reference replaced by what
-scripts/sdc_session.tcl resolved on the routed layout at that corner: the clock with the register
-clock pin whose arrival is the mean. That pin differs by corner, hence one file per corner.
+The register clock pin whose arrival is the mean differs by corner, so each corner has its own file.
 
   handoff_sdc.py write --sdc constraints/func.sdc --session S_slow.txt --out core_func_slow.sdc
   handoff_sdc.py check --sdc core_func_slow.sdc --original S_slow.txt --handoff H_slow.txt
-
-write fails where the session was not run on the given constraints or leaves a reference
-unresolved, or where another line needs a file or procedure outside the hand-off. check fails
-where the hand-off SDC still needs the procedures, where the two sessions are of different corners,
-or where the worst setup or hold slack through any signal port differs between the session on the
-constraints and the one on the hand-off SDC by more than 1 ps. A session file that is cut short,
-has an unread line or covers other ports fails the check.
 """
 import argparse
 import re
