@@ -134,8 +134,10 @@ to DRC and LVS. No simulation with cell or macro delays was run, and no silicon 
 Open after three attempts
 -------------------------
 
-The mutant check. The six surviving mutants and the three tests written against each are
-listed in the run record "Closure". Each changes no port in any state the core can reach (a
+The mutant check. The six surviving mutants and the tests written against them are listed in
+the run record "Closure". Survivors 1, 5, 12, 18 and 25 were each missed by three different
+tests. Mutant 27 was proved equivalent by the sign-off command in an earlier run, and its proof
+now runs out of time. By the argument in that record, each changes no port in any state the core can reach (a
 waiting redirect of thread 0, which never waits; write ordering that differs only for sequence
 numbers more than 255 apart; a valid bit that is always rewritten before it is read; a
 sequence compare that never sees an older number; a register that is always written before it

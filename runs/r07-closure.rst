@@ -459,9 +459,9 @@ Sign-off counts each endpoint once for the maximum delay and once for the hold f
 both modes, and reported 12,940 excepted endpoints (12,928 in r06, 12,936 on the first closing
 layout, whose functional reset bound ended at the synchronizer flops and reached four). The six
 more reset pins in shift against r06 match the six registers that the RTL changes after the
-freeze added (14,358 against 14,352). The timed endpoint count was not measured on this layout,
-because the run that judged it did not include the check that counts them. The first closing
-layout gave 72,188 (72,154 in r06).
+freeze added (14,358 against 14,352). The closing run that judged this layout did not include the check that counts the timed
+endpoints. The release run of ``make signoff``, which built the same layout, counted 72,190
+(72,188 on the first closing layout, 72,154 in r06).
 
 The figures are taken with these commands, in one session for each mode and corner, from the
 project's root::
@@ -542,8 +542,10 @@ Each new check was seen to fail on a changed copy of the RTL:
 
 Each survivor was also rebuilt as a copy of the RTL and run through all twelve runs in the
 simulator, and none of the runs failed. The counts below were taken with probes in another copy
-of the RTL. Every survivor was missed by the three tests listed for it, and none of them can be
-reached at the ports, for the reasons given.
+of the RTL. Neither the mutated copies nor the probes are kept in the repository, so these
+figures cannot be repeated from it. Each survivor in the table was missed by the three tests
+listed for it. The last column gives the argument why no port shows it, which is reasoning
+about the RTL and not a proof.
 
 .. list-table::
    :header-rows: 1
@@ -586,8 +588,7 @@ thread's write and read pointers are equal only when it has no unread rows, and 
 rows do not overlap, so no row is read at the edge that writes it. Between edges only the two
 resets change. A core reset asserted after a falling edge lets the mutant store one more row,
 but the queue restarts empty and every row is written again before it is read. No zero-delay
-test can see this mutant. A simulation with the macro's timing would, and the write clock pin
-is covered by the sign-off timing checks of the macro.
+test can see this mutant. A simulation with the macro's timing might, and none was run.
 
 Mutant 27 (``owner_seq`` never reset) was proved equivalent in r06 and was
 left undecided by the proof in the closing runs. The value is compared only where the register's owner
@@ -620,7 +621,7 @@ cycle, and no other port is younger than an A1 write in the same cycle.
 
 The mutant figures before are those of r06. The run figures before are from
 the previous bench on the same RTL, and the times are the wall times of the bench check on a
-shared machine. The ``bus_error`` entry now also runs the write-back error and pending-result
+loaded machine. The ``bus_error`` entry now also runs the write-back error and pending-result
 cases (3.08 s), and every run stays below the budget of 15 s.
 
 
@@ -692,5 +693,6 @@ Not run or still open
   0.45 ns margin. Only the final and ECO readings use sign-off's extraction.
 * Not run on this layout: a simulation with cell or macro delays, which alone could show mutant
   25; the DRC deck's extra rules and density; equivalence in shift mode and a scan capture test.
-* The bench does not pin down the cycle in which CACHE_CTRL bit 1 is set, nor a load already
-  waiting on the line when the error arrives.
+* The bench does not pin down the cycle in which CACHE_CTRL bit 1 is set. A load already
+  waiting on the line when the error arrives was not checked in these runs. The bench checks it
+  since commit ``6891df3`` (release record "Release 1.0").

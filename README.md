@@ -25,9 +25,10 @@ fill are pale, and wires are hidden.
 
 **The design is not signed off.** The latest release run of `make signoff`, on commit `6891df3`,
 ended SIGNOFF FAIL under the release bars: every check of the sign-off command passed except the
-mutant check, which caught 24 of 30 mutants where 26 are needed, and every project check passed. The six survivors cannot be
-seen at the ports (run record "Closure"), and the test rules keep the bench at the
-ports, so the check stays open in `signoff/pending`.
+mutant check, which caught 24 of 30 mutants where 26 are needed, and every project check passed.
+By the argument in the run record "Closure", the six survivors cannot be seen at the ports. The
+bench rules of the sign-off command keep the bench at the ports, so the check stays open in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -46,7 +47,7 @@ byte for byte. Slack is at the slow corner
 | Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass | release |
 | Sustained throughput | at least 1.3 instructions per cycle | 1.694 (two threads, 5.3% of loads missing, 30-cycle fills) | bench `workload` |
 | Load hit latency | at most 4 cycles | 4 cycles per dependent hit load | bench `workload` |
-| Size | about 102,000 cells estimated by the requirements; sign-off's ceiling 204,000 | 147,920 synthesized, 134,961 without buffers and ties | release |
+| Size | about 102,000 cells in the first estimate, about 149,000 in the specification's corrected plan (section "Units and planned size"); sign-off's ceiling 1.5 times 204,000 | 147,920 synthesized, 134,961 without buffers and ties | release |
 | Thread contexts | 2 (1 to 3 accepted) | 2; 89,873 / 149,334 / 207,247 cells at 1 / 2 / 3 | r01 |
 | Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 62.00% at the floorplan, 67.1% final; die 5,397,967 um2 | release |
 | Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | release, CI |
@@ -74,9 +75,11 @@ sign-off check but the mutant check passed, twice (commits `11b309c` and `6891df
 
 Open, each listed in `signoff/pending`:
 
-- Mutants: 24 of 30 caught over all modules (26 needed), 19 of 20 in control logic. Each of
-  the six survivors changes no port in any state the core can reach, or only at a clock edge
-  that a zero-delay simulation does not show, and each was missed by three different tests. A
+- Mutants: 24 of 30 caught over all modules (26 needed), 19 of 20 in control logic. By the
+  argument in the run record "Closure", none of the six survivors changes a port in a state the
+  core can reach, or it does so only at a clock edge that a zero-delay simulation does not show.
+  Survivors 1, 5, 12, 18 and 25 were each missed by three different tests. Mutant 27 was proved
+  equivalent by the sign-off command in an earlier run, and its proof now runs out of time. A
   check of state inside the design would catch one of them, but the bench must stay at the
   ports. This keeps the release from being signed off.
 
@@ -122,8 +125,10 @@ design, testbench, coverage and mutant checks, the flow at full size through the
 sign-off command's early constraint check on the placed design, equivalence of the final netlist
 with the RTL, a scan shift through all sixteen chains, the checks of the hand-off views, and the
 project's own checks of the floorplan and scan targets, of the thread count, of withdrawn macros
-and of the routed design against `signoff/pending`. Each project check is also run once on a
-deliberately bad input and must reject it.
+and of the routed design against `signoff/pending`. The floorplan, thread-count, withdrawn-macro,
+grid-current, scan-shift and view checks are also run on deliberately bad inputs, which they must
+reject. The bad inputs of the equivalence check and of the routed design's check run in
+`make signoff`, not in `make ci`.
 
 | Command | What it does |
 |---|---|
