@@ -163,8 +163,8 @@ written, and the RTL already behaved as the fix requires. These were fixed in
 the specification. One of them (LR-7) was later found to leave a divide that
 finishes while its thread is halted free to overwrite a register written over
 the ring, and the RTL was changed after the freeze. LR-3 was fixed in the RTL
-after the freeze. LR-4 does not hold in the layout, as the grid checks of the
-final run show.
+after the freeze. LR-4 was not seen in the final layout, whose grid and LVS
+checks pass.
 
 .. list-table::
    :header-rows: 1

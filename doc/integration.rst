@@ -409,13 +409,7 @@ The cycle numbers follow from the RTL and were checked in simulation of the
 present RTL. The testbench's runs ``reset_core`` and ``reset_ring`` (seed 1)
 passed. They reset each domain alone in mid-traffic, check the boot sequence
 cycle by cycle after every ``clk`` reset and send a ring access in the first
-``ring_clk`` cycle after the ring's reset ends. A separate simulation of the
-core with idle links, not kept in the repository, released the ring first and
-the ``clk`` domain about 1.9 µs later. It saw an ID read sent in ring cycle 1
-answered with its hop count in cycle 3, a STATUS read during the ``clk`` reset
-answered not done (0xC1), the ring side see the end of the ``clk`` reset at
-the second ``ring_clk`` edge after it, and the line read of the
-first load in ``clk`` cycle 275. If a reset input rises close to a clock edge,
+``ring_clk`` cycle after the ring's reset ends. If a reset input rises close to a clock edge,
 the first synchronizer stage can take one more cycle to release, which a
 zero-delay simulation does not show.
 

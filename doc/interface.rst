@@ -13,7 +13,7 @@ to flops.
 Ports
 =====
 
-``THREADS`` is 2 in the signed-off configuration.
+``THREADS`` is 2 in the configuration that sign-off judges.
 
 .. list-table::
    :header-rows: 1

@@ -288,7 +288,7 @@ Register write gating
 A younger instruction can complete before an older load miss returns, and the
 fill must then leave the register alone. The gating follows the register
 dependence tracking of Hilton, Nagarakatte and Roth, "iCFP: Tolerating All-Level
-Cache Misses in In-Order Processors", HPCA 2009, section 1. Their slice
+Cache Misses in In-Order Processors", HPCA 2009, section "Introduction". Their slice
 re-execution is not used.
 
 Live is set while the register's fill is pending or its youngest writer is a
@@ -508,7 +508,8 @@ The miss buffer has six entries. An entry holds a line address, its victim way
 and its state. A load or drain that misses a line with an entry joins it, and
 one line read is sent per line. Each cacheable load is counted once, the first
 time one of its accesses misses, and is classified at that miss, in A3,
-following the reference (Hilton, Nagarakatte and Roth, section 2). The first
+following the reference (Hilton, Nagarakatte and Roth, section "Motivation and Some
+Examples"). The first
 rule that matches gives the class.
 
 .. list-table::
@@ -732,8 +733,8 @@ at two contexts has 2.183 mm² of cells on that count, and the macros take
 
 The outline was fixed at RTL freeze from this netlist, at 62.00% and 3.99:1, and
 the floorplan keeps it whatever later netlists measure. Clock tree, hold buffers
-and repair were expected to add about ten points of utilization; the final
-layout reached 67.5%. The area outside the macros is 5.270 − 1.085 = 4.19 mm²,
+and repair were expected to add about ten points of utilization. The final
+layout of the release run reached 67.1% (release record "Release 1.0"). The area outside the macros is 5.270 − 1.085 = 4.19 mm²,
 which the cells fill to 2.183 / 4.19 = 52% at the start.
 
 Macro strips
@@ -880,18 +881,21 @@ before detailed routing, because the decap cells break rule M1.b.
 Each port gets a buffer of its own before the clock tree is built, so that no
 port net also feeds logic inside the block. Repair keeps a margin of 20% on slew
 and capacitance, limits wires to 600 µm and keeps a setup margin of 0.2 ns at
-global route and after routing, for the 12% more capacitance of the slow corner.
+global route. The repair after detailed routing times on the router's own
+extraction and keeps 0.45 ns, for the 12% more capacitance of the slow corner.
+The ECO stage times on the extracted corners and keeps 0.10 ns.
 
 Every layout stage sets the resistance of Via1 to Via4 to 20 Ω per cut, as the
 technology LEF gives it and as the sign-off extraction uses. The platform's
 default of 2 Ω made the flow's timing about 1.7 ns more optimistic than sign-off
-on long nets with many layer changes.
+on long nets with many layer changes (run record "First routed layouts").
 
 The kit's extraction rules are nominal. The slow and fast parasitics are the
 nominal extraction with the capacitance scaled by 1.12 and 0.88. The routed and
 ECO layouts are extracted by OpenROAD from their DEF with these rules and the
 LEF's cut resistances, because the router's own extraction read 1.5% to 1.9%
-more capacitance per net and 47 ps less setup slack than sign-off. Every stage
+more capacitance per net and 47 ps less setup slack than sign-off (run record
+"Closure"). Every stage
 times with the flow platform's Liberty views of the standard cells, which
 sign-off also reads. The kit's newer standard-cell tables
 read the worst paths about 0.1 ns slower.
@@ -985,7 +989,7 @@ Units and planned size
 
 The first estimate was about 99,000 cells, of which one context was about
 21,000. The trial synthesis at one, two and three contexts, with the settings
-that are signed off, measured the following (run record "Trial synthesis by
+of the flow that sign-off judges, measured the following (run record "Trial synthesis by
 thread contexts").
 
 =======  ========  =========
@@ -997,11 +1001,7 @@ THREADS  Cells     Registers
 =======  ========  =========
 
 A context therefore costs about 59,000 cells, and the planned size is corrected
-to about 149,000 cells at two contexts. A trial synthesis of the pipeline alone
-puts the largest parts of a context in the register file (about 25,000 cells for
-its eight read and six write ports, against 14,000 planned), the scoreboard and
-issue selection (about 10,000), the instruction buffer (about 7,000) and the
-sequence window (about 4,000). ``THREADS`` stays 2, which is below the 150,000
+to about 149,000 cells at two contexts. ``THREADS`` stays 2, which is below the 150,000
 cells at which sign-off can run at this node in one level, and the design is
 neither padded nor cut.
 
@@ -1200,7 +1200,7 @@ The project also has its own checks:
   held at 0 and ``test_mode`` left free (so the next state that a capture cycle
   loads is included), with the SRAMs compared at their pins, and without glitches on clocks
   and resets or the clock-domain crossings, which the sign-off command checks
-* a check that the signed-off configuration is at two thread contexts
+* a check that the configuration that sign-off judges is at two thread contexts
 * a search for withdrawn macros in the netlists, LEF and GDS of the block
 * a check of the placed design against the floorplan and scan targets
 * a check of the grid's DC current against the technology LEF, in which the

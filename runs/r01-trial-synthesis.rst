@@ -64,6 +64,6 @@ commits ``0a019d5`` and ``dc415ad`` (its changes were committed in ``dc415ad``):
 A context costs about 59,000 cells, against the plan's estimate of 21,000, so two contexts give
 about 149,000 cells instead of the planned 102,000. The planned size in the specification is
 corrected to the measured count. ``THREADS`` stays 2, because the count is within the 150,000
-cells that sign-off runs in one level at this node. The locked limits' ``cells`` figure
-(204,000) is not a planned size but the ceiling that the size check compares the synthesized
+cells that sign-off runs in one level at this node. The specification's ``cells``
+setting (204,000) is not a planned size but the ceiling that the size check compares the synthesized
 count with; the count is well within it.

@@ -31,7 +31,7 @@ Verdict: SIGNOFF OPEN, 28 checks passed, mutants open (listed in ``signoff/pendi
      - +0.15 (estimate)
      -
      -
-     - 148,305 cells, 14,352 registers
+     - 148,305 cells in synthesis's own count, 14,352 registers
    * - placement
      - +0.18
      - 0
@@ -73,7 +73,7 @@ Verdict: SIGNOFF OPEN, 28 checks passed, mutants open (listed in ``signoff/pendi
      - +0.287 / +0.158 / +0.067
      -
 
-Other figures of the run: 148,295 synthesized cells (135,655 without buffers and ties),
+Other figures of the run: 148,295 synthesized cells in sign-off's count (135,655 without buffers and ties),
 185,783 placed cells, cell area 2.475 mm2, utilization 67.5% after the tree and repairs, power
 99.2 mW on the sustained workload at the typical corner, IR drop 0.029% (0.34 mV) on each rail
 fed over the TopMetal1 pins, clock latency 2.02 ns and skew 0.22 ns at the slow corner, port
@@ -111,7 +111,7 @@ Mutants that survived this run, and why the tests at the ports did not catch the
      - the row is written half a cycle early and never read on that edge, which zero-delay simulation cannot show
 
 The review of later changes found one open fault of the design, the ignored write-back error
-(LR-3), which is listed in ``signoff/pending`` and is not fixed in this release.
+(LR-3). It was on the pending list at this run and was fixed after it (run record "Closure").
 
 The project's own checks on this layout: the grid current check (``make check-current``) read
 sign-off's current files and found every segment and via of both nets within the technology

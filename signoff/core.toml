@@ -133,7 +133,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the sixteen chains are stitched by location after global placement"
 
-# decks: the extra rules run only at a release for a block of this size
+# decks: the kit's extra rules are left out, as for any block of this size
 [decks]
 extra_rules = false
 
