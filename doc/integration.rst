@@ -11,15 +11,13 @@ The east edge has no pins. The block contains ten SRAM macros, routes its
 signals on Metal2 to Metal5 and takes its supply on TopMetal1. TopMetal2 is left
 to the chip.
 
-Figures measured on a layout name the run that produced them. The current ones
-come from r07 (run record "Closure"), in which the RTL with the fixes made after
-the freeze was laid out twice. The second closing layout, on which the hand-off views are
-written, was judged by sign-off's slack, electrical and exception checks in both
-modes at the slow, typical and fast corners. Power, static IR drop, grid current
-and the skew at the port registers were not measured on it. Those figures come
-from the whole sign-off run of the first closing layout of the same record, which
-has the same RTL and differs in three fixes of the layout scripts, and each of
-them says so. Sizes of the kit and settings of the flow are given without a run.
+Figures measured on a layout name the run that produced them. The layout is the
+second closing layout of r07 (run record "Closure"), on which the hand-off views
+are written. The release run of ``make signoff`` on commit ``a1f6fdf`` (release
+record "Release 1.0") rebuilt it from a clean checkout, byte for byte the same
+ECO DEF, and judged it with every sign-off check. Power, static IR drop, grid
+current and the skew at the port registers come from that run. Sizes of the kit
+and settings of the flow are given without a run.
 
 Pins
 ====
@@ -326,8 +324,9 @@ from the functional mode.
      - +0.519
      - ``scan_out[15]``
 
-Sign-off's skew check at the port registers was not run on the second closing
-layout of r07. On the first it read 0.087 ns.
+Sign-off's skew check at the port registers read 0.070 ns on ``clk`` and
+0.006 ns on ``ring_clk`` at the slow corner in the release run, against limits
+of 0.5 ns and 1.5 ns.
 
 Resets
 ======
@@ -452,31 +451,29 @@ The limit is a static IR drop of 3% of the supply on each rail, counted from the
 block's TopMetal1 pins. The drops of the hierarchy levels add, so the chip's grid
 from its pads down to those pins may use only what the block leaves of the 3%.
 The block's own drop was measured by sign-off on the sustained workload, with the
-supply applied at every TopMetal1 pin shape. It was measured on the first closing
-layout of r07 and not on the second, whose grid is built by the same scripts.
+supply applied at every TopMetal1 pin shape, in the release run.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (r07, first closing layout, typical corner, 1.20 V)
+   * - Figure (release run, typical corner, 1.20 V)
      - Value
    * - Power on the sustained workload
-     - 96.9 mW
+     - 97.2 mW
    * - Current drawn (power / 1.20 V)
-     - 80.7 mA per core, 161 mA for two
+     - 81.0 mA per core, 162 mA for two
    * - Static drop on VDD
-     - 0.429 mV (0.036%)
+     - 0.330 mV (0.028%)
    * - Static drop on VSS
-     - 0.516 mV (0.043%)
+     - 0.377 mV (0.031%)
    * - Share of the 3% used by the block
-     - about 1.4%
+     - about 1.0%
    * - Left to the chip's levels on each rail
-     - 2.96% (35.5 mV of 36 mV)
+     - 2.97% (35.6 mV of 36 mV)
 
-The project's grid current check on sign-off's current files of the first
-closing layout of r07 found every segment and via within the technology LEF's DC
-current limit, the worst a short Metal1 segment at 0.153 of its limit. The
+The project's grid current check on the release run's current files found every
+segment and via within the technology LEF's DC current limit, the worst a short Metal1 segment at 0.137 of its limit. The
 drop and the current are static. Peak currents and dynamic drop were not
 analysed.
 

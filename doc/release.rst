@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of the core partition has had two release runs, each of ``make signoff`` once in a
+Release 1.0 of the core partition has had three release runs, each of ``make signoff`` once in a
 fresh clone with an empty build folder. Each built the run-time kit, synthesized the RTL, laid
 the block out through the ECO stage, wrote the hand-off views, ran the sign-off command with its
 release bars (``signoff run signoff/core.toml --release``) and then the project's own checks.
@@ -24,6 +24,11 @@ release bars (``signoff run signoff/core.toml --release``) and then the project'
      - FAIL, mutants only
      - all passed
      - 66 minutes
+   * - ``a1f6fdf``
+     - the hand-off SDC by mode and corner with its check and four bad inputs, the scan shift and four-state reset benches moved to ``tb/``, documents
+     - FAIL, mutants only
+     - all passed
+     - 169 minutes, beside a CI run on the same machine
 
 The parked case in the second candidate holds one write-back response for 1,500 cycles while
 thread 0, which evicted the line, and thread 1, which waits for a flag from thread 0, each load
@@ -31,11 +36,15 @@ the line. Neither thread may halt while the response is outstanding, and both mu
 cause 6 once it arrives with an error. On a copy of the RTL in which only loads that park after
 the error halt their thread, the run failed (thread 0 did not halt); on ``6891df3`` it passes.
 
-The release is not signed off. In both runs the sign-off command passed every check but one under
-its release bars, and failed the mutant check, which caught 24 of 30 mutants where 26 are needed.
-Commit ``6891df3`` is therefore the present candidate of release 1.0, not a signed release. Both
-runs built the same layout (their ECO DEFs are the same file, byte for byte). The verdict,
-figures and views below are those of the run of ``6891df3``.
+A run on ``c256a12`` ended in its project checks when its machine was replaced. Its sign-off
+command had ended FAIL with the mutant check alone failing, and it is not counted.
+
+The release is not signed off. In all three runs the sign-off command passed every check but one
+under its release bars, and failed the mutant check, which caught 24 of 30 mutants where 26 are
+needed. Commit ``a1f6fdf`` is therefore the present candidate of release 1.0, not a signed
+release. The three runs built the same layout (their ECO DEFs are the same file, byte for byte,
+sha256 ``72b61c11…d805``). The verdict, figures and views below are those of the run of
+``a1f6fdf``. The commits after it change documents, comments and the wording of the pending list only.
 
 Verdict
 -------
@@ -52,6 +61,8 @@ Verdict
             fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
     SIGNOFF FAIL core (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
     sign-off exit 1, project checks exit 0
+
+Lock is among the 29 passed checks: the run's clone had the locked limits beside it.
 
 Main figures
 ------------
@@ -102,12 +113,14 @@ Main figures
 What was run
 ------------
 
-The release run of ``make signoff`` on ``6891df3`` (66 minutes): the kit links, synthesis,
+The release run of ``make signoff`` on ``a1f6fdf`` (169 minutes, with a CI run on the same
+machine for most of it): the kit links, synthesis,
 floorplan and scan, power grid, placement and chains, clock tree, global and detailed routing
 with repair, extraction, the ECO stage, the GDS merge and the hand-off views; the whole sign-off
 command with ``--release`` (lock, design, bench, coverage, mutants, gate simulation, size,
 equivalence of the final and synthesized netlists, the check of the final netlist against the
-RTL (a proof, with 142 of 45,916 compare points resting on 64 random runs of 20,000 cycles),
+RTL (proved for all but 142 of 45,916 compare points, which rest on 64 random runs of 20,000
+cycles),
 structure, crossings, placement, macros, grid, routing, antennas, power, IR drop, DRC, LVS,
 corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, goals and the
 record); then the project's checks with ``make -k -j 3``: the flow's end check and its bad copy,
@@ -115,7 +128,10 @@ equivalence of the final netlist with the RTL and its bad netlist, the scan shif
 sixteen chains and its miswired chain, the thread count, the grid current, the four-state reset
 simulation, withdrawn macros, and the view checks with their bad inputs. All of them passed: the
 LEF matches the DEF and the pin order, all 1,356 link arcs of each corner's Liberty lie within 5%
-or 20 ps of the block's own timing, and every bad input was rejected.
+or 20 ps of the block's own timing, each of the six hand-off SDC files times all 746 port slacks
+of its mode and corner within 0.00 ps of the block's constraints, and every bad input was
+rejected. The runs of ``11b309c`` and ``6891df3`` had no hand-off SDC check, because their
+hand-off SDC was a copy of the constraints.
 
 In the first release run, on ``11b309c``, the project's checks passed but the view checks: two
 view-check targets ran side by side and wrote the same measurement file. The rule was fixed in

@@ -118,6 +118,16 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0
      - 2.45
      - "Release 1.0"
+   * - third release run (hand-off SDC by mode and corner, benches moved)
+     - ``9714366``, layout scripts ``a5d19e5``, commit ``a1f6fdf``
+     - sign-off with release bars
+     - +0.104 (sign-off)
+     - 0
+     - +0.051 (fast corner)
+     - 0 over real capacity
+     - 0
+     - 2.45
+     - "Release 1.0"
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with ``--record``: those
 of the whole run of the first closing layout, with the slack and exception figures renewed by a

@@ -23,7 +23,7 @@ by unit: flops keep their unit's name, and other logic cells take the unit of mo
 netlist neighbours, so the borders between units are approximate. Buffers, the clock tree and
 fill are pale, and wires are hidden.
 
-**The design is not signed off.** The latest release run of `make signoff`, on commit `6891df3`,
+**The design is not signed off.** The latest release run of `make signoff`, on commit `a1f6fdf`,
 ended SIGNOFF FAIL under the release bars: every check of the sign-off command passed except the
 mutant check, which caught 24 of 30 mutants where 26 are needed, and every project check passed.
 By the argument in the run record "Closure", the six survivors cannot be seen at the ports. The
@@ -32,7 +32,7 @@ bench rules of the sign-off command keep the bench at the ports, so the check st
 
 ## Targets and results
 
-Figures come from the release run of `make signoff` on commit `6891df3` (release record
+Figures come from the release run of `make signoff` on commit `a1f6fdf` (release record
 "Release 1.0"), named "release" in the run column, unless that column names another run. That
 run built the same layout as the closing runs (run record "Closure"), whose ECO DEF it matches
 byte for byte. Slack is at the slow corner
@@ -59,7 +59,7 @@ byte for byte. Slack is at the slow corner
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | release |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (fails), 19 of 20 | release |
 | Power | none set | 97.2 mW on the sustained workload (typical corner) | release |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, and all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing | release |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing, and each mode and corner's SDC gives all 746 port slacks within 0.00 ps of the block's constraints without the sign-off command's procedures | release |
 
 ## Closed and open
 
@@ -71,7 +71,8 @@ models; constraints by mode, with the clock crossing exceptions naming their reg
 synthesis, scan, floorplan, power grid, placement, clock tree, routing and the ECO stage, whose
 layout is the one that sign-off judges; the flow's own timing, which agrees with sign-off's within a few
 picoseconds; the hand-off views with their checks (`make`); and the release run, in which every
-sign-off check but the mutant check passed, twice (commits `11b309c` and `6891df3`).
+sign-off check but the mutant check passed, three times (commits `11b309c`, `6891df3` and
+`a1f6fdf`).
 
 Open, each listed in `signoff/pending`:
 
