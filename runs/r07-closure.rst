@@ -597,6 +597,13 @@ is read. Mutant 103 of the control draw (lane 1 of the A-pipe never marked beate
 survives for the same kind of reason: the two A-pipe lanes never write one register in one
 cycle, and no other port is younger than an A1 write in the same cycle.
 
+The mutant check was also run alone on ``8dd7565`` (the RTL of the closing runs) with the
+configuration's ``patience`` raised from 3 to 10, which multiplies every time-out of the sign-off
+command, to see whether the proofs of the survivors decide with more time. They did not: the
+check drew the same 30 and 20 mutants, caught 24 and 19, proved none equivalent, and left the
+same survivors 1, 5, 12, 18, 25, 27 and 103 (14 minutes on 8 cores, sign-off command 1.6d). The
+configuration keeps ``patience = 3``.
+
 .. list-table::
    :header-rows: 1
 
