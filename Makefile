@@ -108,84 +108,18 @@ check-current-bad: build/kit/macros.list
 # the test command named in the README
 ci: function place check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad early \
     check-threads check-threads-bad check-current-bad final check-flow equivalence scan-shift scan-shift-bad \
-    views-check views-check-bad function-eco eco-checks eco-points-bad
+    views-check views-check-bad
 
-# from a clean tree through the ECO of release 1.0, then the functional ECO of release 1.1, the
-# release runs of both and the project's own checks on both
+# from a clean tree: the whole flow, the release run of the sign-off command, then the project's
+# own checks on the same layout
 signoff:
-	rm -rf $(FLOW_DIR) build/kit $(VIEWS_DIR) build/eco $(ECO_DIR) $(ECO_VIEWS)
+	rm -rf $(FLOW_DIR) build/kit $(VIEWS_DIR)
 	$(MAKE) views
-	$(MAKE) eco-views
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT); verdict=$$?; \
-	signoff run $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT); eco_verdict=$$?; \
 	$(MAKE) -k -j 3 check-flow check-flow-bad equivalence equivalence-bad scan-shift scan-shift-bad check-threads check-current xcheck \
 	    check-withdrawn views-check views-check-bad; scripts=$$?; \
-	$(ECO_MAKE) -k -j 3 $(ECO_CHECKS) check-current views-check; eco_scripts=$$?; \
-	$(MAKE) equivalence-against-release; against=$$?; \
-	echo "release 1.0: sign-off exit $$verdict, project checks exit $$scripts"; \
-	echo "release 1.1: sign-off exit $$eco_verdict, project checks exit $$eco_scripts, against release 1.0 $$against"; \
-	test $$verdict -eq 0 -a $$scripts -eq 0 -a $$eco_verdict -eq 0 -a $$eco_scripts -eq 0 -a $$against -eq 0
-
-# release 1.1: the functional ECO on the release 1.0 database, with its RTL and bench changes
-# applied to a copy of the sources
-ECO_SOURCE := build/eco/src
-ECO_CONFIG := signoff/core-eco.toml
-
-eco-source: $(ECO_SOURCE)/applied
-
-$(ECO_SOURCE)/applied: eco/rtl.patch eco/tb.patch $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --quiet < eco/rtl.patch
-	if [ -s eco/tb.patch ]; then patch -d $(ECO_SOURCE) -p1 --quiet < eco/tb.patch; fi
-	touch $@
-
-ECO_DIR := build/flow/eco
-ECO_VIEWS := build/views-1.1
-ECO_SIGNOFF_OUT := build/signoff/core-eco
-ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_DIR) DESIGN=eco/design.json ECO_START=$(FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS) \
-    VIEWS_LAYOUT=$(ECO_DIR)/eco VIEWS_CHECK_DIR=build/views_check-1.1 EQCHECK_DIR=build/checks/eqcheck-1.1 \
-    CHECK_CHAINS=$(FLOW_DIR)/scan_chains.rpt SCAN_SHIFT_DIR=build/checks/scan_shift-1.1 \
-    XCHECK_RTL_DIR=$(ECO_SOURCE)/rtl XCHECK_OUT=build/xcheck-1.1 SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CI_DIR=$(CI_DIR)/eco
-
-# the resynthesized RTL, which sign-off compares with the ECO's netlist, and the ECO's layout
-eco-layout: $(ECO_SOURCE)/applied $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_slow.spef $(FLOW_DIR)/eco_fast.spef
-	$(ECO_MAKE) $(ECO_DIR)/synth/core.v $(ECO_DIR)/eco.gds $(ECO_DIR)/eco_timing.rpt
-
-# the views of release 1.1, from the ECO's layout
-eco-views: eco-layout
-	$(ECO_MAKE) views-routed
-	python3 scripts/layout_units.py --def $(ECO_DIR)/eco.def --lef-dir build/kit/lef --output $(ECO_DIR)/eco.png
-
-# the ECO's netlist against the RTL of release 1.0, register by register, must fail (exit 1), and
-# only at registers that the changed gates reach; points that the comparison with the ECO's own
-# RTL (the release run) also leaves undecided are not counted. The RTL names two registers by the
-# signals that carry them out of their modules (core.sv and pipeline.sv).
-AGAINST_RELEASE := build/checks/rtl-against-1.0
-equivalence-against-release: eco-layout
-	signoff run $(ECO_CONFIG) --only rtl -D design=design.json --out $(AGAINST_RELEASE); test $$? -eq 1
-	scripts/eco_points.py --netlist $(ECO_DIR)/eco.v --changed eco_restart_ \
-	    --points $(AGAINST_RELEASE)/rtl/points.txt --baseline $(ECO_SIGNOFF_OUT)/rtl/points.txt \
-	    --alias thr_drained=u_pipe.thr_drained --alias 'u_pipe.fill_pending=u_pipe.u_issue.g_thread*.u_thread.fill' \
-	    --list $(AGAINST_RELEASE)/changed_points.txt
-
-# a point outside the changed gates' reach, and a run that proved everything, must be rejected
-eco-points-bad: eco-layout
-	! scripts/eco_points.py --netlist $(ECO_DIR)/eco.v --changed eco_restart_ --points tests/cases/eco_points/outside.txt
-	! scripts/eco_points.py --netlist $(ECO_DIR)/eco.v --changed eco_restart_ --points tests/cases/eco_points/none_differ.txt
-	@echo "eco-points-bad: both bad inputs were rejected"
-
-# the ECO's end checks, as for the release 1.0 layout
-ECO_CHECKS := check-flow equivalence scan-shift check-threads xcheck
-eco-checks: eco-layout
-	$(ECO_MAKE) -k $(ECO_CHECKS)
-	scripts/check_withdrawn.sh build/kit $(ECO_DIR)/synth/core.v $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v \
-	    $(ECO_DIR)/eco.lef $(ECO_DIR)/eco.gds
-
-function-eco: $(ECO_SOURCE)/applied
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 6 --out $(CI_DIR)/function-eco
-
-.PHONY: eco-source eco-layout eco-views equivalence-against-release eco-points-bad eco-checks function-eco
+	echo "sign-off exit $$verdict, project checks exit $$scripts"; \
+	test $$verdict -eq 0 -a $$scripts -eq 0
 
 clean:
-	rm -rf build/flow build/kit build/eco $(CI_DIR)
+	rm -rf build/flow build/kit $(CI_DIR)

@@ -80,7 +80,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=hazards",
-      "+test=halts",
+      "+test=halts,restart_late_store,restart_held_fill",
       "+test=uncached",
       "+test=redirect",
       "+test=backpressure",

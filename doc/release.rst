@@ -5,6 +5,32 @@ Release 1.1 is release 1.0 with one functional ECO, the restart fix of finding P
 review (run record "Functional ECO"). Its hand-off views come from the ECO's layout. Neither
 release is signed off.
 
+Rebuilding earlier releases
+---------------------------
+
+Each release is rebuilt from a clean checkout of its commit with an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Command
+     - What it rebuilds
+   * - 1.0
+     - ``1e181cb``
+     - ``make views`` (``make signoff`` for the release run)
+     - the whole flow to the ECO stage's layout (``build/flow/core/eco.*``) and its hand-off views
+   * - 1.1
+     - ``59dbaa9``
+     - ``make eco-views`` (``make signoff`` for the release runs of both)
+     - release 1.0's layout, then the functional ECO on its database (``build/flow/eco/eco.*``) and
+       the views of release 1.1 (``build/views-1.1``)
+
+From release 1.2 on, the restart rule of release 1.1 is part of the RTL and the bench, the
+functional ECO stage and its configuration are gone from the sources, and ``make`` builds the
+current release through the whole flow.
+
 Release 1.1
 -----------
 

@@ -110,6 +110,7 @@ module core
   logic [26:0] wb_error_line;
   logic        wb_error_clear;
   logic        pipe_idle;
+  logic [THREADS-1:0] thr_mem_idle;
   logic        cnt_load_miss;
   logic [1:0]  cnt_miss_class;
 
@@ -185,6 +186,7 @@ module core
     .init_done        (init_done),
     .err_halt         (err_halt),
     .pipe_idle        (pipe_idle),
+    .thr_mem_idle     (thr_mem_idle),
     .thr_halted       (thr_halted),
     .thr_drained      (thr_drained),
     .thr_cause        (thr_cause),
@@ -252,6 +254,7 @@ module core
     .wb_error_line    (wb_error_line),
     .wb_error_clear   (wb_error_clear),
     .pipe_idle        (pipe_idle),
+    .thr_mem_idle     (thr_mem_idle),
     .cnt_load_miss    (cnt_load_miss),
     .cnt_miss_class   (cnt_miss_class),
     .bus_req_valid    (bus_req_valid),

@@ -58,6 +58,7 @@ module dcache
   output logic [26:0] wb_error_line,
   input  logic        wb_error_clear,
   input  logic        pipe_idle,
+  output logic [THREADS-1:0] thr_mem_idle,
   output logic        cnt_load_miss,
   output logic [1:0]  cnt_miss_class,
 
@@ -180,6 +181,7 @@ module dcache
   logic [7:0][3:0]        sb_mask;
   logic [7:0][31:0]       sb_data;
   logic [THREADS-1:0][7:0] sb_thread_entries;
+  logic [THREADS-1:0]      sb_thread_busy;
   logic [THREADS-1:0][7:0] sb_head;
   logic [7:0]             sb_uncached;
   logic                   sb_empty;
@@ -220,6 +222,7 @@ module dcache
   logic [5:0]  slot_mb_hold;
   logic [7:0]  store_block;
   logic [THREADS-1:0] slot_error_threads;
+  logic [THREADS-1:0] slot_thread_busy;
 
   // miss buffer
   logic        mb_lookup_hit;
@@ -1177,6 +1180,20 @@ module dcache
     end
   end
 
+  // nothing of a thread is left that could still write its state or clear one of its sequence numbers
+  // The restart waits for this through the settled status register, which samples it a cycle earlier.
+  // A load result is written in the cycle it leaves A3's result register, so sampling A3 covers it.
+  function automatic logic stage_holds(input stage_t kind, input logic [1:0] owner, input int t);
+    return (kind == STAGE_LOAD || kind == STAGE_RETRY || kind == STAGE_RETURN) && owner == 2'(t);
+  endfunction
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      thr_mem_idle[t] = !sb_thread_busy[t] && !slot_thread_busy[t]
+                        && !stage_holds(a2_kind, a2_thread, t) && !stage_holds(a3_kind, a3_thread, t);
+    end
+  end
+
   // invalidation after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1318,6 +1335,7 @@ module dcache
     .entry_mask       (sb_mask),
     .entry_data       (sb_data),
     .thread_entries   (sb_thread_entries),
+    .thread_busy      (sb_thread_busy),
     .head             (sb_head),
     .empty            (sb_empty),
     .sb_free_valid    (sb_free_valid),
@@ -1387,7 +1405,8 @@ module dcache
     .uncached_addr        (slot_uncached_addr),
     .mb_hold              (slot_mb_hold),
     .store_block          (store_block),
-    .error_threads        (slot_error_threads)
+    .error_threads        (slot_error_threads),
+    .thread_busy          (slot_thread_busy)
   );
 
   miss_buffer u_miss_buffer (

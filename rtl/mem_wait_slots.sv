@@ -68,7 +68,8 @@ module mem_wait_slots #(
 
   output logic [5:0]  mb_hold,
   output logic [7:0]  store_block,
-  output logic [THREADS-1:0] error_threads
+  output logic [THREADS-1:0] error_threads,
+  output logic [THREADS-1:0] thread_busy
 );
 
   localparam logic [2:0] KIND_MISS = 3'd0;
@@ -315,6 +316,18 @@ module mem_wait_slots #(
       for (int t = 0; t < THREADS; t++) begin
         if (valid[i] && kind[i] == KIND_MISS && error_valid && index[i] == error_entry && thread[i] == 2'(t)) begin
           error_threads[t] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // loads of each thread parked here
+  always_comb begin
+    thread_busy = '0;
+    for (int i = 0; i < 8; i++) begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (valid[i] && thread[i] == 2'(t)) begin
+          thread_busy[t] = 1'b1;
         end
       end
     end

@@ -61,6 +61,7 @@ module pipeline
   input  logic                      init_done,
   input  logic [THREADS-1:0]        err_halt,
   output logic                      pipe_idle,
+  input  logic [THREADS-1:0]        thr_mem_idle,
 
   // debug
   output logic [THREADS-1:0]        thr_halted,
@@ -207,7 +208,7 @@ module pipeline
     .lres_to_ldb           (lres_to_ldb),
     .load_accept           (load_accept),
     .queue_available       (queue_available),
-    .drained               (drained),
+    .drained               (drained & thr_drained),
     .ldb_available         (ldb_available),
     .ldb_index             (ldb_index),
     .row_reserve           (row_reserve),
@@ -359,11 +360,14 @@ module pipeline
   assign drained = queue_empty & md_idle;
 
   // the ring sees a halt only after the thread's last register write, so a debug write is never overwritten
+  // Loads and stores of a thread halted on a bus error can outlive the halt in the data cache. A restart
+  // waits for this settled status, so that none of them acts on the next run, and a halted thread starts
+  // no new access, so the status registered a cycle earlier still holds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       thr_drained <= '0;
     end else begin
-      thr_drained <= drained & thr_halted;
+      thr_drained <= drained & thr_halted & thr_mem_idle;
     end
   end
 

@@ -43,6 +43,7 @@ module store_buffer #(
   output logic [7:0][31:0]       entry_data,
   output logic [THREADS-1:0][7:0] thread_entries,
   output logic [THREADS-1:0][7:0] head,
+  output logic [THREADS-1:0]      thread_busy,
   output logic                   empty,
 
   output logic        sb_free_valid,
@@ -121,6 +122,18 @@ module store_buffer #(
         data[i] <= replicate(alloc_size, alloc_data);
       end else if (data_onehot[i]) begin
         data[i] <= replicate(size[i], data_value);
+      end
+    end
+  end
+
+  // stores of each thread not yet reported free, their last report included
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      thread_busy[t] = sb_free_valid && sb_free_thread == 2'(t);
+      for (int i = 0; i < 8; i++) begin
+        if ((valid[i] || report[i] || dead[i]) && thread[i] == 2'(t)) begin
+          thread_busy[t] = 1'b1;
+        end
       end
     end
   end

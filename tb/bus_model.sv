@@ -32,6 +32,7 @@ module bus_model (
     bit          last;
     bit          error;
     longint      due;
+    logic [31:0] released_by;
   } beat_t;
 
   memory_image memory;
@@ -50,6 +51,8 @@ module bus_model (
   logic [31:0] error_limit = 32'hffff_ffff;
   logic [31:0] device_error = 32'hffff_ffff;
   int stretch [logic [31:0]];
+  logic [31:0] released_by [logic [31:0]];
+  int release_latency = 60;
   bit probe_after_reset = 0;
   logic [31:0] writeback_error_line = 32'hffff_ffff;
   int writeback_errors = 0;
@@ -76,6 +79,7 @@ module bus_model (
   int unsigned error_fills = 0;
   int unsigned writeback_beats_refused = 0;
   int unsigned stretched = 0;
+  int unsigned released_early = 0;
   int unsigned refused_in_reset = 0;
   int unsigned failed_transfers = 0;
   int unsigned most_reads = 0;
@@ -94,16 +98,33 @@ module bus_model (
     return 0;
   endfunction
 
-  function automatic void schedule(int id, logic [63:0] data, bit last, bit error, longint due);
+  function automatic void schedule(int id, logic [63:0] data, bit last, bit error, longint due,
+                                   logic [31:0] released_by = 32'hffff_ffff);
     beat_t beat;
     beat.id = id;
     beat.data = data;
     beat.last = last;
     beat.error = error;
     beat.due = due;
+    beat.released_by = released_by;
     if (check::chance(random_state, late_percent))
       beat.due += check::next_random(random_state) % (late_max + 1);
     pending.push_back(beat);
+  endfunction
+
+  // a stretched response is let go early by the read of the line that it waits for
+  function automatic void release_waiting(logic [31:0] line);
+    bit released = 0;
+    foreach (pending[index])
+      if (pending[index].released_by == line && pending[index].due > cycle + release_latency) begin
+        pending[index].due = cycle + release_latency;
+        released = 1;
+      end
+    released_early += released;
+  endfunction
+
+  function automatic logic [31:0] trigger_of(logic [31:0] address);
+    return released_by.exists(address) ? released_by[address] : 32'hffff_ffff;
   endfunction
 
   function automatic void line_read();
@@ -125,6 +146,7 @@ module bus_model (
     if (writeback_busy && writeback_line == line || writeback_beats > 0 && writeback_line == line)
       check::fail($sformatf("bus: read of line %h before its write-back completed", line));
 
+    release_waiting(line);
     read_busy[id] = 1;
     read_line[id] = line;
     last_read[line] = cycle;
@@ -136,7 +158,7 @@ module bus_model (
       stretched++;
     end
     for (int beat = 0; beat < 4; beat++)
-      schedule(id, memory.read64(line + 8 * beat), beat == 3, error, due + beat);
+      schedule(id, memory.read64(line + 8 * beat), beat == 3, error, due + beat, trigger_of(line));
     for (int other = 0; other < 6; other++)
       busy += read_busy[other];
     if (busy > most_reads)
@@ -176,6 +198,7 @@ module bus_model (
 
   function automatic void uncached_access();
     logic [63:0] read_data;
+    longint due = cycle + uncached_latency - 1;
     if (bus_req_addr < UNCACHED_BASE || !valid_strobe(bus_req_addr, bus_req_strobe) || !bus_req_last)
       check::fail($sformatf("bus: malformed uncached access addr %h strobe %h last %b", bus_req_addr, bus_req_strobe, bus_req_last));
     if (uncached_busy)
@@ -188,8 +211,10 @@ module bus_model (
     end
     else
       uncached_reads++;
-    schedule(UNCACHED_ID, bus_req_write ? '0 : read_data, 1, bus_req_addr[31:8] == device_error[31:8],
-             cycle + uncached_latency - 1);
+    if (stretch.exists(bus_req_addr))
+      due += stretch[bus_req_addr];
+    schedule(UNCACHED_ID, bus_req_write ? '0 : read_data, 1, bus_req_addr[31:8] == device_error[31:8], due,
+             trigger_of(bus_req_addr));
   endfunction
 
   function automatic void retire(beat_t beat);

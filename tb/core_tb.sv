@@ -1173,6 +1173,8 @@ module core_tb;
       "random": run_random(seed);
       "write_back_error": run_write_back_error();
       "halt_pending": run_halt_pending();
+      "restart_late_store": run_restart_late_store();
+      "restart_held_fill": run_restart_held_fill();
       default: check::fail($sformatf("unknown test %s", test));
     endcase
   endtask

@@ -39,6 +39,7 @@
     bus.writeback_error_line = 32'hffff_ffff;
     bus.writeback_errors = 0;
     bus.stretch.delete();
+    bus.released_by.delete();
     bus.probe_after_reset = 0;
     bus.failed_writebacks.delete();
     bus.writeback_error_taken = -1;
@@ -694,4 +695,85 @@
     clean();
     check_memory();
     check_device();
+  endtask
+
+  // an uncached store of thread 0 is answered only once the restarted run has issued its load of
+  // x24 to the held line, in the store's window slot; the divide into x24 must still win
+  task automatic run_restart_late_store();
+    program_builder p;
+    logic [31:0] device = programs::device_block(0);
+    logic [31:0] failing_line = programs::ERROR_BASE + 32'h500;
+    logic [31:0] held_line = programs::data_base(0) + 32'h1400;
+    logic [31:0] restart_code = programs::boot_pc(0) + 32'h1000;
+
+    exact_counts = 0;
+    bus.error_base = programs::ERROR_BASE;
+    bus.error_limit = programs::ERROR_LIMIT;
+    p = builder(0);
+    programs::late_store_halt(p, device, failing_line);
+    p.org(restart_code);
+    programs::late_store_restart(p, held_line, device);
+    p.word(held_line, 32'h4c0a_d024);
+    p = builder(1);
+    p.put(rv32::ebreak());
+
+    // the store's response waits for the read of the held line, or 1500 cycles where the restart
+    // waits for the store, so that neither order of the two can hang the run
+    bus.stretch[device + 20] = 1500;
+    bus.released_by[device + 20] = held_line;
+    bus.stretch[held_line] = 150;
+    prepare(100);
+    power_up();
+    identify();
+    wait_halted(1, 100);
+    expect_status(0, 5'b01101, "after its load of the failing line");
+
+    restart(0, restart_code);
+    reference[0].restart(restart_code);
+    reference[0].run(1000);
+    finish_threads();
+    check::truth("held line never read", bus.last_read.exists(held_line));
+    say("PR-1: uncached store held across a bus error halt and the restart, a load of x24 in its window slot, then a divide into x24; x24 over the ring and on the bus");
+  endtask
+
+  // as restart_late_store, but the load of x24 is followed 257 numbers later by an add into x24
+  // that slips on its operand; the held fill of x24 must not land over the add
+  task automatic run_restart_held_fill();
+    program_builder p;
+    logic [31:0] device = programs::device_block(0);
+    logic [31:0] failing_line = programs::ERROR_BASE + 32'h600;
+    logic [31:0] held_line = programs::data_base(0) + 32'h1800;
+    logic [31:0] operand_line = programs::data_base(0) + 32'h1c00;
+    logic [31:0] restart_code = programs::boot_pc(0) + 32'h1000;
+
+    exact_counts = 0;
+    bus.error_base = programs::ERROR_BASE;
+    bus.error_limit = programs::ERROR_LIMIT;
+    p = builder(0);
+    programs::late_store_halt(p, device, failing_line);
+    p.org(restart_code);
+    programs::held_fill_restart(p, held_line, operand_line, device);
+    p.word(held_line, 32'h4c0a_d018);
+    p.word(operand_line, 32'h0000_1000);
+    p = builder(1);
+    p.put(rv32::ebreak());
+
+    // the store is let go 60 cycles after the read of the held line, and the fill of that line
+    // comes 400 cycles late, after the add; both holds are bounded where the restart waits
+    bus.stretch[device + 20] = 1500;
+    bus.released_by[device + 20] = held_line;
+    bus.stretch[held_line] = 400;
+    prepare(100);
+    power_up();
+    identify();
+    wait_halted(1, 100);
+    expect_status(0, 5'b01101, "after its load of the failing line");
+
+    restart(0, restart_code);
+    reference[0].restart(restart_code);
+    reference[0].run(1000);
+    finish_threads();
+    check::truth("held line never read", bus.last_read.exists(held_line));
+    check::truth("operand line never read", bus.last_read.exists(operand_line));
+    say("PR-1: uncached store held across a bus error halt and the restart, a load of x24 in its window slot, then a slipped add into x24 ahead of the held fill; x24 over the ring and on the bus");
   endtask

@@ -639,6 +639,63 @@ package programs;
     p.put(ebreak());
   endfunction
 
+  // restart cases: sequence numbers count every issued instruction from the clk reset and go on
+  // across a restart, so the halted run's uncached store takes number 7 and its failing load 8
+  localparam int LATE_STORE_SEQ = 7;
+
+  // writes that read nothing, so that none of them slips or holds a sequence number
+  function automatic void independent_block(program_builder p, int count);
+    for (int index = 0; index < count; index++)
+      p.put(addi(12 + index % 2, 0, index));
+  endfunction
+
+  function automatic void late_store_halt(program_builder p, logic [31:0] device, logic [31:0] failing_line);
+    logic [31:0] origin = p.here;
+    p.li(10, device);
+    p.li(11, failing_line);
+    p.li(1, 32'h5a5a);
+    p.nops(LATE_STORE_SEQ - int'((p.here - origin) / 4));
+    p.put(sw(1, 10, 20));
+    p.put(lw(2, 11, 0));
+    p.put(ebreak());
+  endfunction
+
+  // numbered from 9 after the restart: the load of x24 takes 263 and the first divide 519, both in
+  // the store's window slot, and the last divide's 521 reads as older than 263
+  function automatic void late_store_restart(program_builder p, logic [31:0] held_line, logic [31:0] device);
+    logic [31:0] origin = p.here;
+    p.li(8, 999);
+    p.li(9, 3);
+    p.li(20, held_line);
+    p.li(10, device);
+    independent_block(p, 254 - int'((p.here - origin) / 4));
+    p.put(lw(24, 20, 0));
+    independent_block(p, 255);
+    p.put(div(7, 8, 9));
+    p.put(div(7, 7, 9));
+    p.put(div(24, 7, 9));
+    p.put(sw(24, 10, 0));
+    p.put(ecall());
+  endfunction
+
+  // the same numbering with a slipped write in place of the divides: x25 misses, so the add into
+  // x24 at 520 waits in the E-pipe and writes before the held fill, whose 263 reads as younger
+  function automatic void held_fill_restart(program_builder p, logic [31:0] held_line, logic [31:0] operand_line,
+                                            logic [31:0] device);
+    logic [31:0] origin = p.here;
+    p.li(20, held_line);
+    p.li(21, operand_line);
+    p.li(10, device);
+    independent_block(p, 254 - int'((p.here - origin) / 4));
+    p.put(lw(24, 20, 0));
+    independent_block(p, 254);
+    p.put(lw(25, 21, 0));
+    independent_block(p, 1);
+    p.put(addi(24, 25, 32'h25));
+    p.put(sw(24, 10, 0));
+    p.put(ecall());
+  endfunction
+
   // sets S, S + 0x2000 and S + 0x4000 share one set of the cache
   function automatic void store_wait(program_builder p, logic [31:0] base);
     logic [31:0] x_line = base;

@@ -24,14 +24,12 @@ Standard cells are shaded by unit: flops keep their unit's name, and other logic
 unit of most of their netlist neighbours, so the borders between units are approximate.
 Buffers, the clock tree and fill are pale, and wires are hidden.
 
-Release 1.1 is release 1.0 with one functional ECO. A restart of a thread halted on a bus error
-now waits until the data cache holds none of its stores, store releases or loads, so no event of
-the halted run reaches the next one (design review, finding PR-1). The RTL and scripts of
-release 1.0 are unchanged. The RTL and bench changes are patches in `eco/` that `make` applies
-to a copy, and the ECO is a script on the signed database of release 1.0
-(`flow/eco_function.tcl` with the gates of `flow/eco_restart.tcl`), judged by its own sign-off
-configuration `signoff/core-eco.toml` with the same locked limits, a frozen table and its own
-goals.
+Release 1.1 was release 1.0 with one functional ECO: a restart of a thread halted on a bus error
+waits until the data cache holds none of its stores, store releases or loads, so no event of the
+halted run reaches the next one (design review, finding PR-1). That rule and its tests are now
+part of the RTL and the bench, and the functional ECO stage has left the sources; the release
+record says how releases 1.0 and 1.1 are rebuilt from their commits. The figures below are still
+those of releases 1.0 and 1.1 until release 1.2 has had its release run.
 
 **Neither release is signed off.** Every check of the sign-off command passes on both layouts
 except the mutant check: 24 of 30 mutants on release 1.0 (run of `make signoff` on commit
@@ -152,10 +150,7 @@ design, testbench, coverage and mutant checks, the flow at full size through the
 sign-off command's early constraint check on the placed design, equivalence of the final netlist
 with the RTL, a scan shift through all sixteen chains, the checks of the hand-off views, and the
 project's own checks of the floorplan and scan targets, of the thread count, of withdrawn macros
-and of the routed design against `signoff/pending`; then, for release 1.1, the sign-off
-command's lock, design and bench checks on the patched sources, the functional ECO on the
-layout just built, and the same end checks, equivalence, scan shift, thread count, withdrawn
-macros and four-state reset on the ECO's layout. The floorplan, thread-count, withdrawn-macro,
+and of the routed design against `signoff/pending`. The floorplan, thread-count, withdrawn-macro,
 grid-current, scan-shift and view checks are also run on deliberately bad inputs, which they must
 reject. The bad inputs of the equivalence check and of the routed design's check run in
 `make signoff`, not in `make ci`.
@@ -164,9 +159,7 @@ reject. The bad inputs of the equivalence check and of the routed design's check
 |---|---|
 | `make` | the hand-off views in `build/views/` (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC by mode and corner; the pin-order file is `flow/pin_order.cfg`) and their checks |
 | `make ci` | the checks above |
-| `make signoff` | rebuilds release 1.0 from a clean tree through the ECO stage and the views, applies the functional ECO of release 1.1 and writes its views in `build/views-1.1/`, runs the sign-off command with its release bars on both configurations, then the project's own checks on both and the comparison of the ECO with release 1.0 |
-| `make eco-layout`, `make eco-views` | the functional ECO on the release 1.0 database in `build/flow/eco/`, and the views of release 1.1 |
-| `make equivalence-against-release` | the sign-off command's RTL comparison of the ECO's netlist with release 1.0, which must fail only where the new gates reach |
+| `make signoff` | rebuilds the block from a clean tree through the ECO stage and the views, runs the sign-off command with its release bars, then the project's own checks on the same layout |
 | `make views-check` | the LEF against the final DEF and the pin order, the Liberty's port arcs against the block's own timing at each corner, the hand-off SDC's port slack against the block's constraints at each corner, withdrawn macros in the views |
 | `make model` | the Murphi models of the bus link and of the pipeline's tables (outside CI) |
 | `make xcheck` | the four-state reset simulation: no control output unknown after reset |
