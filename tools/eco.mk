@@ -1,8 +1,5 @@
 # timing ECO on the routed database, included by the Makefile after route.mk
-# With ECO_START set to the folder of a signed layout, the ECO stage is instead the functional
-# change of release 1.1 on that layout's database.
 
-ifeq ($(ECO_START),)
 $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco.lef &: \
     $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/eco.tcl constraints/func.sdc \
     tools/hooks/estimates.tcl | $(FLOW_DIR)/final_timing.rpt
@@ -11,16 +8,6 @@ $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco.lef &:
 	@echo "router violations: $$(grep -c 'violation type' $(FLOW_DIR)/eco_drc.rpt || true)"
 	@echo "antenna report: $$(wc -l < $(FLOW_DIR)/eco_antenna.rpt) lines"
 
-else
-$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco.lef &: \
-    $(ECO_START)/eco.odb $(ECO_START)/eco_slow.spef $(ECO_START)/eco_fast.spef flow/eco_function.tcl \
-    flow/eco_restart.tcl constraints/func.sdc
-	$(call run_logged,FLOW_DIR=$(FLOW_DIR) START=$(ECO_START)/eco.odb START_SPEF_PREFIX=$(ECO_START)/eco \
-	    $(LAYOUT_TOOL) -exit flow/eco_function.tcl,$(FLOW_DIR)/eco.log)
-	@head -1 $(FLOW_DIR)/eco_changes.rpt
-	@echo "router violations: $$(grep -c 'violation type' $(FLOW_DIR)/eco_drc.rpt || true)"
-	@echo "antenna report: $$(wc -l < $(FLOW_DIR)/eco_antenna.rpt) lines"
-endif
 
 $(FLOW_DIR)/eco.gds: $(FLOW_DIR)/eco.def scripts/merge_gds.py
 	$(call run_logged,$(PYTHON_EXE) scripts/merge_gds.py --def $< --map $(LAYER_MAP) --out $@ \
