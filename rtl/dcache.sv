@@ -195,6 +195,7 @@ module dcache
   logic        slot_release;
   logic        slot_retry_take;
   logic [7:0]  slot_valid;
+  logic [7:0]  slot_generation;
   logic        slot_uncached_take;
   logic        slot_uncached_data;
   logic [THREADS-1:0] kill;
@@ -326,6 +327,7 @@ module dcache
   logic                       uncached_load;
   logic                       uncached_dropped;
   logic [2:0]                 uncached_slot;
+  logic                       uncached_generation;
   logic [1:0]                 uncached_thread;
   logic [2:0]                 uncached_entry;
   logic                       uncached_write;
@@ -361,6 +363,8 @@ module dcache
   logic [2:0]  port_entry;
   logic [31:0] port_addr;
   logic [2:0]  port_slot;
+  logic        port_generation;
+  logic        port_live;
   logic        port_uncached;
   logic        port_counted;
   logic [8:0]  port_seq;
@@ -538,7 +542,11 @@ module dcache
   assign pick_load = pick != OP_NONE && (!port_valid || grant);
   assign mb_op_load = pick_load && pick == OP_MISS;
   assign mb_op_grant = grant && port_kind == OP_MISS;
-  assign slot_retry_take = grant && port_kind == OP_RETRY;
+  assign slot_retry_take = grant && port_kind == OP_RETRY && port_live;
+
+  // a repeat acts only on the load that it was picked for: its slot may have been killed and
+  // given to another load while the repeat waited in the port register
+  assign port_live = slot_valid[port_slot] && slot_generation[port_slot] == port_generation;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -578,6 +586,7 @@ module dcache
       port_entry <= pick == OP_WRITE ? write_entry : lookup_entry;
       port_addr <= pick == OP_LOOKUP ? sb_addr[lookup_entry] : retry_addr;
       port_slot <= retry_slot;
+      port_generation <= slot_generation[retry_slot];
       port_uncached <= retry_uncached;
       port_counted <= retry_counted;
       port_seq <= retry_seq;
@@ -697,7 +706,7 @@ module dcache
         OP_CLEAN: a1_kind = port_tag_read ? STAGE_CLEAN : STAGE_NONE;
         OP_MISS: a1_kind = port_check ? STAGE_CHECK : (port_capture ? STAGE_CAPTURE : STAGE_NONE);
         OP_RETRY: begin
-          if (!slot_valid[port_slot] || thread_in(kill, port_thread)) begin
+          if (!port_live || thread_in(kill, port_thread)) begin
             a1_kind = STAGE_NONE;
           end else begin
             a1_kind = port_uncached ? STAGE_RETURN : STAGE_RETRY;
@@ -1076,7 +1085,8 @@ module dcache
     end
   end
   assign uncached_store_start = uncached_state == UNCACHED_IDLE && uncached_store_ready != '0;
-  assign uncached_load_start = uncached_state == UNCACHED_IDLE && uncached_store_ready == '0 && slot_uncached_valid && !uncached_held;
+  assign uncached_load_start = uncached_state == UNCACHED_IDLE && uncached_store_ready == '0 && slot_uncached_valid && !uncached_held
+                               && !thread_in(kill, slot_uncached_thread);
   assign slot_uncached_take = uncached_load_start;
   assign uncached_req_valid = uncached_state == UNCACHED_REQUEST;
 
@@ -1085,7 +1095,8 @@ module dcache
 
   assign uncached_response = uncached_state == UNCACHED_WAIT && uncached_resp_valid;
   assign uncached_response_error = uncached_response && uncached_resp_error && !(uncached_load && uncached_dropped);
-  assign slot_uncached_data = uncached_response && uncached_load && !uncached_dropped && !uncached_resp_error && !thread_in(kill, uncached_thread);
+  assign slot_uncached_data = uncached_response && uncached_load && !uncached_dropped && !uncached_resp_error && !thread_in(kill, uncached_thread)
+                              && slot_valid[uncached_slot] && slot_generation[uncached_slot] == uncached_generation;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1116,7 +1127,8 @@ module dcache
       end
       if (slot_uncached_data) begin
         uncached_held <= 1'b1;
-      end else if ((grant && port_kind == OP_RETRY && port_uncached) || thread_in(kill, uncached_thread)) begin
+      end else if ((slot_retry_take && port_uncached) || !slot_valid[uncached_slot]
+                   || slot_generation[uncached_slot] != uncached_generation) begin
         uncached_held <= 1'b0;
       end
     end
@@ -1134,6 +1146,7 @@ module dcache
     end else if (uncached_load_start) begin
       uncached_load <= 1'b1;
       uncached_slot <= slot_uncached_slot;
+      uncached_generation <= slot_generation[slot_uncached_slot];
       uncached_thread <= slot_uncached_thread;
       uncached_write <= 1'b0;
       uncached_addr <= slot_uncached_addr;
@@ -1183,6 +1196,8 @@ module dcache
   // nothing of a thread is left that could still write its state or clear one of its sequence numbers
   // The restart waits for this through the settled status register, which samples it a cycle earlier.
   // A load result is written in the cycle it leaves A3's result register, so sampling A3 covers it.
+  // A repeat in the port register, a load in A1 and an uncached load on the bus count as well, since
+  // each acts some cycles after the state that allowed it was sampled.
   function automatic logic stage_holds(input stage_t kind, input logic [1:0] owner, input int t);
     return (kind == STAGE_LOAD || kind == STAGE_RETRY || kind == STAGE_RETURN) && owner == 2'(t);
   endfunction
@@ -1190,7 +1205,10 @@ module dcache
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       thr_mem_idle[t] = !sb_thread_busy[t] && !slot_thread_busy[t]
-                        && !stage_holds(a2_kind, a2_thread, t) && !stage_holds(a3_kind, a3_thread, t);
+                        && !stage_holds(a2_kind, a2_thread, t) && !stage_holds(a3_kind, a3_thread, t)
+                        && !(port_valid && port_kind == OP_RETRY && port_thread == 2'(t))
+                        && !(load_a1 && mreq_thread == 2'(t))
+                        && !(uncached_state != UNCACHED_IDLE && uncached_load && uncached_thread == 2'(t));
     end
   end
 
@@ -1384,6 +1402,7 @@ module dcache
     .used                 (slot_used),
     .empty                (slot_empty),
     .valid_slots          (slot_valid),
+    .generation           (slot_generation),
     .retry_valid          (retry_valid),
     .retry_slot           (retry_slot),
     .retry_uncached       (retry_uncached),

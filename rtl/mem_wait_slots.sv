@@ -44,6 +44,7 @@ module mem_wait_slots #(
   output logic [3:0]  used,
   output logic        empty,
   output logic [7:0]  valid_slots,
+  output logic [7:0]  generation,
 
   output logic        retry_valid,
   output logic [2:0]  retry_slot,
@@ -221,6 +222,16 @@ module mem_wait_slots #(
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       same_thread[i] = thread[i] == put_thread;
+    end
+  end
+
+  // a slot's generation flips at each allocation, so that an access holding the slot's index
+  // from an earlier cycle can tell a reused slot from its own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generation <= '0;
+    end else if (put_new) begin
+      generation <= generation ^ put_onehot;
     end
   end
 
