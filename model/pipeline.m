@@ -11,6 +11,8 @@ const
   NO_PARKED_LOAD_HOLD : 9;
   RESTART_WHEN_DRAINED : 10;
   RESTART_PASSES_LOADS : 11;
+  GRANT_CHECKS_VALID_ONLY : 12;
+  UNCACHED_START_IGNORES_KILL : 13;
   VARIANT : DESIGN;
 
   -- three-bit sequence numbers and a window of four
@@ -25,7 +27,7 @@ const
   STORE_ENTRIES : 2;
   MISS_ENTRIES : 2;
   WAIT_SLOTS : 2;
-  SCENARIOS : 11;
+  SCENARIOS : 13;
   FIRST_SCENARIO : 0;
   LAST_SCENARIO : SCENARIOS;
 
@@ -37,6 +39,16 @@ const
   ERROR_LINE : 0;
   RESTART_SCENARIO : 10;
   LATE_LOAD_SCENARIO : 11;
+
+  -- From scenario 12 on, the cache side of both threads runs alone, with the pipeline idle.
+  -- Thread 0 is killed by a bus error, and thread 1 may reuse the slots freed by the kill.
+  -- Fills of parked loads, uncached responses and the restart come at any time, and the
+  -- kill can be taken in any cycle. These scenarios leave out the addresses, hits and misses
+  -- of the repeat, the store buffer, the queue and the register file.
+  PORT_SCENARIO : 12;
+  UNCACHED_SCENARIO : 13;
+  CACHE_LOADS : 5;
+  MAX_GRANT_DELAY : 3;
 
   -- value 0 is the reset value, and instruction k produces value k + 1
   GARBAGE : LENGTH + 1;
@@ -60,6 +72,10 @@ type
   SlotOrNone : 0..WAIT_SLOTS;
   WriteIndex : 0..3;
   ReaderCount : 0..LENGTH;
+  Thread : 0..1;
+  ThreadOrNone : 0..2;
+  CacheLoad : 0..CACHE_LOADS-1;
+  GrantAge : 0..MAX_GRANT_DELAY;
 
   Operation : enum { Alu, Divide, Load, Store, NoOperation };
 
@@ -145,6 +161,46 @@ type
     data : Value;
   end;
 
+  -- run 1 issues after the restart of thread 0
+  CacheLoadKind : record
+    present : boolean;
+    thread : Thread;
+    uncached : boolean;
+    run : 0..1;
+    fails : boolean;
+  end;
+
+  LoadPhase : enum { NotIssued, Waiting, Completed, Killed };
+
+  CacheSlot : record
+    used : boolean;
+    generation : boolean;
+    load : CacheLoad;
+    ready : boolean;
+    picked : boolean;
+    started : boolean;
+  end;
+
+  PortRegister : record
+    valid : boolean;
+    slot : Slot;
+    generation : boolean;
+    thread : Thread;
+    load : CacheLoad;
+    age : GrantAge;
+  end;
+
+  UncachedState : enum { Idle, Outstanding, Held };
+
+  UncachedLoad : record
+    state : UncachedState;
+    slot : Slot;
+    generation : boolean;
+    thread : Thread;
+    load : CacheLoad;
+    dropped : boolean;
+  end;
+
 var
   scenario : Scenario;
   code : array [Index] of Instruction;
@@ -174,6 +230,11 @@ var
   finished_toggle : boolean;
   halted : boolean;
   error_left : boolean;
+  phase : array [CacheLoad] of LoadPhase;
+  cache_slots : array [Slot] of CacheSlot;
+  port : PortRegister;
+  uncached : UncachedLoad;
+  killed_acted : boolean;
 
 -- programs
 
@@ -291,6 +352,86 @@ begin
     if k = 2 then return alu(1, 0); end;
   end;
   return nothing();
+end;
+
+function cache_load(t : Thread; uncached : boolean; run : 0..1; fails : boolean) : CacheLoadKind;
+var c : CacheLoadKind;
+begin
+  c.present := true;
+  c.thread := t;
+  c.uncached := uncached;
+  c.run := run;
+  c.fails := fails;
+  return c;
+end;
+
+-- load j returns value j + 1
+function cache_program(p : Scenario; j : CacheLoad) : CacheLoadKind;
+var c : CacheLoadKind;
+begin
+  switch p
+  case PORT_SCENARIO:
+    -- thread 0 parked on a fill in slot 0, killed by an uncached store error
+    if j = 0 then return cache_load(0, false, 0, false); end;
+    if j = 1 then return cache_load(1, false, 0, false); end;
+  case UNCACHED_SCENARIO:
+    -- thread 0 uncached in slot 0, killed by the failing fill of its load in slot 1
+    if j = 0 then return cache_load(0, true, 0, false); end;
+    if j = 1 then return cache_load(0, false, 0, true); end;
+    if j = 2 then return cache_load(1, false, 0, false); end;
+    if j = 3 then return cache_load(1, true, 0, false); end;
+    if j = 4 then return cache_load(0, true, 1, false); end;
+  end;
+  undefine c;
+  c.present := false;
+  return c;
+end;
+
+function load_present(j : CacheLoad) : boolean;
+var c : CacheLoadKind;
+begin
+  c := cache_program(scenario, j);
+  return c.present;
+end;
+
+function load_thread(j : CacheLoad) : Thread;
+var c : CacheLoadKind;
+begin
+  c := cache_program(scenario, j);
+  return c.thread;
+end;
+
+function load_uncached(j : CacheLoad) : boolean;
+var c : CacheLoadKind;
+begin
+  c := cache_program(scenario, j);
+  return c.uncached;
+end;
+
+function load_run(j : CacheLoad) : 0..1;
+var c : CacheLoadKind;
+begin
+  c := cache_program(scenario, j);
+  return c.run;
+end;
+
+function load_fails(j : CacheLoad) : boolean;
+var c : CacheLoadKind;
+begin
+  c := cache_program(scenario, j);
+  return c.fails;
+end;
+
+-- thread 0 issues the loads of its second run after the restart
+function next_cache_load(t : Thread) : 0..CACHE_LOADS;
+var c : CacheLoadKind;
+begin
+  if t = 0 & (halted | error_left) then return CACHE_LOADS; end;
+  for j : CacheLoad do
+    c := cache_program(scenario, j);
+    if c.present & c.thread = t & phase[j] = NotIssued then return j; end;
+  end;
+  return CACHE_LOADS;
 end;
 
 function program_length() : Count;
@@ -524,8 +665,17 @@ begin
   return LENGTH;
 end;
 
+function cache_finished() : boolean;
+begin
+  return !error_left & !halted & !port.valid & uncached.state = Idle &
+         (forall j : CacheLoad do phase[j] != Waiting end) &
+         (forall j : CacheLoad do
+            load_present(j) -> phase[j] != NotIssued end);
+end;
+
 function finished() : boolean;
 begin
+  if scenario >= PORT_SCENARIO then return cache_finished(); end;
   return next = program_length() & !halted &
          (forall k : Index do !flight[k].issued end) &
          !stores_pending() & !divider_busy & !write_back_valid &
@@ -1034,13 +1184,45 @@ ruleset initial : 0..2*LINES; chosen : FIRST_SCENARIO..LAST_SCENARIO do
     finished_toggle := false;
     halted := false;
     error_left := chosen >= RESTART_SCENARIO;
+
+    -- the loads of thread 0's first run start parked, in slots allocated once
+    killed_acted := false;
+    for s : Slot do
+      undefine cache_slots[s];
+      cache_slots[s].used := false;
+      cache_slots[s].generation := false;
+    end;
+    for j : CacheLoad do
+      phase[j] := NotIssued;
+      if chosen >= PORT_SCENARIO & j < WAIT_SLOTS then
+        if load_present(j) & load_thread(j) = 0 & load_run(j) = 0 then
+          phase[j] := Waiting;
+          cache_slots[j].used := true;
+          cache_slots[j].generation := true;
+          cache_slots[j].load := j;
+          cache_slots[j].ready := false;
+          cache_slots[j].picked := false;
+          cache_slots[j].started := false;
+        end;
+      end;
+    end;
+    undefine port;
+    port.valid := false;
+    undefine uncached;
+    uncached.state := Idle;
+    if chosen >= PORT_SCENARIO then
+      way_valid := false;
+      undefine way_line;
+      undefine way_dirty;
+      undefine way_data;
+    end;
   end;
 end;
 
 -- bus responses arrive between clock edges
 ruleset fill : Entry do
   rule "fill"
-    miss[fill].state = Requested & !(error_left & miss[fill].line = ERROR_LINE)
+    scenario < PORT_SCENARIO & miss[fill].state = Requested & !(error_left & miss[fill].line = ERROR_LINE)
   ==>
   begin
     miss[fill].state := Done;
@@ -1107,7 +1289,7 @@ end;
 -- The ring takes longer than A1, so the restart also waits for A1 to empty. The thread's
 -- registers as the ring leaves them become the values that the new run starts from.
 rule "restart"
-  halted & restart_ready()
+  scenario < PORT_SCENARIO & halted & restart_ready()
 ==>
 begin
   for q : 0..WINDOW-1 do
@@ -1152,7 +1334,7 @@ end;
 -- pick CHOICES stands for no issue in this cycle
 ruleset divide_done : boolean; drain : boolean; repeat : boolean; pick : 0..CHOICES do
   rule "cycle"
-    !finished() &
+    scenario < PORT_SCENARIO & !finished() &
     ((scenario != 0 | next >= FREE_LENGTH) -> (pick = 0 | pick = CHOICES)) &
     (divide_done -> divider_busy) &
     (drain -> can_drain()) &
@@ -1318,6 +1500,230 @@ ruleset divide_done : boolean; drain : boolean; repeat : boolean; pick : 0..CHOI
   end;
 end;
 
+-- cache side of both threads
+
+function free_cache_slot() : SlotOrNone;
+begin
+  for s : Slot do
+    if !cache_slots[s].used then return s; end;
+  end;
+  return WAIT_SLOTS;
+end;
+
+function waking_cache_slot() : SlotOrNone;
+begin
+  for s : Slot do
+    if cache_slots[s].used & cache_slots[s].ready & !cache_slots[s].picked then return s; end;
+  end;
+  return WAIT_SLOTS;
+end;
+
+function uncached_slot() : SlotOrNone;
+begin
+  for s : Slot do
+    if cache_slots[s].used & load_uncached(cache_slots[s].load) & !cache_slots[s].started then
+      return s;
+    end;
+  end;
+  return WAIT_SLOTS;
+end;
+
+procedure free_cache_slot_at(s : Slot);
+var generation : boolean;
+begin
+  generation := cache_slots[s].generation;
+  undefine cache_slots[s];
+  cache_slots[s].used := false;
+  cache_slots[s].generation := generation;
+end;
+
+-- the slot takes the load, so any data written into the slot goes to this load
+procedure write_slot(s : Slot; v : Value);
+var k : CacheLoad;
+begin
+  k := cache_slots[s].load;
+  assert v = k + 1 "load gets another load's data";
+  phase[k] := Completed;
+  free_cache_slot_at(s);
+end;
+
+procedure clear_uncached();
+begin
+  undefine uncached;
+  uncached.state := Idle;
+end;
+
+-- settled status of thread 0, which gates its restart
+function cache_settled() : boolean;
+begin
+  if exists s : Slot do cache_slots[s].used & load_thread(cache_slots[s].load) = 0 end then
+    return false;
+  end;
+  if VARIANT != GRANT_CHECKS_VALID_ONLY & port.valid & port.thread = 0 then return false; end;
+  if VARIANT != UNCACHED_START_IGNORES_KILL & uncached.state != Idle & uncached.thread = 0 then
+    return false;
+  end;
+  return true;
+end;
+
+ruleset s : Slot do
+  rule "cache fill"
+    scenario >= PORT_SCENARIO & cache_slots[s].used & !cache_slots[s].ready &
+    !load_uncached(cache_slots[s].load) & !load_fails(cache_slots[s].load)
+  ==>
+  begin
+    cache_slots[s].ready := true;
+  end;
+end;
+
+rule "uncached response"
+  scenario >= PORT_SCENARIO & uncached.state = Outstanding
+==>
+begin
+  if uncached.dropped then
+    clear_uncached();
+  else
+    uncached.state := Held;
+  end;
+end;
+
+rule "cache restart"
+  scenario >= PORT_SCENARIO & halted & cache_settled()
+==>
+begin
+  halted := false;
+end;
+
+-- The kill is the bus error of thread 0. Events of one cycle see the state at its start, and
+-- a slot freed in a cycle is allocated at the earliest in the next. Issue 2 stands for no issue.
+ruleset kill : boolean; grant : boolean; pick : boolean; start : boolean; issue : 0..2 do
+  rule "cache cycle"
+    scenario >= PORT_SCENARIO & !finished() &
+    (kill -> error_left) &
+    (grant -> port.valid) &
+    ((port.valid & port.age = MAX_GRANT_DELAY) -> grant) &
+    (pick -> (waking_cache_slot() < WAIT_SLOTS & (!port.valid | grant))) &
+    (start -> (uncached.state = Idle & uncached_slot() < WAIT_SLOTS)) &
+    (issue < 2 -> (next_cache_load(issue) < CACHE_LOADS & free_cache_slot() < WAIT_SLOTS))
+  ==>
+  var free : SlotOrNone;
+  var busy : boolean;
+  var acts : boolean;
+  var picked : boolean;
+  var s : SlotOrNone;
+  var j : CacheLoad;
+  begin
+    free := free_cache_slot();
+    busy := uncached.state != Idle;
+    picked := false;
+
+    -- grant into A1, with the A2 and A3 of the repeat in the same cycle
+    if grant then
+      s := port.slot;
+      acts := cache_slots[s].used & !(kill & port.thread = 0);
+      if VARIANT != GRANT_CHECKS_VALID_ONLY then
+        acts := acts & cache_slots[s].generation = port.generation;
+      end;
+      if acts then
+        if phase[port.load] = Killed then
+          killed_acted := true;
+        else
+          phase[port.load] := Completed;
+        end;
+        free_cache_slot_at(s);
+      end;
+      undefine port;
+      port.valid := false;
+    end;
+
+    -- uncached data into its slot
+    if uncached.state = Held then
+      s := uncached.slot;
+      if kill & uncached.thread = 0 then
+        clear_uncached();
+      elsif VARIANT = UNCACHED_START_IGNORES_KILL then
+        if uncached.dropped then
+          clear_uncached();
+        elsif cache_slots[s].used then
+          if phase[uncached.load] = Killed then killed_acted := true; end;
+          write_slot(s, uncached.load + 1);
+          clear_uncached();
+        end;
+      else
+        if !uncached.dropped & cache_slots[s].used &
+           cache_slots[s].generation = uncached.generation then
+          write_slot(s, uncached.load + 1);
+        end;
+        clear_uncached();
+      end;
+    end;
+
+    -- pick into the port register
+    s := waking_cache_slot();
+    if pick & s < WAIT_SLOTS then
+      j := cache_slots[s].load;
+      port.valid := true;
+      port.slot := s;
+      port.generation := cache_slots[s].generation;
+      port.thread := load_thread(j);
+      port.load := j;
+      port.age := 1;
+      cache_slots[s].picked := true;
+      picked := true;
+    end;
+
+    -- uncached start
+    s := uncached_slot();
+    if start & s < WAIT_SLOTS then
+      j := cache_slots[s].load;
+      if VARIANT = UNCACHED_START_IGNORES_KILL | !(kill & load_thread(j) = 0) then
+        uncached.state := Outstanding;
+        uncached.slot := s;
+        uncached.generation := cache_slots[s].generation;
+        uncached.thread := load_thread(j);
+        uncached.load := j;
+        uncached.dropped := false;
+        cache_slots[s].started := true;
+      end;
+    end;
+
+    -- a load parks in the lowest slot free at the start of the cycle
+    if issue < 2 then
+      j := next_cache_load(issue);
+      cache_slots[free].used := true;
+      cache_slots[free].generation := !cache_slots[free].generation;
+      cache_slots[free].load := j;
+      cache_slots[free].ready := false;
+      cache_slots[free].picked := false;
+      cache_slots[free].started := false;
+      phase[j] := Waiting;
+    end;
+
+    -- the kill frees the slots of thread 0 and marks its uncached load if one was outstanding
+    if kill then
+      for q : Slot do
+        if cache_slots[q].used then
+          if load_thread(cache_slots[q].load) = 0 then
+            free_cache_slot_at(q);
+          end;
+        end;
+      end;
+      for q : CacheLoad do
+        if phase[q] = Waiting & load_thread(q) = 0 then phase[q] := Killed; end;
+      end;
+      if busy & uncached.state != Idle & uncached.thread = 0 then
+        uncached.dropped := true;
+      end;
+      halted := true;
+      error_left := false;
+    end;
+
+    if port.valid & !picked then
+      port.age := port.age + 1;
+    end;
+  end;
+end;
+
 -- Toggle a bit once everything is finished, because the deadlock check flags any state
 -- that only repeats itself.
 rule "finished"
@@ -1332,6 +1738,14 @@ invariant "registers end with their youngest writer"
 
 invariant "memory ends with the youngest store"
   finished() -> forall l : Line do line_value(l) = expected_memory[l] end;
+
+invariant "waiting load lost its wait slot"
+  forall j : CacheLoad do
+    phase[j] = Waiting -> exists s : Slot do cache_slots[s].used & cache_slots[s].load = j end
+  end;
+
+invariant "killed run acts after the kill"
+  !killed_acted;
 
 invariant "one entry per line"
   forall e : Entry do forall f : Entry do

@@ -365,6 +365,7 @@ module dcache
   logic [2:0]  port_slot;
   logic        port_generation;
   logic        port_live;
+  logic        port_entry_live;
   logic        port_uncached;
   logic        port_counted;
   logic [8:0]  port_seq;
@@ -548,6 +549,9 @@ module dcache
   // given to another load while the repeat waited in the port register
   assign port_live = slot_valid[port_slot] && slot_generation[port_slot] == port_generation;
 
+  // likewise a store lookup whose entry a fill error discarded while it waited
+  assign port_entry_live = sb_valid[port_entry] && !sb_discard[port_entry];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
@@ -712,7 +716,7 @@ module dcache
             a1_kind = port_uncached ? STAGE_RETURN : STAGE_RETRY;
           end
         end
-        OP_LOOKUP: a1_kind = STAGE_LOOKUP;
+        OP_LOOKUP: a1_kind = port_entry_live ? STAGE_LOOKUP : STAGE_NONE;
         default: a1_kind = STAGE_NONE;
       endcase
     end
@@ -994,7 +998,7 @@ module dcache
         end else begin
           case (drain_state[t])
             DRAIN_IDLE: begin
-              if (grant && port_kind == OP_LOOKUP && port_thread == 2'(t)) begin
+              if (grant && port_kind == OP_LOOKUP && port_thread == 2'(t) && port_entry_live) begin
                 drain_state[t] <= DRAIN_LOOKUP;
                 drain_entry[t] <= port_entry;
               end

@@ -51,6 +51,7 @@ module bus_model (
   logic [31:0] error_limit = 32'hffff_ffff;
   logic [31:0] device_error = 32'hffff_ffff;
   int stretch [logic [31:0]];
+  int last_beat_hold [logic [31:0]];
   logic [31:0] released_by [logic [31:0]];
   int release_latency = 60;
   bit probe_after_reset = 0;
@@ -90,6 +91,10 @@ module bus_model (
   logic [31:0] failed_writebacks [$];
   longint writeback_error_taken = -1;
   longint last_read [logic [31:0]];
+  longint last_fill_end [logic [31:0]];
+  longint last_uncached_read = -1;
+  longint fill_error_taken = -1;
+  longint uncached_error_taken = -1;
 
   function automatic bit valid_strobe(logic [31:0] address, logic [7:0] strobe);
     for (int bytes = 1; bytes <= 4; bytes *= 2)
@@ -158,7 +163,8 @@ module bus_model (
       stretched++;
     end
     for (int beat = 0; beat < 4; beat++)
-      schedule(id, memory.read64(line + 8 * beat), beat == 3, error, due + beat, trigger_of(line));
+      schedule(id, memory.read64(line + 8 * beat), beat == 3, error,
+               due + beat + (beat == 3 && last_beat_hold.exists(line) ? last_beat_hold[line] : 0), trigger_of(line));
     for (int other = 0; other < 6; other++)
       busy += read_busy[other];
     if (busy > most_reads)
@@ -209,8 +215,10 @@ module bus_model (
       uncached_writes++;
       last_uncached_write = cycle;
     end
-    else
+    else begin
       uncached_reads++;
+      last_uncached_read = cycle;
+    end
     if (stretch.exists(bus_req_addr))
       due += stretch[bus_req_addr];
     schedule(UNCACHED_ID, bus_req_write ? '0 : read_data, 1, bus_req_addr[31:8] == device_error[31:8], due,
@@ -220,8 +228,10 @@ module bus_model (
   function automatic void retire(beat_t beat);
     if (!beat.last)
       return;
-    if (beat.id < 6)
+    if (beat.id < 6) begin
       read_busy[beat.id] = 0;
+      last_fill_end[read_line[beat.id]] = cycle;
+    end
     else if (beat.id == WRITEBACK_ID)
       writeback_busy = 0;
     else
@@ -326,6 +336,10 @@ module bus_model (
           failed_transfers++;
         if (bus_resp_error && pending[presented].id == WRITEBACK_ID)
           writeback_error_taken = cycle;
+        if (bus_resp_error && bus_resp_last && pending[presented].id < 6)
+          fill_error_taken = cycle;
+        if (bus_resp_error && pending[presented].id == UNCACHED_ID)
+          uncached_error_taken = cycle;
         retire(pending[presented]);
         pending.delete(presented);
         presented = -1;

@@ -1175,6 +1175,8 @@ module core_tb;
       "halt_pending": run_halt_pending();
       "restart_late_store": run_restart_late_store();
       "restart_held_fill": run_restart_held_fill();
+      "restart_uncached_hang": run_restart_uncached_hang();
+      "restart_uncached_data": run_restart_uncached_data();
       default: check::fail($sformatf("unknown test %s", test));
     endcase
   endtask

@@ -39,6 +39,11 @@
     bus.writeback_error_line = 32'hffff_ffff;
     bus.writeback_errors = 0;
     bus.stretch.delete();
+    bus.last_beat_hold.delete();
+    bus.last_fill_end.delete();
+    bus.last_uncached_read = -1;
+    bus.fill_error_taken = -1;
+    bus.uncached_error_taken = -1;
     bus.released_by.delete();
     bus.probe_after_reset = 0;
     bus.failed_writebacks.delete();
@@ -776,4 +781,155 @@
     check::truth("held line never read", bus.last_read.exists(held_line));
     check::truth("operand line never read", bus.last_read.exists(operand_line));
     say("PR-1: uncached store held across a bus error halt and the restart, a load of x24 in its window slot, then a slipped add into x24 ahead of the held fill; x24 over the ring and on the bus");
+  endtask
+
+  localparam int ALIGNMENT_SPAN = 12;
+  localparam int PROBE_HOLD = 400;
+
+  // polls STATUS until every thread of the mask has halted or the cycles have run out
+  task automatic halted_within(bit [THREADS-1:0] mask, int cycles, output bit halted);
+    logic [31:0] status;
+    longint stop = cycle + cycles;
+    halted = 0;
+    while (!halted && cycle < stop) begin
+      halted = 1;
+      for (int thread = 0; thread < THREADS; thread++)
+        if (mask[thread]) begin
+          read(STATUS + 8'(thread), status);
+          halted &= status[0] === 1'b1;
+        end
+      if (!halted)
+        repeat (20) @(posedge clk);
+    end
+  endtask
+
+  task automatic clean_within(int cycles, output bit done);
+    logic [31:0] value;
+    longint stop = cycle + cycles;
+    ring.write(CACHE_CTRL, 1);
+    done = 0;
+    while (!done && cycle < stop) begin
+      read(CACHE_CTRL, value);
+      done = value[0] === 1'b0;
+    end
+  endtask
+
+  task automatic status_text(output string text);
+    logic [31:0] status [THREADS];
+    for (int thread = 0; thread < THREADS; thread++)
+      read(STATUS + 8'(thread), status[thread]);
+    text = $sformatf("STATUS %h and %h", status[0], status[1]);
+  endtask
+
+  // PR-2 at one alignment: the failing fill's last beat is held by hold cycles. With a long device
+  // answer, thread 1 parks two loads after the halt and before the answer arrives; otherwise both
+  // threads are restarted and read their devices, and a clean follows.
+  task automatic uncached_kill_case(int hold, bit long_answer, output longint read_at, output longint error_at);
+    program_builder p;
+    logic [31:0] device = programs::device_block(0);
+    logic [31:0] failing_line = programs::ERROR_BASE + 32'h700;
+    logic [31:0] first_line = programs::data_base(1) + 32'h1400;
+    logic [31:0] second_line = programs::data_base(1) + 32'h1800;
+    logic [31:0] restart_code [THREADS];
+    string text;
+    bit halted;
+    bit done;
+
+    fresh_models();
+    cycle_limit = cycle + 20000;
+    exact_counts = 0;
+    bus.error_base = programs::ERROR_BASE;
+    bus.error_limit = programs::ERROR_LIMIT;
+    bus.last_beat_hold[failing_line] = hold;
+    p = builder(0);
+    programs::error_then_device(p, failing_line, device);
+    p = builder(1);
+    if (long_answer) begin
+      programs::late_loads(p, first_line, second_line, 4);
+      p.word(first_line, 32'h1111_1111);
+      p.word(second_line, 32'h2222_2222);
+      bus.stretch[device + 8] = 300;
+      bus.stretch[first_line] = 500;
+      bus.stretch[second_line] = 500;
+    end else begin
+      p.put(rv32::ebreak());
+    end
+    for (int thread = 0; thread < THREADS; thread++) begin
+      restart_code[thread] = programs::boot_pc(thread) + 32'h1000;
+      p = builder(thread);
+      p.org(restart_code[thread]);
+      programs::device_after_restart(p, programs::device_block(thread));
+    end
+    prepare(1000);
+    skip[0][2] = 1;
+    skip[0][3] = 1;
+    power_up();
+
+    halted_within('1, 3000, halted);
+    read_at = bus.last_uncached_read;
+    error_at = bus.fill_error_taken;
+    if (!halted) begin
+      status_text(text);
+      check::fail($sformatf("hold %0d: threads not halted 3000 cycles after reset, %s", hold, text));
+      return;
+    end
+    check_thread(0, 0);
+    check_thread(1, 1);
+    if (long_answer)
+      return;
+
+    for (int thread = 0; thread < THREADS; thread++) begin
+      restart(thread, restart_code[thread]);
+      reference[thread].restart(restart_code[thread]);
+      reference[thread].run(100);
+    end
+    halted_within('1, 3000, halted);
+    if (!halted) begin
+      status_text(text);
+      check::fail($sformatf("hold %0d: device reads after the restart still waiting 3000 cycles later, %s", hold, text));
+      return;
+    end
+    check_thread(0, 1);
+    check_thread(1, 1);
+    clean_within(3000, done);
+    check::truth($sformatf("hold %0d: clean and invalidate not finished 3000 cycles after the command", hold), done);
+  endtask
+
+  // PR-2 swept: a first case with the error long after the device read gives both bus cycles, and
+  // the last beat's hold is then stepped so that the error moves across the read
+  task automatic sweep_uncached_kill(bit long_answer);
+    longint read_at;
+    longint error_at;
+    int center;
+    int hold;
+    int failures_at_start;
+    int failed [$];
+
+    uncached_kill_case(PROBE_HOLD, long_answer, read_at, error_at);
+    check::truth($sformatf("first case: device read at bus cycle %0d not ahead of the failing fill at %0d", read_at, error_at),
+                 read_at >= 0 && error_at > read_at);
+    center = PROBE_HOLD - int'(error_at - read_at);
+    for (int offset = -ALIGNMENT_SPAN; offset <= ALIGNMENT_SPAN; offset++) begin
+      hold = center + offset < 0 ? 0 : center + offset;
+      failures_at_start = check::failures;
+      uncached_kill_case(hold, long_answer, read_at, error_at);
+      $display("hold %0d: failing fill ends %0d cycles %s, %s", hold,
+               read_at < 0 ? 0 : (error_at > read_at ? error_at - read_at : read_at - error_at),
+               read_at < 0 ? "with no device read" : (error_at > read_at ? "after the device read" : "before the device read"),
+               check::failures == failures_at_start ? "pass" : "FAIL");
+      if (check::failures != failures_at_start)
+        failed.push_back(hold);
+    end
+    if (failed.size() > 0)
+      $error("PR-2 %s fails at last-beat holds %p", long_answer ? "wrong data" : "hang", failed);
+  endtask
+
+  task automatic run_restart_uncached_hang();
+    sweep_uncached_kill(0);
+    say("PR-2: device read started in the cycle its thread is killed by a failing fill, swept over the alignment; both threads' device reads after the restart and a clean finish");
+  endtask
+
+  task automatic run_restart_uncached_data();
+    sweep_uncached_kill(1);
+    say("PR-2: the same with the device answer held until thread 1 has parked two loads; thread 1 reads memory, not the device");
   endtask

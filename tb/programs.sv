@@ -1079,4 +1079,44 @@ package programs;
     p.put(ebreak());
   endfunction
 
+  // kill alignment cases: a load of a failing line, and after a block of ALU instructions a
+  // read of a pop counter, so that the error can be moved across the start of the device read
+  localparam int DEVICE_READ_SPACING = 150;
+
+  function automatic void error_then_device(program_builder p, logic [31:0] failing_line, logic [31:0] device);
+    p.li(10, failing_line);
+    p.li(11, device);
+    p.put(lw(2, 10, 0));
+    independent_block(p, DEVICE_READ_SPACING);
+    p.put(lw(3, 11, 8));
+    p.put(ebreak());
+  endfunction
+
+  // storage and the second counter, which the halted run never reads
+  function automatic void device_after_restart(program_builder p, logic [31:0] device);
+    p.li(11, device);
+    p.put(lw(4, 11, 0));
+    p.put(lw(5, 11, 12));
+    p.put(add(6, 4, 5));
+    p.put(ebreak());
+  endfunction
+
+  // a divide chain holds the two loads back until the other thread has halted
+  function automatic void late_loads(program_builder p, logic [31:0] first_line, logic [31:0] second_line,
+                                     int divides);
+    p.li(20, 32'd1000003);
+    p.li(21, 32'd7);
+    p.li(24, first_line);
+    p.li(25, second_line);
+    p.put(div(22, 20, 21));
+    for (int index = 1; index < divides; index++)
+      p.put(div(22, 22, 21));
+    p.put(andi(23, 22, 0));
+    p.put(add(24, 24, 23));
+    p.put(lw(6, 24, 0));
+    p.put(lw(7, 25, 0));
+    p.put(add(8, 6, 7));
+    p.put(ebreak());
+  endfunction
+
 endpackage
