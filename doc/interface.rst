@@ -526,7 +526,12 @@ which the error is seen, and its stores to that line are discarded. An uncached
 access that fails halts its thread with cause 6, and a load of a line whose
 write-back failed halts its thread as given in the section Write-back errors.
 The halted thread's loads in flight are dropped, and its issued stores still
-receive their data and leave the store buffer. A register written by a dropped
+receive their data and leave the store buffer. An uncached load of the thread
+that has not reached the bus by the cycle of the error never does, and one
+already on the bus has its response discarded. In release 1.1 and earlier an
+uncached load that was due to start in that very cycle still went to the bus
+(reading a device with side effects, such as a pop counter), and its response
+could be returned to a load of the other thread. A register written by a dropped
 load, or by an instruction that used such a value, is undefined. Every other
 register holds the result of the last instruction that wrote it. Its queued instructions run
 on with undefined operands instead of waiting for the dropped loads, so a store
@@ -547,7 +552,8 @@ STATUS_t bit 0 (settled) is registered in the ``clk`` domain. It is set one
 cycle after a cycle in which the thread is halted, its queue is empty, the
 multiplier and divider hold none of its operations, and the data cache holds
 nothing of it: no store in the store buffer or with its release still to be
-sent, and no load in a wait slot or in A2 or A3. After a precise halt or a halt
+sent, no load in a wait slot, in the port register, in A1, A2 or A3, and no
+uncached load on the bus. After a precise halt or a halt
 request bit 0 rises at most one cycle after the halt. After a bus error the halt
 cause reads 6 at once, with bits 0 and 4 at 0, while the queued instructions and
 any multiply or divide of the thread still finish and write their registers and

@@ -386,7 +386,9 @@ while
 * no store buffer entry of the thread is valid, or has left or been discarded
   with its release still to be sent (the entry's report and dead bits),
 * no store release of the thread (``sb_free``) is on its way to issue,
-* no wait slot holds a load of the thread, and
+* no wait slot holds a load of the thread,
+* the port register holds no repeat of the thread, and A1 no load of it,
+* no uncached load of the thread is on the bus, and
 * A2 and A3 hold no load, repeat or uncached return of the thread.
 
 The settled bit of each thread (``thr_drained``) is a register. It is set at the
@@ -476,11 +478,11 @@ first register write is at the end of C+5.
      - cycle after A3
      - Used by no thread state.
    * - Load repeat or uncached return
-     - wait slot, then A1 to A3
-     - The wait slot stays valid until the repeat completes in A3, and A2 and A3 are terms of the idle state, so the repeat is seen in every stage. A bus error frees every wait slot of the thread in k, and a repeat of a freed slot is dropped in A1.
+     - wait slot, port register, then A1 to A3
+     - The wait slot stays valid until the repeat completes in A3, and the port register, A2 and A3 are terms of the idle state, so the repeat is seen in every stage. A bus error frees every wait slot of the thread in k, and a repeat whose slot is no longer its own is dropped in A1 (see "Delayed accesses").
    * - Response to a dropped uncached load
      - bus link
-     - Marked dropped in k, it returns no data and halts nothing. A new uncached access waits for it, since one is outstanding at a time.
+     - Marked dropped in k, or never started in k, it returns no data and halts nothing. The idle state waits for it, and a new uncached access waits for it, since one is outstanding at a time.
    * - Fill for a dropped load
      - miss buffer
      - It writes only the line, and no wait slot of the thread waits on it.
@@ -493,6 +495,52 @@ first register write is at the end of C+5.
    * - Store buffer release (window clear, entry and count returned to issue)
      - store buffer, two cycles after the entry leaves
      - An entry that has left, or has been discarded, keeps its report or dead bit until its release is sent, and the release is seen in the cycle in which it reaches issue. Releases go out one per cycle, lowest entry first, so one that waits behind others delays the restart and nothing else. The last release of the thread clears its window bit at least two cycles before C.
+
+Delayed accesses
+----------------
+
+Several accesses act one or more cycles after the state that allowed them was sampled. A kill
+(a bus error of the thread, from cycle k) or the reuse of a freed wait slot by another load can
+fall between the two. Each such access is listed below with what stops it from acting for a
+killed thread or on a slot or entry that has been reused. A wait slot carries a generation bit,
+which flips at each allocation. An access that holds a slot index from an earlier cycle holds
+the generation with it, and acts only if the slot is valid with that generation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Access
+     - Sampled, then acting
+     - What stops it
+   * - Load from the A-pipe
+     - issue, then A1
+     - Issue stops from k+1. A1 drops loads of the thread in k and k+1 (``kill`` and ``kill_late``), and a load in A1 counts as memory activity of the thread.
+   * - Load repeat or uncached return in the port register
+     - pick (slot index, thread, load fields), then grant up to three cycles later
+     - At grant the repeat acts only if its slot is valid with the recorded generation and its thread is not killed in that cycle. Otherwise A1 drops it, and it neither marks the slot in flight nor releases the held uncached word. The repeat counts as memory activity of its thread while it waits. Without this, a slot killed in k and given to a load of the other thread in k+1 was repeated for the dead load and released, and the new load was lost (design review, PR-3).
+   * - Repeat or load in A2 and A3
+     - A1, then A2 and A3
+     - Both stages drop a load, repeat or uncached return of a thread killed in that cycle. Nothing else frees the slot while its repeat is in flight, since only the repeat's own completion releases it.
+   * - Uncached load start
+     - oldest ready uncached load of the wait slots, then the bus request a cycle later
+     - The load does not start in a cycle that kills its thread. A kill while it is on the bus marks it dropped. Without the first rule, a start in k went to the bus after the halt, its response was taken as data and the held word blocked every later uncached load (design review, PR-2).
+   * - Uncached load response
+     - start (slot index and generation), then the response
+     - The data is written only for a load that is not dropped, whose thread is not killed in that cycle, and whose slot is valid with the recorded generation. Otherwise the data of a dead load could land in a slot that a load of the other thread now uses (PR-2). The held word is released when its slot dies, whichever thread the machine served last.
+   * - Store lookup in the port register
+     - pick (store buffer entry), then grant up to three cycles later
+     - At grant the lookup acts only if its entry is valid and not discarded in that cycle. A fill error discards a thread's stores to the failed line, and a lookup of such a store would otherwise start a new fill of that line for a store that no longer exists.
+   * - Store drain write
+     - lookup result, then the write
+     - Only a store whose line is present is written, and a discard applies only to stores of a line whose fill failed, so a store in the write state is never discarded. A line evicted meanwhile aborts the write, and the store looks up again.
+   * - Write-back error kill
+     - loads parked on a failed write-back, then the kill a cycle later
+     - The kill is registered, so it falls in the cycle after the error, and in the next cycle too if the error is still signalled while the parked loads' slots are being freed. Both kills fall before the restart, since the settled bit needs a cycle in which the slots are already free, and the halted thread ignores the second.
+   * - Miss buffer wake-up of a parked load
+     - the load parks with its miss buffer entry, then the fill's last beat
+     - A miss buffer entry is not freed while a valid wait slot names it. A killed slot is invalid at once, so its entry can be reused, and a load that parks later names the entry afresh.
+
 
 FENCE
 -----
@@ -1199,7 +1247,7 @@ the load data buffer, the store buffer with data-valid bits, the miss buffer,
 the way claim, the wait slots and the gated register writes. It has two
 registers, two lines in a one-way set, three-bit sequence numbers with a window
 of four, one load data buffer entry, two store buffer entries, two miss buffer
-entries and two wait slots. It runs eleven scenarios with fixed programs, with
+entries and two wait slots. It runs thirteen scenarios with fixed programs, with
 all timings of fills, responses, repeats and drains, and scenario 0 with all
 programs of three instructions drawn from sixteen. Scenarios 1 to 9 are the
 review cases, and scenarios 10 and 11 are the restart cases of the design
@@ -1207,8 +1255,23 @@ review, section Release 1.1. In these the first fill of one line fails and halts
 the thread, and a single restart empties the window, the scoreboard and the load
 data buffer once the restart rule allows it. Scenario 10 holds a store across
 the halt and then uses one window slot twice in the new run. In scenario 11 the
-fill of a second line outlives the halt. The design passes with 2,528,792 states
-in 49 s.
+fill of a second line outlives the halt.
+
+Scenarios 12 and 13 model the cache side of both threads alone, for findings
+PR-2 and PR-3. One rule step is one clock cycle. Each wait slot has its
+generation bit, the port register holds a picked repeat for one to three cycles
+before its grant, an uncached load is idle, outstanding or held, and a kill of
+thread 0 can fall in the same cycle as a pick or an uncached start. A freed slot
+is reused a cycle later by a load of thread 1. In scenario 12 thread 0's load
+waits for a fill while thread 1 issues an uncached and a cached load. In
+scenario 13 thread 0 has an uncached load and a load whose fill fails, thread 1
+issues a cached and an uncached load, and thread 0 issues one uncached load
+after its restart. The model checks that no waiting load loses its slot, that
+no load gets the data of another load and that nothing of the killed run acts
+after the kill. These two scenarios leave out addresses and misses on a repeat
+(a picked repeat always hits), A2 and A3 as separate stages, the store buffer
+and the register file, a kill of thread 1 and the one-cycle delay of the settled
+register. The design passes with 2,529,747 states in 94 s.
 
 .. list-table::
    :header-rows: 1
@@ -1238,6 +1301,10 @@ in 49 s.
      - compared writes more than half the number space apart (scenario 10)
    * - restart waits for stores but not for loads
      - register left with an older writer (scenario 11)
+   * - A1 checks only that a repeat's slot is valid, and the settled status ignores the port register (release 1.1)
+     - waiting load lost its wait slot (scenario 12)
+   * - uncached start ignores the kill, and its response is written to any valid slot (release 1.1)
+     - load gets the data of another load (scenario 13)
 
 Decisions
 ---------

@@ -24,7 +24,7 @@ bus_link_FENCE_AS_NOP := fenced loads see a store of the other thread
 pipeline_deadlock := stuttering
 pipeline_runs := DESIGN NO_LAST_VALID LOAD_WAITS_IN_ENTRY BLOCKING_STORE_EXEMPT NO_BUFFER_VALID \
   NO_DATA_VALID DRAIN_PASSES_PARKED_LOAD NO_PENDING_BIT NO_WINDOW NO_PARKED_LOAD_HOLD \
-  RESTART_WHEN_DRAINED RESTART_PASSES_LOADS
+  RESTART_WHEN_DRAINED RESTART_PASSES_LOADS GRANT_CHECKS_VALID_ONLY UNCACHED_START_IGNORES_KILL
 pipeline_DESIGN := No error found
 pipeline_NO_LAST_VALID := compared writes lie more than half the number space apart
 pipeline_NO_LAST_VALID_scenario := 1
@@ -48,6 +48,10 @@ pipeline_RESTART_WHEN_DRAINED := compared writes lie more than half the number s
 pipeline_RESTART_WHEN_DRAINED_scenario := 10
 pipeline_RESTART_PASSES_LOADS := registers end with their youngest writer
 pipeline_RESTART_PASSES_LOADS_scenario := 11
+pipeline_GRANT_CHECKS_VALID_ONLY := waiting load lost its wait slot
+pipeline_GRANT_CHECKS_VALID_ONLY_scenario := 12
+pipeline_UNCACHED_START_IGNORES_KILL := load gets the data of another load
+pipeline_UNCACHED_START_IGNORES_KILL_scenario := 13
 
 # One run per variant, set by rewriting the VARIANT line. Runs are chained so that make -j never
 # starts two four-thread verifiers at once.

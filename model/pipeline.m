@@ -40,11 +40,9 @@ const
   RESTART_SCENARIO : 10;
   LATE_LOAD_SCENARIO : 11;
 
-  -- From scenario 12 on, the cache side of both threads runs alone, with the pipeline idle.
-  -- Thread 0 is killed by a bus error, and thread 1 may reuse the slots freed by the kill.
-  -- Fills of parked loads, uncached responses and the restart come at any time, and the
-  -- kill can be taken in any cycle. These scenarios leave out the addresses, hits and misses
-  -- of the repeat, the store buffer, the queue and the register file.
+  -- scenarios 12 and 13 run the wait slots, the port register and the uncached load of both
+  -- threads with the pipeline idle, and leave out addresses, misses on a repeat, A2 and A3 as
+  -- stages of their own, the store buffer, the register file and a kill of thread 1
   PORT_SCENARIO : 12;
   UNCACHED_SCENARIO : 13;
   CACHE_LOADS : 5;
@@ -373,7 +371,8 @@ begin
   case PORT_SCENARIO:
     -- thread 0 parked on a fill in slot 0, killed by an uncached store error
     if j = 0 then return cache_load(0, false, 0, false); end;
-    if j = 1 then return cache_load(1, false, 0, false); end;
+    if j = 1 then return cache_load(1, true, 0, false); end;
+    if j = 2 then return cache_load(1, false, 0, false); end;
   case UNCACHED_SCENARIO:
     -- thread 0 uncached in slot 0, killed by the failing fill of its load in slot 1
     if j = 0 then return cache_load(0, true, 0, false); end;
@@ -1222,7 +1221,8 @@ end;
 -- bus responses arrive between clock edges
 ruleset fill : Entry do
   rule "fill"
-    scenario < PORT_SCENARIO & miss[fill].state = Requested & !(error_left & miss[fill].line = ERROR_LINE)
+    scenario < PORT_SCENARIO & miss[fill].state = Requested &
+    !(error_left & miss[fill].line = ERROR_LINE)
   ==>
   begin
     miss[fill].state := Done;
@@ -1542,7 +1542,7 @@ procedure write_slot(s : Slot; v : Value);
 var k : CacheLoad;
 begin
   k := cache_slots[s].load;
-  assert v = k + 1 "load gets another load's data";
+  assert v = k + 1 "load gets the data of another load";
   phase[k] := Completed;
   free_cache_slot_at(s);
 end;
@@ -1594,8 +1594,8 @@ begin
   halted := false;
 end;
 
--- The kill is the bus error of thread 0. Events of one cycle see the state at its start, and
--- a slot freed in a cycle is allocated at the earliest in the next. Issue 2 stands for no issue.
+-- kill is the bus error of thread 0, and issue 2 stands for no issue
+-- events of a cycle see the state at its start, so a freed slot is taken a cycle later
 ruleset kill : boolean; grant : boolean; pick : boolean; start : boolean; issue : 0..2 do
   rule "cache cycle"
     scenario >= PORT_SCENARIO & !finished() &
@@ -1617,7 +1617,8 @@ ruleset kill : boolean; grant : boolean; pick : boolean; start : boolean; issue 
     busy := uncached.state != Idle;
     picked := false;
 
-    -- grant into A1, with the A2 and A3 of the repeat in the same cycle
+    -- Grant into A1, with A2 and A3 in the same cycle. A repeat that acts in the kill cycle
+    -- would reach A3 after the kill, so it counts as acting after it.
     if grant then
       s := port.slot;
       acts := cache_slots[s].used & !(kill & port.thread = 0);
@@ -1625,7 +1626,7 @@ ruleset kill : boolean; grant : boolean; pick : boolean; start : boolean; issue 
         acts := acts & cache_slots[s].generation = port.generation;
       end;
       if acts then
-        if phase[port.load] = Killed then
+        if phase[port.load] = Killed | (kill & port.thread = 0) then
           killed_acted := true;
         else
           phase[port.load] := Completed;
