@@ -80,8 +80,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=hazards",
-      "+test=halts,restart_late_store,restart_held_fill",
-      "+test=uncached",
+      "+test=halts,restart_late_store,restart_held_fill,restart_uncached_data",
+      "+test=uncached,restart_uncached_hang",
       "+test=redirect",
       "+test=backpressure",
       "+test=bus_error,write_back_error,halt_pending",

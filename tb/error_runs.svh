@@ -903,7 +903,7 @@
     int center;
     int hold;
     int failures_at_start;
-    int failed [$];
+    string failed = "";
 
     uncached_kill_case(PROBE_HOLD, long_answer, read_at, error_at);
     check::truth($sformatf("first case: device read at bus cycle %0d not ahead of the failing fill at %0d", read_at, error_at),
@@ -918,10 +918,10 @@
                read_at < 0 ? "with no device read" : (error_at > read_at ? "after the device read" : "before the device read"),
                check::failures == failures_at_start ? "pass" : "FAIL");
       if (check::failures != failures_at_start)
-        failed.push_back(hold);
+        failed = {failed, $sformatf(" %0d", hold)};
     end
-    if (failed.size() > 0)
-      $error("PR-2 %s fails at last-beat holds %p", long_answer ? "wrong data" : "hang", failed);
+    if (failed != "")
+      $error("PR-2 %s case fails at last-beat holds%s", long_answer ? "wrong data" : "hang", failed);
   endtask
 
   task automatic run_restart_uncached_hang();
