@@ -255,3 +255,15 @@ database.
      - The data cache reports a thread idle when it has no store buffer entry that is valid or still to be released, no store release on its way to issue, no load in a wait slot and no load, repeat or uncached return in A2 or A3. The settled bit registers halted, drained (queue empty, no multiply or divide in flight) and idle, and the restart takes effect only while it is set, one cycle after the data cache holds nothing of the thread. A halted thread starts no new memory access, and a load result is written in the cycle after A3, so neither needs a further term. STATUS_t bit 0 and REG_DATA wait for the same bit. The restart then empties the window as before.
      - fixed in release 1.1. Every store release of the halted run, also one delayed behind others, clears its window bit before the restart. A store held behind an uncleared write-back error holds the restart until the error is cleared, and an uncached store until its response.
      - ``restart_late_store`` (the case above) and ``restart_held_fill`` (a held fill of the new run against a younger slipped write) in the testbench of release 1.1, both failing on the RTL of release 1.0. The pipeline model's variant with the release 1.0 restart rule (scenario 10), which ends in the counterexample, and its variant that passes loads (scenario 11).
+   * - PR-2
+     - high
+     - Thread 0 loads a cached line whose fill returns ``bus_resp_error`` (last beat held), then an uncached load of a pop counter that starts in the cycle the error kills the thread's wait slots. The start does not look at the kill and the dropped mark is set only after the start, so the read reaches the bus after the halt and its response is held as data. After a restart every uncached load and the clean command wait forever (STATUS 0x12), and with the response held longer the word lands in a wait slot that thread 1 now uses.
+     - An uncached load does not start in a cycle that kills its thread. Its response is written only to a slot that is valid with the generation recorded at the start, and the held word is released when its slot dies. The settled status waits for an outstanding uncached load of the thread.
+     - fixed in release 1.2 (RTL). The layout of release 1.2 has not had its release run.
+     - ``restart_uncached_hang`` and ``restart_uncached_data``, each sweeping the last-beat hold over 25 alignments, failing on the RTL of release 1.1 (at holds 34 and 106) and passing on release 1.2. The pipeline model's variant with the release 1.1 uncached rules (scenario 13), which ends in "load gets the data of another load".
+   * - PR-3
+     - high
+     - Thread 0's load repeat is picked into the port register in the cycle a bus error kills its slot 0. Thread 1's next load parks in slot 0 a cycle later, the stale repeat is granted because A1 checks only that the slot is valid, hits and releases slot 0, and thread 1's load is lost. Thread 0 also reads as settled while the stale repeat is in A2.
+     - Each wait slot has a generation bit that flips at each allocation. A repeat records it at the pick and acts at the grant only on a valid slot of the same generation, otherwise it neither marks the slot in flight nor releases anything. The settled status counts a repeat in the port register and a load in A1. A store lookup in the port register is checked against its entry in the same way.
+     - fixed in release 1.2 (RTL). No bench case yet.
+     - The pipeline model's variant with the release 1.1 grant rule (scenario 12), which ends in "waiting load lost its wait slot". A bench case at the ports is missing: a first attempt found the alignment of pick and kill but never had thread 1's load in A1 in the next cycle.

@@ -31,6 +31,22 @@ part of the RTL and the bench, and the functional ECO stage has left the sources
 record says how releases 1.0 and 1.1 are rebuilt from their commits. The figures below are still
 those of releases 1.0 and 1.1 until release 1.2 has had its release run.
 
+Release 1.2 is in progress. Its RTL fixes findings PR-2 and PR-3 of the design review: an
+uncached load does not start in a cycle that kills its thread, each wait slot carries a
+generation bit that a delayed repeat or uncached response must match, and the settled status
+also waits for a repeat in the port register, a load in A1 and an uncached load on the bus (the
+specification, section "Restart", table "Delayed accesses"). The pipeline model finds both
+faults with the release 1.1 rules and passes with the new ones. The bench cases
+`restart_uncached_hang` and `restart_uncached_data` fail on release 1.1's RTL and pass on release
+1.2's. Open for release 1.2: a bench case for PR-3, the release run of `make signoff`, and the
+sign-off command's electrical check, which on a working layout of commit `0a1b858` failed on
+`port_buffers` (`ring_rst_n` feeds the reset synchronizer's first flop directly after the clock
+tree stage's repair). On that layout setup slack was +0.103 ns and hold +0.057 ns
+(`signoff run --only slack,electrical`), and equivalence, scan shift, the four-state reset, the
+flow's end check, withdrawn macros and the view checks passed. The bench's runs now take 44 s in
+all, over the 40 s at which the sign-off command warns that gate-level simulation and mutants
+slow down.
+
 **Neither release is signed off.** Every check of the sign-off command passes on both layouts
 except the mutant check: 24 of 30 mutants on release 1.0 (run of `make signoff` on commit
 `a1f6fdf`) and 23 of 30 on release 1.1 (release run of `make signoff` on commit `30bb16f`, in the
