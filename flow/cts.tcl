@@ -56,6 +56,29 @@ set dbu [$block getDbUnitsPerMicron]
 # every switching port gets a buffer of its own, so that no port net also feeds logic inside
 buffer_ports -inputs -outputs
 
+# an input that placement repair already split over several buffers is passed over by
+# buffer_ports, and a later repair may then hang a register straight on the port, so such inputs
+# get their buffer here
+set port_buffer sg13g2_buf_2
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    if {[llength $loads] == 0 || [llength [get_clocks -quiet [$bterm getName]]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_buffer_[$bterm getName] -net_name port_[$bterm getName]
+    puts "cts: port buffer on [$bterm getName], [llength $loads] loads"
+}
+
 # later timing repair takes buffers out of critical paths, port buffers too, so these are kept
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
