@@ -17,4 +17,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/eco_$corner.spef
 
+# the layout tool's own timing settings for the model, where it has any
+if {[info exists ::env(VIEWS_HOOK)]} {
+    source $::env(VIEWS_HOOK)
+}
+
 write_timing_model -library_name core_$corner -cell_name core $::env(LIBERTY)
