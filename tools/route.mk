@@ -49,9 +49,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 $(FLOW_DIR)/views_func.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell\|^set_timing_derate' $< > $@
 
-$(VIEWS_DIR)/core_%.lib: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_%.spef $(FLOW_DIR)/views_func.sdc flow/views.tcl
+$(VIEWS_DIR)/core_%.lib: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_%.spef $(FLOW_DIR)/views_func.sdc flow/views.tcl tools/hooks/views.tcl
 	@mkdir -p $(@D)
-	$(call run_logged,FLOW_DIR=$(FLOW_DIR) CORNER=$* SDC=$(FLOW_DIR)/views_func.sdc LIBERTY=$@ \
+	$(call run_logged,FLOW_DIR=$(FLOW_DIR) VIEWS_HOOK=tools/hooks/views.tcl CORNER=$* SDC=$(FLOW_DIR)/views_func.sdc LIBERTY=$@ \
 	    $(LAYOUT_TOOL) -exit flow/views.tcl,$(FLOW_DIR)/views_$*.log)
 
 $(VIEWS_DIR)/core.gds: $(FLOW_DIR)/eco.gds
