@@ -1157,6 +1157,137 @@ module core_tb;
 
   `include "error_runs.svh"
 
+  localparam int STREAM_LOADS = 40;
+  localparam int COLD_LOADS = 3;
+  localparam int STORE_ANSWER = 75;
+  localparam int BEAT_LEAD = 5;
+  localparam int READ_LAG = 11;
+  localparam int HOLD_SPAN = 4;
+  localparam int POSITION_SPAN = 3;
+
+  // PR-3 at one alignment. Thread 0's store to the failing device block is answered with an error
+  // while its load waits for a fill whose last beat is held by hold cycles. Thread 1 streams loads
+  // of a warm line, one per cycle, with COLD_LOADS loads of a cold line from position on, and stores
+  // the sum of what it loaded to its device block before its EBREAK. The first case also reads every
+  // register of both threads.
+  task automatic stale_repeat_case(int hold, int position, bit read_registers, output longint error_at,
+                                   output longint fill_end, output longint read_at);
+    program_builder p;
+    logic [31:0] device = programs::device_block(1);
+    logic [31:0] waiting_line = programs::data_base(0) + 32'h1c00;
+    logic [31:0] warm_line = programs::data_base(1) + 32'h1440;
+    logic [31:0] cold_line = programs::data_base(1) + 32'h1880;
+    string text;
+    bit halted;
+
+    fresh_models();
+    cycle_limit = cycle + 20000;
+    exact_counts = 0;
+    bus.device_error = programs::DEVICE_ERROR;
+    bus.stretch[programs::DEVICE_ERROR] = STORE_ANSWER;
+    bus.last_beat_hold[waiting_line] = hold;
+
+    p = builder(0);
+    p.li(10, waiting_line);
+    p.li(11, programs::DEVICE_ERROR);
+    p.put(rv32::sw(0, 11, 0));
+    p.put(rv32::lw(2, 10, 0));
+    p.put(rv32::fence());
+    p.put(rv32::ebreak());
+    p.word(waiting_line, 32'h0bad_0002);
+
+    // the pairs ahead of the first load let thread 0's load take wait slot 0
+    p = builder(1);
+    p.nops(8);
+    p.li(10, warm_line);
+    p.li(20, cold_line);
+    p.li(21, device);
+    p.put(rv32::lw(11, 10, 0));
+    p.put(rv32::fence());
+
+    // five destinations in turn, so that no load of the stream finds its register still owned
+    for (int index = 0; index < STREAM_LOADS; index++)
+      if (index >= position && index < position + COLD_LOADS)
+        p.put(rv32::lw(7 + index - position, 20, 4 * (index - position)));
+      else
+        p.put(rv32::lw(11 + index % 5, 10, 4 * (index % 8)));
+    p.put(rv32::add(16, 11, 12));
+    for (int index = 13; index <= 15; index++)
+      p.put(rv32::add(16, 16, index));
+    for (int index = 7; index < 7 + COLD_LOADS; index++)
+      p.put(rv32::add(16, 16, index));
+    p.put(rv32::sw(16, 21, 0));
+    p.put(rv32::ebreak());
+    for (int index = 0; index < 8; index++)
+      p.word(warm_line + 4 * index, 32'h1111_0000 << index % 4);
+    for (int index = 0; index < COLD_LOADS; index++)
+      p.word(cold_line + 4 * index, 32'h7777_0000 + index);
+
+    prepare(1000);
+    power_up();
+    for (int count = 0; count < 1000 && bus.device.log[1].size() == 0; count++)
+      @(posedge clk);
+    error_at = bus.uncached_error_taken;
+    read_at = bus.last_read.exists(cold_line) ? bus.last_read[cold_line] : -1;
+    check::truth($sformatf("hold %0d, position %0d: store to the failing device block not answered", hold, position),
+                 error_at >= 0);
+    if (bus.device.log[1].size() == 0) begin
+      status_text(text);
+      check::fail($sformatf("hold %0d, position %0d: thread 1 did not store its sum within 1000 cycles, %s",
+                            hold, position, text));
+    end else begin
+      check_device();
+    end
+
+    if (read_registers) begin
+      halted_within('1, 1000, halted);
+      check_thread(0, 0);
+      check_thread(1, 1);
+      for (int count = 0; count < PROBE_HOLD + 200 && !bus.last_fill_end.exists(waiting_line); count++)
+        @(posedge clk);
+    end
+    fill_end = bus.last_fill_end.exists(waiting_line) ? bus.last_fill_end[waiting_line] : -1;
+  endtask
+
+  // PR-3 swept: a first case with the last beat held long gives the error, the fill's end and the
+  // cold line's read; the hold is then stepped across the kill, and the cold loads across the cycle
+  // after it, around the point at which, by the first case's timing, the last beat is taken BEAT_LEAD
+  // cycles ahead of the error and the cold line is read READ_LAG cycles after it. The repeat is picked
+  // a few cycles after its last beat while the stream holds the port, and a miss's line is read about
+  // a dozen cycles after its A1, so that point puts both the pick and the first cold load at the kill.
+  task automatic run_restart_stale_repeat();
+    longint error_at;
+    longint fill_end;
+    longint read_at;
+    int hold_center;
+    int position_center;
+    int hold;
+    int position;
+    int failures_at_start;
+    string failed = "";
+
+    stale_repeat_case(PROBE_HOLD, STREAM_LOADS / 2, 1, error_at, fill_end, read_at);
+    check::truth($sformatf("first case: error at bus cycle %0d, fill end at %0d, cold line read at %0d", error_at,
+                           fill_end, read_at), error_at >= 0 && fill_end > error_at && read_at > error_at);
+    hold_center = PROBE_HOLD - int'(fill_end - error_at) - BEAT_LEAD;
+    position_center = STREAM_LOADS / 2 - int'(read_at - error_at) + READ_LAG;
+    for (int hold_offset = -HOLD_SPAN; hold_offset <= HOLD_SPAN; hold_offset++)
+      for (int position_offset = -POSITION_SPAN; position_offset <= POSITION_SPAN; position_offset++) begin
+        hold = hold_center + hold_offset < 0 ? 0 : hold_center + hold_offset;
+        position = position_center + position_offset;
+        position = position < 0 ? 0 : (position > STREAM_LOADS - COLD_LOADS ? STREAM_LOADS - COLD_LOADS : position);
+        failures_at_start = check::failures;
+        stale_repeat_case(hold, position, 0, error_at, fill_end, read_at);
+        $display("hold %0d, cold loads from %0d: last beat %0d and cold line read %0d cycles from the error, %s", hold,
+                 position, fill_end - error_at, read_at - error_at, check::failures == failures_at_start ? "pass" : "FAIL");
+        if (check::failures != failures_at_start)
+          failed = {failed, $sformatf(" %0d/%0d", hold, position)};
+      end
+    if (failed != "")
+      $error("PR-3 case fails at last-beat hold/cold load position%s", failed);
+    say("PR-3: repeat picked as a bus error kills its wait slot, the slot taken by the other thread's load while the repeat waits in the port register, swept over both alignments; the other thread's loads all return");
+  endtask
+
   task automatic run_test(string test, int unsigned seed);
     case (test)
       "workload": run_workload();
@@ -1177,6 +1308,7 @@ module core_tb;
       "restart_held_fill": run_restart_held_fill();
       "restart_uncached_hang": run_restart_uncached_hang();
       "restart_uncached_data": run_restart_uncached_data();
+      "restart_stale_repeat": run_restart_stale_repeat();
       default: check::fail($sformatf("unknown test %s", test));
     endcase
   endtask
