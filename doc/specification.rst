@@ -1404,8 +1404,12 @@ compared with it. Each run is selected by its ``+test`` argument.
    * - ``random``
      - random programs on both threads under back-pressure and fetch stalls
 
-The testbench of release 1.1 adds two tests of the restart after a bus error.
-Both fail on the RTL of release 1.0.
+Tests of the restart after a bus error were added in releases 1.1 and 1.2. Each
+fails on the RTL of the release before the one that added it. The ``halts`` run
+also holds ``restart_late_store``, ``restart_held_fill``, ``restart_uncached_data``
+and ``restart_stale_repeat``, and the ``uncached`` run holds ``restart_uncached_hang``.
+The release 1.2 tests each sweep the alignment at which the fault shows, around a
+point that a first case of the test measures at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -1417,6 +1421,12 @@ Both fail on the RTL of release 1.0.
      - an uncached store of thread 0 held across a halt on a failed fill and the restart, answered only after the new run has issued a load of x24 to a held line in the store's window slot, then a divide into x24, with x24 read over the ring and stored to the device
    * - ``restart_held_fill``
      - the same halt and held store, then after the restart a load of x24 to a held line in the store's window slot and, 257 numbers later, an ALU write of x24 that slips on a missing operand and completes ahead of the held fill, with x24 read over the ring and stored to the device
+   * - ``restart_uncached_hang``
+     - a fill of thread 0 answered with an error while an uncached load of a pop counter starts, its last beat held over 25 alignments around the start; after the restart every uncached load and the clean command must complete (PR-2)
+   * - ``restart_uncached_data``
+     - the same halt with the device answer held long, so that thread 1 parks two loads after the halt and before the answer arrives, over 25 alignments; thread 1's loaded words must be memory's, not the device word (PR-2)
+   * - ``restart_stale_repeat``
+     - thread 0's store to the failing device block kills it while its load's repeat is picked, and thread 1 streams loads with three cold loads; the last-beat hold (9 values) and the cold loads' position (7) are swept, and thread 1 must store the sum of its loads (PR-3)
 
 The project also has its own checks:
 
