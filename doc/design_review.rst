@@ -237,7 +237,10 @@ Release 1.1
 
 Release 1.0 broke the sequence window rule across a restart after a bus error.
 The fault is fixed in release 1.1 by a functional ECO on the release 1.0
-database.
+database. A later review of release 1.1 found two ways in which an access of a
+killed thread still acts after the kill (PR-2 and PR-3), both faults of releases
+1.0 and 1.1. Release 1.2 fixes them in the RTL together with the restart rule
+of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +262,11 @@ database.
      - high
      - Thread 0 loads a cached line whose fill returns ``bus_resp_error`` (last beat held), then an uncached load of a pop counter that starts in the cycle the error kills the thread's wait slots. The start does not look at the kill and the dropped mark is set only after the start, so the read reaches the bus after the halt and its response is held as data. After a restart every uncached load and the clean command wait forever (STATUS 0x12), and with the response held longer the word lands in a wait slot that thread 1 now uses.
      - An uncached load does not start in a cycle that kills its thread. Its response is written only to a slot that is valid with the generation recorded at the start, and the held word is released when its slot dies. The settled status waits for an outstanding uncached load of the thread.
-     - fixed in release 1.2 (RTL). The layout of release 1.2 has not had its release run.
+     - fixed in release 1.2, whose release run passed every sign-off check but the mutant check.
      - ``restart_uncached_hang`` and ``restart_uncached_data``, each sweeping the last-beat hold over 25 alignments, failing on the RTL of release 1.1 (at holds 34 and 106) and passing on release 1.2. The pipeline model's variant with the release 1.1 uncached rules (scenario 13), which ends in "load gets the data of another load".
    * - PR-3
      - high
      - Thread 0's load repeat is picked into the port register in the cycle a bus error kills its slot 0. Thread 1's next load parks in slot 0 a cycle later, the stale repeat is granted because A1 checks only that the slot is valid, hits and releases slot 0, and thread 1's load is lost. Thread 0 also reads as settled while the stale repeat is in A2.
      - Each wait slot has a generation bit that flips at each allocation. A repeat records it at the pick and acts at the grant only on a valid slot of the same generation, otherwise it neither marks the slot in flight nor releases anything. The settled status counts a repeat in the port register and a load in A1. A store lookup in the port register is checked against its entry in the same way.
-     - fixed in release 1.2 (RTL). No bench case yet.
-     - The pipeline model's variant with the release 1.1 grant rule (scenario 12), which ends in "waiting load lost its wait slot". A bench case at the ports is missing: a first attempt found the alignment of pick and kill but never had thread 1's load in A1 in the next cycle.
+     - fixed in release 1.2, whose release run passed every sign-off check but the mutant check. The draw's control mutant 91, which has the port register load the generation of the lowest ready slot in every cycle, survives the bench (run record "Release 1.2 layout").
+     - ``restart_stale_repeat``, sweeping the fill's last-beat hold (9 values) against the position of three cold loads of thread 1 (7 values), failing on the RTL of release 1.1 at 6 of the 63 alignments (thread 1 never stores its sum) and passing on release 1.2. The pipeline model's variant with the release 1.1 grant rule (scenario 12), which ends in "waiting load lost its wait slot".

@@ -12,16 +12,14 @@ signals on Metal2 to Metal5 and takes its supply on TopMetal1. TopMetal2 is left
 to the chip.
 
 Figures measured on a layout name the run that produced them. The layout of
-release 1.0 is the second closing layout of r07 (run record "Closure"). The
-release run of ``make signoff`` on commit ``a1f6fdf`` (release record, section
-"Release 1.0") rebuilt it from a clean checkout, byte for byte the same ECO DEF,
-and judged it with every sign-off check. Power, static IR drop, grid current and
-the skew at the port registers come from that run. The layout of release 1.1 is
-that layout with the functional ECO of run record "Functional ECO": 159 cells in
-free sites, no cell, pin or clock tree cell of release 1.0 moved, and the same
-slack at every corner within 1 ps. Its hand-off views (``make eco-views``, in
-``build/views-1.1``) replace those of release 1.0. Sizes of the kit and settings
-of the flow are given without a run.
+release 1.2 is a new layout of the RTL of that release, with the same outline,
+pin order, floorplan and placement scripts as release 1.0 (run record "Release
+1.2 layout"), rebuilt and judged with every sign-off check by the release run
+of ``make signoff`` on commit ``959e53c`` (release record, section "Release
+1.2"). Power, static IR drop, grid current, the port capacitances and the skew
+at the port registers come from that run. Figures that name r07 are those of
+release 1.0 (run record "Closure") and were not measured again on release 1.2.
+Sizes of the kit and settings of the flow are given without a run.
 
 Pins
 ====
@@ -76,14 +74,14 @@ described in the section Power.
 Every output of the fetch, bus and ring links comes from a flop, and every data
 and valid input goes to a flop with no logic between. The exception is
 ``bus_req_ready``, which drives the enable of the bus request output registers
-through a buffer tree. Each port was given a buffer of its own before the clock
-tree, but in r07 placement put the bus response registers at the west end of the
-block, and the later repairs left the first cell of every bus response input
-(70 ports) and of ``scan_in[0]`` 0.4 mm to 1.1 mm from its pin, so the chip sees
-that wire. In the slow Liberty view of r07 the input capacitance is 3.1 fF to
-5.5 fF on most inputs, 64 fF to 239 fF on the bus response inputs (the largest
-on ``bus_resp_data[50]``), 107 fF on ``scan_in[0]`` and 29 fF on
-``ring_rst_n``.
+through a buffer tree. Each port is given a buffer of its own before the clock
+tree, but the later repairs can move the first cell of an input away from its
+pin, so the chip sees that wire. In the slow Liberty view of release 1.2 the
+input capacitance is 3.1 fF to 6.2 fF on 158 of the 202 inputs and 18.6 fF to
+130 fF on the other 44: 25 bits of ``fetch_pc``, three of ``fetch_instr0``, two
+of ``fetch_pred``, both ``fetch_thread`` bits, ``fetch_valid``, five bits of
+``bus_resp_data``, two of ``ring_in_data``, ``ring_in_valid``, ``scan_in[0]``,
+``rst_n`` and ``test_mode``. The largest is on ``fetch_pc[22]``.
 
 Clocks
 ======
@@ -328,8 +326,8 @@ from the functional mode.
      - +0.519
      - ``scan_out[15]``
 
-Sign-off's skew check at the port registers read 0.070 ns on ``clk`` and
-0.006 ns on ``ring_clk`` at the slow corner in the release run, against limits
+Sign-off's skew check at the port registers read 0.115 ns on ``clk`` and
+0.024 ns on ``ring_clk`` at the slow corner in the release run of release 1.2, against limits
 of 0.5 ns and 1.5 ns.
 
 Resets
@@ -464,20 +462,20 @@ supply applied at every TopMetal1 pin shape, in the release run.
    * - Figure (release run, typical corner, 1.20 V)
      - Value
    * - Power on the sustained workload
-     - 97.2 mW
+     - 95.8 mW
    * - Current drawn (power / 1.20 V)
-     - 81.0 mA per core, 162 mA for two
+     - 79.8 mA per core, 160 mA for two
    * - Static drop on VDD
-     - 0.330 mV (0.028%)
+     - 0.348 mV (0.029%)
    * - Static drop on VSS
-     - 0.377 mV (0.031%)
+     - 0.625 mV (0.052%)
    * - Share of the 3% used by the block
-     - about 1.0%
+     - about 1.7%
    * - Left to the chip's levels on each rail
-     - 2.97% (35.6 mV of 36 mV)
+     - 2.95% (35.4 mV of 36 mV)
 
 The project's grid current check on the release run's current files found every
-segment and via within the technology LEF's DC current limit, the worst a short Metal1 segment at 0.137 of its limit. The
+segment and via within the technology LEF's DC current limit, the worst a short Metal1 segment at 0.204 of its limit. The
 drop and the current are static. Peak currents and dynamic drop were not
 analysed.
 
@@ -629,9 +627,12 @@ freeze. The r06 layout has neither.
      - ``clk``
      - line address (bits 31:5) of the failed write-back while CACHE_CTRL bit 1 is set, otherwise 0
 
-In release 1.1 a restart over CTRL_t takes effect only once STATUS_t bit 0
-(settled) is set, and that bit now also waits until the data cache holds none of
-the thread's stores, store releases or loads. A thread halted on a bus error with
+Since release 1.1 a restart over CTRL_t takes effect only once STATUS_t bit 0
+(settled) is set, and that bit also waits until the data cache holds none of
+the thread's stores, store releases or loads. From release 1.2 it also waits for
+a repeat of the thread in the port register, a load in A1 and an uncached load
+on the bus, and an uncached load of a thread killed in the cycle it would start
+no longer reaches the bus. A thread halted on a bus error with
 an uncached store outstanding therefore restarts only after the bus interface
 unit answers the store, and one with a store held behind an uncleared write-back
 error only after CACHE_CTRL bit 1 is cleared (interface specification, section

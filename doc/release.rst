@@ -1,9 +1,10 @@
 Release record
 ==============
 
-Release 1.1 is release 1.0 with one functional ECO, the restart fix of finding PR-1 of the design
-review (run record "Functional ECO"). Its hand-off views come from the ECO's layout. Neither
-release is signed off.
+Release 1.2 is the RTL of release 1.1 with the fixes of findings PR-2 and PR-3 of the design
+review, laid out again from synthesis (run record "Release 1.2 layout"). Release 1.1 is release
+1.0 with one functional ECO, the restart fix of finding PR-1 (run record "Functional ECO"), and
+its hand-off views come from the ECO's layout. No release is signed off.
 
 Rebuilding earlier releases
 ---------------------------
@@ -30,6 +31,159 @@ Each release is rebuilt from a clean checkout of its commit with an empty build 
 From release 1.2 on, the restart rule of release 1.1 is part of the RTL and the bench, the
 functional ECO stage and its configuration are gone from the sources, and ``make`` builds the
 current release through the whole flow.
+
+Release 1.2
+-----------
+
+Release 1.2 had one release run of ``make signoff``, on commit ``959e53c`` in a fresh clone
+with an empty build folder and the locked limits beside it, with nothing else running on the
+machine (48 GB, 15 cores) but a sampler of the sign-off command's memory. It synthesized the
+RTL of release 1.2, laid the block out through the ECO stage, wrote the hand-off views, ran the
+sign-off command with its release bars (``signoff run signoff/core.toml --release``), then the
+project's own checks. The run took 4,403 s (73 minutes): about 18 minutes for the flow and the
+views, 45 for the sign-off command and 10 for the project's checks. Its ECO DEF is the same file
+as that of the working layout on which the run record's figures were taken (sha256
+``a77090e1…db50``).
+
+Verdict
+~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  power        4 of 4 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL core (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    sign-off exit 1, project checks exit 0
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+     - Bar
+   * - Setup slack, func, slow / typical / fast (ns)
+     - +0.144 / +1.908 / +2.741
+     - +0.104 / +1.714 / +2.538
+     - 0 or more
+   * - Hold slack, slow / typical / fast (ns)
+     - +0.276 / +0.162 / +0.064
+     - +0.250 / +0.132 / +0.051
+     - 0 or more
+   * - Setup slack, shift, slow (ns)
+     - +1.417
+     - +0.905
+     - 0 or more
+   * - Synthesized cells (sign-off's count)
+     - 147,910
+     - 147,525
+     - at most 1.5 times 204,000
+   * - Die area (um2)
+     - 5,397,967
+     - 5,397,967
+     - at most 5,400,000
+   * - Cell area (mm2), utilization
+     - 2.494, 67.9%
+     - 2.454, 67.1%
+     - 
+   * - Power, sustained workload (mW)
+     - 95.8
+     - 97.2
+     - 
+   * - Static IR drop, worse rail
+     - 0.052% (VSS)
+     - 0.031%
+     - 3%
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+     - 0
+   * - Throughput (IPC), load hit (cycles)
+     - 1.694, 4
+     - 1.694, 4
+     - 1.3 or more, 4 or less
+   * - Coverage, lines / branches
+     - 99.3% / 98.8%
+     - 99.2% / 98.5%
+     - 90%
+   * - Mutants, all / control
+     - 23 of 30 / 18 of 20
+     - 23 of 30 / 19 of 20
+     - 26 of 30 / 14 of 20
+
+Memory
+~~~~~~
+
+The sign-off command's memory was sampled every 5 s from ``/proc`` while it ran (45 minutes).
+Its largest single process, the command's own Python process, peaked at 19.3 GB resident. The
+sum of the resident sets of the command and all its tool processes peaked at 45.8 GB; that sum
+counts pages shared between processes once for each, so it is an upper bound of what the
+command held. The time of the peak was not kept. The operating system stopped no process. The margin to the machine's 48 GB is small, so
+nothing may run beside a release run.
+
+What was run
+~~~~~~~~~~~~
+
+The kit links, synthesis, floorplan and scan, power grid, placement and chains, clock tree,
+global and detailed routing with repair, extraction, the ECO stage, the GDS merge and the
+hand-off views; the whole sign-off command with ``--release``; then the project's checks with
+``make -k -j 3``: the flow's end check (setup +0.144 ns, hold +0.276 ns at the slow corner) and
+its bad copy, equivalence of the final netlist with the RTL (eqcheck exit 0) and its bad
+netlist, the scan shift through all sixteen chains and its miswired chain, the thread count,
+the grid current (worst a Metal1 segment at 0.204 of its limit), the four-state reset
+simulation, withdrawn macros, and the view checks with their bad inputs. All project checks
+passed: all 1,356 link arcs of each corner's Liberty lie within 5% or 20 ps of the block's own
+timing, and each of the six hand-off SDC files gives all 746 port slacks of its mode and corner
+within 0.00 ps of the block's constraints.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Equivalence is proved with ``scan_en`` held at 0 and ``test_mode`` free and with the scan
+outputs removed; shift mode is simulated, not proved, and the scan test shifts each chain
+without a capture cycle. The sign-off command's DRC ran without the kit's extra rules and
+without density. The SRAM macros are black boxes to DRC and LVS. No simulation with cell or
+macro delays was run, and no silicon exists. No run of the CI command was made on the release
+commit before it landed; CI's run of the last landing before it (commit ``e082d59``) took
+6,277 s.
+
+Open
+~~~~
+
+The mutant check (run record "Release 1.2 layout" and ``signoff/pending``). The release is not
+signed off.
 
 Release 1.1
 -----------

@@ -148,8 +148,40 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0
      - 2.45
      - "Functional ECO"
+   * - release 1.2, first whole run
+     - ``0a1b858``, scripts ``e082d59``
+     - sign-off slack and electrical
+     - +0.103 (sign-off)
+     - 0
+     - +0.057 (fast corner)
+     - 
+     - 
+     - 
+     - "Release 1.2 layout"
+   * - release 1.2 with the port buffer rule
+     - ``0a1b858``, scripts ``dd1414c``, views ``ec3581d``
+     - sign-off, all but bench, coverage and mutants
+     - +0.144 (sign-off)
+     - 0
+     - +0.064 (fast corner)
+     - 
+     - 0
+     - 2.49
+     - "Release 1.2 layout"
+   * - release run of release 1.2
+     - ``0a1b858``, commit ``959e53c``
+     - sign-off with release bars
+     - +0.144 (sign-off)
+     - 0
+     - +0.064 (fast corner)
+     - 
+     - 0
+     - 2.49
+     - "Release 1.2 layout"
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with ``--record``: those
 of the whole run of the first closing layout, with the slack and exception figures renewed by a
-run of those checks on the second layout. A later run must lie within 2% of them (a slack within
+run of those checks on the second layout, and the exception and routing figures renewed on the
+layout of release 1.2, where the excepted endpoints rose from 12,940 to 12,956 and the wire
+length fell by 2.1%. A later run must lie within 2% of them (a slack within
 2% of the period). The rows named ``core-eco`` are those of the whole run of the ECO configuration.

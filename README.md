@@ -16,132 +16,121 @@ and the releases in "Release record", all in the `doc` folder.
 
 ![routed core, 4.6 mm by 1.2 mm, cells shaded by unit](doc/layout.png)
 
-The picture is the routed layout of release 1.1 (run record "Functional ECO"), drawn by
-`make doc/layout.png` in the ECO's folder from its DEF: the layout of release 1.0 (run record
-"Closure") with the 159 cells of the restart fix added in free sites. The SRAM strips lie along
-the north and south edges, with the signal pins in their central gaps and on the west edge.
+The picture is the routed layout of release 1.2 (run record "Release 1.2 layout"), drawn by
+`make doc/layout.png` from the DEF of the release run of commit `959e53c`. The SRAM strips lie
+along the north and south edges, with the signal pins in their central gaps and on the west edge.
 Standard cells are shaded by unit: flops keep their unit's name, and other logic cells take the
 unit of most of their netlist neighbours, so the borders between units are approximate.
 Buffers, the clock tree and fill are pale, and wires are hidden.
 
-Release 1.1 was release 1.0 with one functional ECO: a restart of a thread halted on a bus error
-waits until the data cache holds none of its stores, store releases or loads, so no event of the
-halted run reaches the next one (design review, finding PR-1). That rule and its tests are now
-part of the RTL and the bench, and the functional ECO stage has left the sources; the release
-record says how releases 1.0 and 1.1 are rebuilt from their commits. The figures below are still
-those of releases 1.0 and 1.1 until release 1.2 has had its release run.
+Release 1.2 fixes findings PR-2 and PR-3 of the design review in the RTL. An uncached load does
+not start in a cycle that kills its thread, each wait slot carries a generation bit that a
+delayed repeat or uncached response must match, and the settled status also waits for a repeat
+in the port register, a load in A1 and an uncached load on the bus (the specification, section
+"Restart", table "Delayed accesses"). The restart rule of release 1.1 (finding PR-1), which that
+release added as a functional ECO, is now part of the RTL and the bench. The block was laid out
+again from synthesis with the flow of release 1.0 and two changes, a port buffer for inputs that
+placement had already split and timing views written as the sign-off timer times gate inputs
+that share one signal. The release record says how releases 1.0 and 1.1 are rebuilt from their
+commits.
 
-Release 1.2 is in progress. Its RTL fixes findings PR-2 and PR-3 of the design review: an
-uncached load does not start in a cycle that kills its thread, each wait slot carries a
-generation bit that a delayed repeat or uncached response must match, and the settled status
-also waits for a repeat in the port register, a load in A1 and an uncached load on the bus (the
-specification, section "Restart", table "Delayed accesses"). The pipeline model finds both
-faults with the release 1.1 rules and passes with the new ones. The bench cases
-`restart_uncached_hang` and `restart_uncached_data` fail on release 1.1's RTL and pass on release
-1.2's. Open for release 1.2: a bench case for PR-3, the release run of `make signoff`, and the
-sign-off command's electrical check, which on a working layout of commit `0a1b858` failed on
-`port_buffers` (`ring_rst_n` feeds the reset synchronizer's first flop directly after the clock
-tree stage's repair). On that layout setup slack was +0.103 ns and hold +0.057 ns
-(`signoff run --only slack,electrical`), and equivalence, scan shift, the four-state reset, the
-flow's end check, withdrawn macros and the view checks passed. The bench's runs now take 44 s in
-all, over the 40 s at which the sign-off command warns that gate-level simulation and mutants
-slow down.
-
-**Neither release is signed off.** Every check of the sign-off command passes on both layouts
-except the mutant check: 24 of 30 mutants on release 1.0 (run of `make signoff` on commit
-`a1f6fdf`) and 23 of 30 on release 1.1 (release run of `make signoff` on commit `30bb16f`, in the
-release record), where 26 are needed. By the arguments in the run records "Closure" and "Functional
-ECO", the survivors cannot be seen at the ports, and the bench rules of the sign-off command
-keep the bench at the ports, so the check stays open in `signoff/pending`.
+**No release is signed off.** In the release run of release 1.2 (`make signoff` on commit
+`959e53c`, release record) every check of the sign-off command passed except the mutant check:
+23 of 30 mutants, where 26 are needed. By the arguments in the run records "Closure",
+"Functional ECO" and "Release 1.2 layout", the survivors over all modules cannot be seen at
+the ports, and the bench rules of the sign-off command keep the bench at the ports, so the check
+stays open in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the release run of `make signoff` on commit `a1f6fdf` (release record
-"Release 1.0"), named "release" in the run column, unless that column names another run. That
-run built the same layout as the closing runs (run record "Closure"), whose ECO DEF it matches
-byte for byte. The release run of release 1.1 (`make signoff` on commit `30bb16f`, named "1.1"
-in the run column) gave the same slack at every corner within 1 ps, the same power and IR drop,
-and 147,525 cells from the patched RTL; where release 1.1 differs, the row gives both. Slack is at the slow corner
-(1.08 V, 125 C) with 5% OCV and extracted parasitics, hold at every corner.
+Figures come from the release run of release 1.2 (`make signoff` on commit `959e53c`, release
+record "Release 1.2"), named "release" in the run column, unless that column names another run.
+Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and extracted parasitics, hold at every
+corner. The figures of releases 1.0 and 1.1 are in the release record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.8125 ns (128 MHz), setup uncertainty 0.25 ns, 5% OCV | setup slack +0.104 ns (slow), +1.714 (typical), +2.538 (fast) | release |
-| Hold | uncertainty 50 ps, every corner | +0.051 ns worst (fast corner), +0.249 ns at the slow corner | release |
-| Scan shift mode | 25 MHz | setup +0.905 ns, hold +0.051 ns; shift through all 16 chains passes | release |
+| Core clock | 7.8125 ns (128 MHz), setup uncertainty 0.25 ns, 5% OCV | setup slack +0.144 ns (slow), +1.908 (typical), +2.741 (fast) | release |
+| Hold | uncertainty 50 ps, every corner | +0.064 ns worst (fast corner), +0.276 ns at the slow corner | release |
+| Scan shift mode | 25 MHz | setup +1.417 ns, hold +0.064 ns; shift through all 16 chains passes | release |
 | Ring clock | 20 MHz, asynchronous, ring ports at 25 ns | crossings and port budgets pass | release |
 | Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass | release |
 | Sustained throughput | at least 1.3 instructions per cycle | 1.694 (two threads, 5.3% of loads missing, 30-cycle fills) | bench `workload` |
 | Load hit latency | at most 4 cycles | 4 cycles per dependent hit load | bench `workload` |
-| Size | about 102,000 cells in the first estimate, about 149,000 in the specification's corrected plan (section "Units and planned size"); sign-off's ceiling 1.5 times 204,000 | 147,920 synthesized, 134,961 without buffers and ties | release |
+| Size | about 102,000 cells in the first estimate, about 149,000 in the specification's corrected plan (section "Units and planned size"); sign-off's ceiling 1.5 times 204,000 | 147,910 synthesized (sign-off's count), 135,322 without buffers and ties | release |
 | Thread contexts | 2 (1 to 3 accepted) | 2; 89,873 / 149,334 / 207,247 cells at 1 / 2 / 3 | r01 |
-| Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 62.00% at the floorplan, 67.1% final; die 5,397,967 um2 | release |
+| Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 61.86% at the floorplan, 67.9% final; die 5,397,967 um2 | release |
 | Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | release, CI |
 | Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, no wire on TopMetal2 | release |
-| Static IR drop | at most 3% per rail | 0.031% (0.38 mV) on the worse rail, fed over the TopMetal1 pins | release |
-| Grid current | within the LEF's DC current limits | every segment and via within its limit, worst a Metal1 rail stub at 0.137 of it (`make check-current` on the release run's current files) | release, own check |
+| Static IR drop | at most 3% per rail | 0.052% (0.63 mV) on the worse rail (VSS), 0.029% (0.35 mV) on VDD, fed over the TopMetal1 pins | release |
+| Grid current | within the LEF's DC current limits | every segment and via within its limit, worst a Metal1 rail stub at 0.204 of it (`make check-current` on the release run's current files) | release, own check |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 router violations, 0 antenna violations, on the ECO layout | release |
 | Electrical | slew, capacitance, fanout 8, a buffer at every port | pass | release |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | release |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (fails), 19 of 20; release 1.1: 23 of 30 (fails), 19 of 20 | release, 1.1 |
-| Functional ECO | no release 1.0 cell moved, resized or removed; ports, pins, pin order, outline and clock tree kept; at most 200 cells added and 480 nets rerouted; slack within 10 ps of release 1.0 | 159 cells added, 306 nets rerouted, 0 changes to each kept item; setup +0.104 ns slow, hold +0.250 / +0.132 / +0.051 ns; proved equal to the patched RTL | 1.1 |
-| Power | none set | 97.2 mW on the sustained workload (typical corner) | release |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release |
+| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (fails), 18 of 20 | release |
+| Power | none set | 95.8 mW on the sustained workload (typical corner) | release |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing, and each mode and corner's SDC gives all 746 port slacks within 0.00 ps of the block's constraints without the sign-off command's procedures | release |
 
 ## Closed and open
 
-Closed: the RTL of every unit with the review's fixes, frozen at `9cb6cd0`, and the two fixes
-made after the freeze for review findings (commit `9714366`: a write-back answered with an error
-is recorded and halts the loads of its line, and a halt waits for the thread's multiply and divide
-results); the self-checking testbench with twelve runs and its reference model; the two Murphi
-models; constraints by mode, with the clock crossing exceptions naming their registers;
-synthesis, scan, floorplan, power grid, placement, clock tree, routing and the ECO stage, whose
-layout is the one that sign-off judges; the flow's own timing, which agrees with sign-off's within a few
-picoseconds; the hand-off views with their checks (`make`); and the release run, in which every
-sign-off check but the mutant check passed, three times (commits `11b309c`, `6891df3` and
-`a1f6fdf`).
+Closed: the RTL of every unit with the review's fixes, frozen at `9cb6cd0`, and the fixes made
+after the freeze for review findings (commit `9714366`: a write-back answered with an error is
+recorded and halts the loads of its line, and a halt waits for the thread's multiply and divide
+results; the restart rule of release 1.1; the delayed-access rules of release 1.2); the
+self-checking testbench with twelve runs and its reference model; the two Murphi models;
+constraints by mode, with the clock crossing exceptions naming their registers; synthesis, scan,
+floorplan, power grid, placement, clock tree, routing and the ECO stage, whose layout is the one
+that sign-off judges; the flow's own timing, which agrees with sign-off's within a few
+picoseconds; the hand-off views with their checks (`make`); and the release runs, in which every
+sign-off check but the mutant check passed (release 1.0 three times, release 1.1 once, release
+1.2 once, on commit `959e53c`).
 
-Release 1.1: the restart rule in the RTL patch, the specification and the interface
-specification; the pipeline model, which finds the counterexample on the rule of release 1.0 and
-passes on the new one; the bench tests `restart_late_store` and `restart_held_fill`, which
-fail on release 1.0 and pass on release 1.1; the functional ECO with its frozen checks, equivalence with the patched
-RTL, and the comparison with release 1.0, which fails only where the new gates reach (run record
-"Functional ECO").
+Release 1.2: the rules of the specification's table "Delayed accesses" in the RTL; the
+pipeline model's scenarios 12 and 13, which find PR-3 and PR-2 with the rules of release 1.1 and
+pass with the new ones; the bench cases `restart_uncached_hang`, `restart_uncached_data` and
+`restart_stale_repeat`, each failing on release 1.1's RTL and passing on release 1.2's; the
+layout with a port buffer rule for inputs that placement had already split, and timing views
+written with the sign-off timer's treatment of gate inputs that share one signal (run record
+"Release 1.2 layout").
 
 Open, each listed in `signoff/pending`:
 
-- Mutants: 24 of 30 caught over all modules (26 needed), 19 of 20 in control logic. By the
-  argument in the run record "Closure", none of the six survivors changes a port in a state the
-  core can reach, or it does so only at a clock edge that a zero-delay simulation does not show.
-  Survivors 1, 5, 12, 18 and 25 were each missed by three different tests. Mutant 27 was proved
-  equivalent by the sign-off command in an earlier run, and its proof now runs out of time. A
-  check of state inside the design would catch one of them, but the bench must stay at the
-  ports. This keeps the release from being signed off. On release 1.1 the draw catches 23 of 30:
-  the same survivors, mutant 12 drawn as 13, and mutant 6 in the new wait slot term, which guards
-  a state that the RTL does not reach (run record "Functional ECO").
+- Mutants: 23 of 30 caught over all modules (26 needed), 18 of 20 in control logic.
+  The survivors over all modules are those of release 1.1 (1, 5, 6, 13, 18, 25 and 27). By the
+  arguments in the run records "Closure", "Functional ECO" and "Release 1.2 layout", none
+  changes a port in a state the core can reach, or it does so only at a clock edge that a
+  zero-delay simulation does not show. A check of state inside the design would catch some of
+  them, but the bench must stay at the ports. This keeps the release from being signed off. In
+  control logic the survivors are 104 (103 of release 1.1) and 91, new, in the port register's
+  generation, whose case looks reachable with a repeat held longer in the port register and
+  which no test of the bench reaches (a weakness of the bench; the control bar is met).
 
 Noticed and not acted on (also in the run records and the integration notes):
 
-- Placement put the data cache's central logic at the west end of the block instead of over the
-  south gap. The bus response inputs therefore reach their first cell 0.4 to 1.1 mm from the pin,
-  and present 64 to 239 fF to the chip.
+- On the layout of release 1.0, placement put the data cache's central logic at the west end of
+  the block instead of over the south gap, and the bus response inputs reached their first cell
+  0.4 to 1.1 mm from the pin. This was not measured again on release 1.2, whose floorplan and
+  placement scripts are the same.
 - The routed repair still times on the router's own extraction and keeps a 0.45 ns margin for it.
 - Equivalence is proved with `scan_en` held at 0 and `test_mode` left free, so it includes the
   next state that a capture cycle loads. Shift mode is simulated by the scan shift test, not
   proved, and no simulation captures a pattern and shifts it out.
-- The bench does not pin down the cycle in which the write-back error bit is set. Loads already
-  waiting on the line when the error arrives are checked since commit `6891df3`.
-- In release 1.1 a restart, STATUS bit 0 and register access over the ring wait without a time
-  limit for a held bus response or an uncleared write-back error, and no test pins that wait.
-  After a bus-error halt, younger loads still in the queue write their registers with 0 before
-  the restart; the new run overwrites them and no check sees it.
+- The bench does not pin down the cycle in which the write-back error bit is set.
+- A restart, STATUS bit 0 and register access over the ring wait without a time limit for a
+  held bus response or an uncleared write-back error, and no test pins that wait. After a
+  bus-error halt, younger loads still in the queue write their registers with 0 before the
+  restart; the new run overwrites them and no check sees it.
+- The layout tool's timer takes gate inputs that carry one signal as switching together. The
+  timing views are written without that, as the sign-off timer times them, but the flow's repairs
+  still use it, which makes them more pessimistic on hold than sign-off.
 - The block's constraints source the sign-off command's SDC procedures for the reference of the
   port delays. The hand-off SDC files resolve that reference on the routed layout and need
   nothing outside themselves, but the reference register differs by corner, so there is one
   file per mode and corner.
 
-`runs/signoff.csv` holds the main figures that the sign-off command recorded for the closing
-layout and for the ECO's layout, and every later run is compared with them.
+`runs/signoff.csv` holds the main figures that the sign-off command recorded, renewed for the
+layout of release 1.2 where that layout moved them (run record "Release 1.2 layout"), and every
+later run is compared with them.
 
 ## Memory map of the rebanked macros
 
