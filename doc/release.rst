@@ -116,7 +116,7 @@ Main figures
      - at most 5,400,000
    * - Cell area (mm2), utilization
      - 2.494, 67.9%
-     - 2.454, 67.1%
+     - 2.454
      - 
    * - Power, sustained workload (mW)
      - 95.8
@@ -147,11 +147,11 @@ Memory
 ~~~~~~
 
 The sign-off command's memory was sampled every 5 s from ``/proc`` while it ran (45 minutes).
-Its largest single process, the command's own Python process, peaked at 19.3 GB resident. The
-sum of the resident sets of the command and all its tool processes peaked at 45.8 GB; that sum
-counts pages shared between processes once for each, so it is an upper bound of what the
-command held. The time of the peak was not kept. The operating system stopped no process. The margin to the machine's 48 GB is small, so
-nothing may run beside a release run.
+Its largest single process peaked at 19.3 GB resident. The sum of the resident sets of the
+command and all its tool processes peaked at 45.8 GB. That sum counts pages shared between
+processes once for each, so it is an upper bound of what the command held, and the time of the
+peak was not kept. The operating system stopped no process. The margin to the machine's 48 GB
+is small, so nothing may run beside a release run.
 
 What was run
 ~~~~~~~~~~~~
@@ -160,7 +160,7 @@ The kit links, synthesis, floorplan and scan, power grid, placement and chains, 
 global and detailed routing with repair, extraction, the ECO stage, the GDS merge and the
 hand-off views; the whole sign-off command with ``--release``; then the project's checks with
 ``make -k -j 3``: the flow's end check (setup +0.144 ns, hold +0.276 ns at the slow corner) and
-its bad copy, equivalence of the final netlist with the RTL (eqcheck exit 0) and its bad
+its bad copy, equivalence of the final netlist with the RTL (exit 0) and its bad
 netlist, the scan shift through all sixteen chains and its miswired chain, the thread count,
 the grid current (worst a Metal1 segment at 0.204 of its limit), the four-state reset
 simulation, withdrawn macros, and the view checks with their bad inputs. All project checks

@@ -152,7 +152,7 @@ run failed the mutant check (below).
 Equivalence
 -----------
 
-eqcheck proves the ECO netlist equal to the patched RTL (``make`` target ``equivalence`` in the
+The equivalence check proves the ECO netlist equal to the patched RTL (``make`` target ``equivalence`` in the
 ECO's folder, 2.5 minutes), and the sign-off command's ``equiv`` and ``rtl`` checks pass on it.
 Against the RTL of release 1.0 (``make equivalence-against-release``), the sign-off command's
 register-by-register comparison fails, as it must, at 1,275 points: 1,235 registers and 40 inputs
