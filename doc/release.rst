@@ -175,9 +175,10 @@ Equivalence is proved with ``scan_en`` held at 0 and ``test_mode`` free and with
 outputs removed; shift mode is simulated, not proved, and the scan test shifts each chain
 without a capture cycle. The sign-off command's DRC ran without the kit's extra rules and
 without density. The SRAM macros are black boxes to DRC and LVS. No simulation with cell or
-macro delays was run, and no silicon exists. No run of the CI command was made on the release
-commit before it landed; CI's run of the last landing before it (commit ``e082d59``) took
-6,277 s.
+macro delays was run, and no silicon exists. CI's command (``.ci/run`` with an empty home and
+a bare environment, in a fresh clone without the locked limits) passed on commit ``7e86609``,
+whose sources are those of the release run with the documents of this release, in 63 minutes
+on this machine alone. CI's run of the last landing before it (commit ``e082d59``) took 6,277 s.
 
 Open
 ~~~~
