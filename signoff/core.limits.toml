@@ -1,7 +1,7 @@
 # core partition: the specification's targets
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 204000
+cells = 102000
 
 [limits]
 ir_drop_pct = 3

@@ -57,7 +57,7 @@ corner. The figures of releases 1.0 and 1.1 are in the release record.
 | Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass | release |
 | Sustained throughput | at least 1.3 instructions per cycle | 1.694 (two threads, 5.3% of loads missing, 30-cycle fills) | bench `workload` |
 | Load hit latency | at most 4 cycles | 4 cycles per dependent hit load | bench `workload` |
-| Size | about 102,000 cells in the first estimate, about 149,000 in the specification's corrected plan (section "Units and planned size"); sign-off's ceiling 1.5 times 204,000 | 147,910 synthesized (sign-off's count), 135,322 without buffers and ties | release |
+| Size | about 102,000 cells; sign-off's bound 1.5 times 102,000 (153,000 synthesized cells) | 147,910 synthesized (sign-off's count), 135,322 without buffers and ties | release |
 | Thread contexts | 2 (1 to 3 accepted) | 2; 89,873 / 149,334 / 207,247 cells at 1 / 2 / 3 | r01 |
 | Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 61.86% at the floorplan, 67.9% final; die 5,397,967 um2 | release |
 | Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | release, CI |
