@@ -403,8 +403,8 @@ was confirmed by simulation as described below.
      - ``ring_clk`` 3
      - a byte taken in cycle 1 leaves in cycle 3, two ``ring_clk`` edges after the edge that sampled it
    * - ring access to a ``clk`` register
-     - 2nd ``ring_clk`` edge after the ``clk`` reset ends
-     - the ring side sees the end of the ``clk`` reset through a two-stage synchronizer of its own, and a request that the node has received before then is answered not done
+     - last request byte sampled at the 1st ``ring_clk`` edge after the ``clk`` reset ends
+     - A request to a ``clk`` register whose last byte is sampled at the first ``ring_clk`` edge after the ``clk`` reset ends, or later, is done. One whose last byte is sampled earlier is answered not done.
 
 The cycle numbers follow from the RTL and were checked in simulation of the
 present RTL. The testbench's runs ``reset_core`` and ``reset_ring`` (seed 1)

@@ -183,8 +183,8 @@ For a conditional branch or JAL, taken means that the next instruction of the
 thread is at PC + immediate and not taken means PC + 4. A JALR is always
 redirected to its computed target, and its prediction bit is ignored. The fetch
 unit is expected to stop sending pairs of that thread until the redirect, and
-any pair it does send is dropped. A control transfer whose actual next PC
-differs from the predicted one is mispredicted.
+any pair it does send is dropped. A conditional branch or JAL whose direction
+differs from its prediction bit is mispredicted, also when its target is PC + 4.
 
 Redirects
 =========
@@ -390,9 +390,10 @@ response leaves at most 10 ``ring_clk`` cycles after the last byte of the
 request, and 4 cycles after it for ID, THREADS, an unknown command or a ``clk``
 domain in reset. Byte 1 of the response is the request code with bit 7 set and
 with bit 6 set when the access was not done. A command other than read or write
-is answered with bits 7 and 6 set (0x05 gives 0xC5) and does nothing. Bytes 2 to
-6 carry the address and the data. A write returns the data written, and a read
-returns the value read, or 0 when it was not done.
+is answered with bits 7 and 6 set (0x05 gives 0xC5), returns its address and
+data unchanged and does nothing. Bytes 2 to 6 carry the address and the data. A
+write returns the data written, and a read returns the value read, or 0 when it
+was not done.
 
 While the node holds a request, until the last byte of its response has left,
 every byte arriving at its input is dropped. The ring master must therefore keep
@@ -437,11 +438,11 @@ domain, and all others in the ``clk`` domain. A thread number t runs from 0 to
    * - 0x10 + t
      - STATUS_t
      - R
-     - bit 0 settled (halted, every register write applied and nothing of the thread left in the data cache), bits 3:1 halt cause, bit 4 running (booted and not halted)
+     - bit 0 settled (halted, every register write applied and nothing of the thread left in the data cache), bits 3:1 halt cause bits 2:0, bit 4 running, set from the cycle after the thread's boot redirect, or after the cycle in which a restart takes effect, until the halt is complete, other bits read as 0
    * - 0x14 + t
      - PC_t
      - R/W
-     - read gives the PC of the halt, write sets the restart PC, which is not read back and resets to the boot PC
+     - read gives the PC of the halt, and is undefined while STATUS_t bit 4 is set, write sets the restart PC, which is not read back and resets to the boot PC
    * - 0x18 + t
      - CTRL_t
      - W
@@ -457,7 +458,7 @@ domain, and all others in the ``clk`` domain. A thread number t runs from 0 to
    * - 0x30
      - CYCLES
      - R
-     - ``clk`` cycles in which at least one thread was running
+     - ``clk`` cycles in which STATUS_t bit 4 of at least one thread was set
    * - 0x31 + t
      - ISSUED_t
      - R
@@ -481,7 +482,7 @@ domain, and all others in the ``clk`` domain. A thread number t runs from 0 to
    * - 0x40
      - CACHE_CTRL
      - R/W
-     - bit 0 busy, write 1 cleans and invalidates the cache. Bit 1 write-back error, sticky, write 1 clears it. Reset to 0.
+     - bit 0 busy, write 1 cleans and invalidates the cache. Bit 1 write-back error, sticky, write 1 clears it. Other bits read as 0. Reset to 0.
    * - 0x41
      - CACHE_ERROR
      - R
@@ -528,10 +529,7 @@ write-back failed halts its thread as given in the section Write-back errors.
 The halted thread's loads in flight are dropped, and its issued stores still
 receive their data and leave the store buffer. An uncached load of the thread
 that has not reached the bus by the cycle of the error never does, and one
-already on the bus has its response discarded. In release 1.1 and earlier an
-uncached load that was due to start in that very cycle still went to the bus
-(reading a device with side effects, such as a pop counter), and its response
-could be returned to a load of the other thread. A register written by a dropped
+already on the bus has its response discarded. A register written by a dropped
 load, or by an instruction that used such a value, is undefined. Every other
 register holds the result of the last instruction that wrote it. Its queued instructions run
 on with undefined operands instead of waiting for the dropped loads, so a store
@@ -584,10 +582,7 @@ STATUS_t reads cause 6 with bits 0 and 4 at 0, and REG_DATA is answered not
 done. A store held behind an uncleared write-back error therefore holds the
 restart until the ring master writes 1 to CACHE_CTRL bit 1. No register write,
 load result, store completion or store release of the halted run reaches the
-thread after the restart. In release 1.0 the restart waited only for the queue
-and the multiplier and divider. A store that left the store buffer after it
-could clear the outstanding bit of a new instruction, and a register write of
-the new run was then lost (the design review, section Release 1.1).
+thread after the restart.
 
 A write of 1 to CACHE_CTRL bit 0 stops issue on all threads, waits until the
 queue, store buffer and miss buffer are empty, writes back the dirty lines,
@@ -633,7 +628,10 @@ A write in flight when the ``ring_clk`` domain is reset is applied if the
 ``clk`` side had taken it before the reset reached it, and otherwise not. The
 master must read the register back. An access in flight when the ``clk`` domain
 is reset is answered not done. A write that it had already applied is undone by
-the reset, and no request is executed after the reset ends.
+the reset, and no request is executed after the reset ends. A request to a
+``clk`` register whose last byte is sampled at the first ``ring_clk`` edge after
+the ``clk`` reset ends, or later, is done. One whose last byte is sampled
+earlier is answered not done.
 
 A ring byte presented in the first ``ring_clk`` cycle after the ring's reset
 ends is taken. In the ``clk`` domain, ``bus_resp_ready`` is 1 from the second
@@ -696,7 +694,7 @@ must accept both.
    * - Miss with all six miss buffer entries busy
      - The load waits in its slot and repeats when an entry is freed.
    * - Cached and uncached traffic of one thread
-     - An uncached load waits until every older store of its thread has left the store buffer, uncached writes included. An uncached store waits until every older uncached load of its thread is on the bus. Younger stores wait behind an uncached store. The order of line reads and write-backs against uncached accesses on the bus is free.
+     - An uncached load waits until every older store of its thread has left the store buffer, uncached writes included. An uncached store waits until every older uncached load of its thread is on the bus, and until no older load of its thread waits in a slot. Younger stores wait behind an uncached store. The order of line reads and write-backs against uncached accesses on the bus is free.
    * - Uncached accesses of two threads
      - One is outstanding at a time, and their order is free.
    * - Bus request priority

@@ -32,6 +32,23 @@ From release 1.2 on, the restart rule of release 1.1 is part of the RTL and the 
 functional ECO stage and its configuration are gone from the sources, and ``make`` builds the
 current release through the whole flow.
 
+Behaviour of earlier releases
+-----------------------------
+
+The specification and the interface state the rules of the current release. The
+table lists behaviour of earlier releases that a later release changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Releases
+     - Behaviour
+   * - 1.0
+     - The restart waited only for the thread to be drained (the queue and the multiplier and divider). A store of the halted run could leave the store buffer after the restart and clear the outstanding bit of a new instruction 256 numbers younger, and a register write of the new run was then lost (design review, section Release 1.1).
+   * - 1.0, 1.1
+     - An uncached load that was due to start in the cycle of a bus error that halted its thread still went to the bus (reading a device with side effects, such as a pop counter), and its response could be returned to a load of the other thread (finding PR-2).
+
 Release 1.2
 -----------
 

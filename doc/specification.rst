@@ -45,12 +45,14 @@ The testbench must measure the following figures.
      - issue of a load to first use of its data by a dependent instruction
    * - Sustained throughput
      - at least 1.3 instructions per cycle
-     - two threads, 5% of loads missing, fills returning 30 cycles after the request
+     - two threads, each a loop of 80 instructions with 20 loads at fixed offsets from base registers (one of them streaming a new line per iteration), 4 stores, 4 multiplies and one branch, no load address taken from loaded data, 5% of loads missing, fills returning 30 cycles after the request
    * - Peak issue
      - 2 instructions per cycle
      - one thread, at most one load or store in the pair
 
-A dependent ALU operation issues in the cycle after its producer.
+A dependent ALU operation issues in the cycle after its producer. A load whose
+address comes from a slipped instruction stalls issue, so a loop that takes its
+load addresses from loaded data reaches a lower throughput.
 
 Pipeline
 ========
@@ -272,8 +274,9 @@ until the cycle after its registered E1 resolution. A JALR never slips, but its
 link write can. No instruction of the thread is issued past an unresolved
 control transfer.
 
-A control transfer whose actual next PC differs from the predicted one is
-mispredicted and redirects its thread. A JALR is always redirected to its
+A conditional branch or JAL whose direction differs from its prediction bit is
+mispredicted, also when its target is PC + 4. A mispredicted transfer redirects
+its thread. A JALR is always redirected to its
 target. An A-pipe redirect is registered at the end of A1 and is on the port in
 the next cycle at the earliest. A slipped branch has its operands registered in
 E1 and is compared in the next cycle, and its redirect is on the port two cycles
@@ -334,9 +337,7 @@ A restart empties the window, and the new run continues the thread's sequence
 numbers. The rule still holds across the restart, because the restart takes
 effect only when nothing of the halted run can still set or clear a bit or write
 a register (section Restart). Every bit set after it therefore belongs to the
-new run, and only the new run's own events clear it. In release 1.0 a store of
-the halted run could leave the store buffer long after the restart, and its
-release cleared the bit of a new instruction 256 numbers younger.
+new run, and only the new run's own events clear it.
 
 The bit of a slipped write must not be cleared in E1 itself. A writer 256
 numbers younger could then issue while that write is still to be applied, keep
@@ -347,7 +348,8 @@ Halts
 
 ECALL, EBREAK and illegal instructions are not issued. The thread stops at the
 instruction and halts once its window is empty and nothing of it is in A1. CSR
-instructions are illegal, since the core implements RV32IM without Zicsr.
+instructions and every encoding that RV32IM reserves (for example a shift
+immediate with bit 25 set, or ECALL with rd other than 0) are illegal.
 
 A misaligned load or store is detected in A1 and is not sent to memory. The
 younger instruction of its group, if any, and the group that its thread issued
@@ -410,8 +412,8 @@ itself would have been in A3 in the sampled cycle, where the idle state sees it.
 
 A store held behind an uncleared write-back error (CACHE_CTRL bit 1) therefore
 holds a restart of its thread until the ring clears the error, and an uncached
-store holds it until its response arrives. Release 1.0 waited only for the
-thread to be drained. The restart flushes the instruction buffer, clears the
+store holds it until its response arrives. The restart flushes the instruction
+buffer, clears the
 scoreboard, the window, the queue partition, the load data buffers and the
 multiply and divide pending bits, and requests a redirect to the restart PC.
 
@@ -518,7 +520,7 @@ the generation with it, and acts only if the slot is valid with that generation.
      - Issue stops from k+1. A1 drops loads of the thread in k and k+1 (``kill`` and ``kill_late``), and a load in A1 counts as memory activity of the thread.
    * - Load repeat or uncached return in the port register
      - pick (slot index, thread, load fields), then grant up to three cycles later
-     - At grant the repeat acts only if its slot is valid with the recorded generation and its thread is not killed in that cycle. Otherwise A1 drops it, and it neither marks the slot in flight nor releases the held uncached word. The repeat counts as memory activity of its thread while it waits. Without this, a slot killed in k and given to a load of the other thread in k+1 was repeated for the dead load and released, and the new load was lost (design review, PR-3).
+     - At grant the repeat acts only if its slot is valid with the recorded generation and its thread is not killed in that cycle. Otherwise A1 drops it, and it neither marks the slot in flight nor releases the held uncached word. The repeat counts as memory activity of its thread while it waits. Without this, a slot killed in k and given to a load of the other thread in k+1 would be repeated for the dead load and released, and the new load would be lost (design review, PR-3).
    * - Repeat or load in A2 and A3
      - A1, then A2 and A3
      - Both stages drop a load, repeat or uncached return of a thread killed in that cycle. Nothing else frees the slot while its repeat is in flight, since only the repeat's own completion releases it.
@@ -1297,13 +1299,13 @@ register. The design passes with 2,529,747 states in 94 s.
      - slipped use reads the old value
    * - no issue window
      - compared writes more than half the number space apart
-   * - restart waits only for the queue and the multiplier and divider (release 1.0)
+   * - restart waits only for the queue and the multiplier and divider
      - compared writes more than half the number space apart (scenario 10)
    * - restart waits for stores but not for loads
      - register left with an older writer (scenario 11)
-   * - A1 checks only that a repeat's slot is valid, and the settled status ignores the port register (release 1.1)
+   * - A1 checks only that a repeat's slot is valid, and the settled status ignores the port register
      - waiting load lost its wait slot (scenario 12)
-   * - uncached start ignores the kill, and its response is written to any valid slot (release 1.1)
+   * - uncached start ignores the kill, and its response is written to any valid slot
      - load gets the data of another load (scenario 13)
 
 Decisions
@@ -1404,11 +1406,10 @@ compared with it. Each run is selected by its ``+test`` argument.
    * - ``random``
      - random programs on both threads under back-pressure and fetch stalls
 
-Tests of the restart after a bus error were added in releases 1.1 and 1.2. Each
-fails on the RTL of the release before the one that added it. The ``halts`` run
+The tests below check the restart after a bus error. The ``halts`` run
 also holds ``restart_late_store``, ``restart_held_fill``, ``restart_uncached_data``
 and ``restart_stale_repeat``, and the ``uncached`` run holds ``restart_uncached_hang``.
-The release 1.2 tests each sweep the alignment at which the fault shows, around a
+The last three each sweep the alignment at which their fault shows, around a
 point that a first case of the test measures at the ports.
 
 .. list-table::
