@@ -80,13 +80,13 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=hazards",
-      "+test=halts,restart_late_store,restart_held_fill,restart_uncached_data,restart_stale_repeat",
+      "+test=halts,restart_late_store,restart_held_fill,restart_uncached_data,restart_stale_repeat,misaligned_target",
       "+test=uncached,restart_uncached_hang",
-      "+test=redirect",
+      "+test=redirect,misaligned_target_late",
       "+test=backpressure",
-      "+test=bus_error,write_back_error,halt_pending",
-      "+test=memory_order",
-      "+test=fence",
+      "+test=bus_error,write_back_error,halt_pending,error_pc_branch,error_pc_transfers",
+      "+test=memory_order,miss_other_thread",
+      "+test=fence,dependent_chain",
       "+test=random +seed=1"
     ]
   },

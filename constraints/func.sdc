@@ -55,16 +55,16 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # crossings between clk and ring_clk
 set core_senders [get_cells {u_ring.u_registers.acknowledge* u_core_reset.stage2*}]
 set ring_receivers [get_cells {u_ring.u_acknowledge_sync.stage* u_ring.u_core_up_sync.stage* u_ring.u_packet.not_done* u_ring.u_packet.request_data*}]
-set ring_senders [get_cells {u_ring.u_packet.request* u_ring_reset.stage2*}]
+set ring_senders [get_cells {u_ring.u_packet.request*}]
 set core_receivers [get_cells {u_ring.u_request_sync.stage* u_ring.u_registers.command_*}]
 # every crossing is a request and acknowledge handshake with held data behind a two-flop synchronizer,
-# or a synchronizer cleared by the reset of the other domain. one core period lets the held data settle
+# or the clk domain's reset sampled as data by u_core_up_sync. one core period lets the held data settle
 # before the synchronized request samples them, and hold has no meaning between clocks without a phase
 # relation. the lists name the crossing registers, so any other path between the clocks is timed and
 # fails.
 set_max_delay 7.8125 -ignore_clock_latency -from $core_senders -to $ring_receivers
 set_false_path -hold -from $core_senders -to $ring_receivers
-# the request, its fields and the ring reset enter the clk side under the same bound
+# the request and its fields enter the clk side under the same bound
 set_max_delay 7.8125 -ignore_clock_latency -from $ring_senders -to $core_receivers
 set_false_path -hold -from $ring_senders -to $core_receivers
 

@@ -203,9 +203,9 @@ checks pass.
    * - LR-5
      - low
      - ``lw x2`` misses and is repeated, which sets x2's dependent bit. Later, in ``lw x1; addi x2,x1,8; lw x3,0(x2)`` the third load issues in the cycle after the addi, whose write is applied only at the end of A1. A dependent bit read from the register would be the old one, and the miss would be counted as dependent. The same stale read occurs behind a load result taken in A1.
-     - The dependent bit is taken from the same bypass as the address operand, 0 from an A1 result and the replay flag from the load result. The RTL already does this.
-     - fixed in the specification, RTL unchanged
-     - ``hazards``: miss counters read over the ring after the sequence above and after a pointer chain whose nodes alternately hit and miss.
+     - The replayed bit is taken from the same source as the address operand: the register, the A1 result's own bit or the load result's replay flag.
+     - fixed in the specification; the A1 result carries its own bit from release 1.3 (RF-5)
+     - ``dependent_chain`` in the ``fence`` run: the four miss counters over the ring after chains through the A1 bypass, the load result, slipped writes and a multiply, and after an overwritten chain.
    * - LR-6
      - low
      - The specification gives the partition the whole 3% IR drop on each rail, and the chip grid above it adds its own drop.
@@ -270,3 +270,51 @@ of release 1.1.
      - Each wait slot has a generation bit that flips at each allocation. A repeat records it at the pick and acts at the grant only on a valid slot of the same generation, otherwise it neither marks the slot in flight nor releases anything. The settled status counts a repeat in the port register and a load in A1. A store lookup in the port register is checked against its entry in the same way.
      - fixed in release 1.2, whose release run passed every sign-off check but the mutant check. The draw's control mutant 91, which has the port register load the generation of the lowest ready slot in every cycle, survives the bench (run record "Release 1.2 layout").
      - ``restart_stale_repeat``, sweeping the fill's last-beat hold (9 values) against the position of three cold loads of thread 1 (7 values), failing on the RTL of release 1.1 at 6 of the 63 alignments (thread 1 never stores its sum) and passing on release 1.2. The pipeline model's variant with the release 1.1 grant rule (scenario 12), which ends in "waiting load lost its wait slot".
+
+Release 1.3
+===========
+
+Five faults of release 1.2 were found at the ports, the first by holding one
+register at its old value after the sampling edge, which a zero-delay
+simulation cannot show. Release 1.3 mends each at its cause in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 30 26 11 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Outcome
+     - Test or run
+   * - RF-1
+     - high
+     - ``ring_rst_n`` is asserted while the ``clk`` side is in RELEASE with ``acknowledge`` at 1. The ring reset clears ``u_request_sync``, a ``clk`` synchronizer, so ``request_seen`` falls between ``clk`` edges, the state moves to IDLE and ``acknowledge`` stays 1. Every later access to a ``clk`` register waits in ISSUE, and the node drops every ring byte until ``rst_n``. The ``clk`` reset clearing ``u_acknowledge_sync`` and ``u_core_up_sync`` splits the ring side's WAIT in the same way.
+     - Each synchronizer is cleared only by the reset of the clock that samples it. The ``clk`` reset reaches the ring side as the D of ``u_core_up_sync``, and the ring reset as the fall of ``request``. The ring side drops a waiting request only on two low samples of ``core_up``, and the ``clk`` side answers a request still standing after its reset not done.
+     - fixed in release 1.3
+     - the project's ring reset simulation: 13 failures on release 1.2 (every access after each split unanswered, and a write executed with the previous access's address), 363 checks passed on release 1.3.
+   * - RF-2
+     - medium
+     - A bus error halts thread 0 while a branch slipped on x8 is still to resolve in E1, or while a JALR resolves in A1. PC_t reads the predicted path (0x24 for 0x30, 0x14c for 0x150).
+     - PC_t after a bus error takes, in order, an instruction faulting in that cycle, the E1 or A1 resolved next PC, the buffer head and the next PC, and a slipped branch that resolves after the halt corrects it.
+     - fixed in release 1.3
+     - ``error_pc_branch`` and ``error_pc_transfers`` in the ``bus_error`` run, failing on release 1.2 (PC_t 0x24 for 0x30, 0x14c for 0x150) and passing on release 1.3.
+   * - RF-3
+     - medium
+     - Thread 0 has four or more slipped rows waiting on a held fill, one of them in the macros. The read round robin starts at thread 0 in every cycle, launches its read, drops it, and never reads thread 1's rows, so thread 1 waits for thread 0's fill.
+     - A thread with room in its head buffer is read first, a thread whose read did not count is read last until its head row leaves, and the round robin moves on every launched read.
+     - fixed in release 1.3
+     - ``miss_other_thread`` in the ``memory_order`` run: thread 1 stored its sum at cycle 1,410 against a bound of 501 on release 1.2, and at 421 on release 1.3.
+   * - RF-4
+     - medium
+     - ``jalr x1,2(x5)`` with x5 = 0x100, ``jal x1,+6`` or ``beq x0,x0,+6``: the thread is redirected to a PC with bit 1 set, the link is written, and the thread runs on.
+     - A taken JAL, JALR or branch whose target has bit 1 set halts precisely with cause 8, with no redirect and no link write, in A1 and in E1. The restart PC ignores bits 1:0.
+     - fixed in release 1.3
+     - ``misaligned_target`` in the ``halts`` run and ``misaligned_target_late`` in the ``redirect`` run, failing on release 1.2 (a redirect to 0x102, link written) and passing on release 1.3.
+   * - RF-5
+     - low
+     - ``lw x1,0(A); addi x2,x1,0; lw x3,0(x2)`` with both lines cold counts two primary misses, because an ALU write clears the replayed bit and the A1 bypass gives 0.
+     - Every write's replayed bit is the OR of its sources' bits, and every operand source carries one, queue rows and the multiply and divide results included.
+     - fixed in release 1.3
+     - ``dependent_chain`` in the ``fence`` run, failing on release 1.2 (PRIMARY_MISSES 2, DEPENDENT_MISSES 0) and passing on release 1.3.

@@ -388,7 +388,8 @@ forwarded at once as 0 and becomes byte 0 of the response. Bytes 1 to 6 follow
 when the access is done, which leaves a gap after the first byte. Byte 1 of the
 response leaves at most 10 ``ring_clk`` cycles after the last byte of the
 request, and 4 cycles after it for ID, THREADS, an unknown command or a ``clk``
-domain in reset. Byte 1 of the response is the request code with bit 7 set and
+domain whose reset was asserted two ``ring_clk`` edges or more before that byte.
+Byte 1 of the response is the request code with bit 7 set and
 with bit 6 set when the access was not done. A command other than read or write
 is answered with bits 7 and 6 set (0x05 gives 0xC5), returns its address and
 data unchanged and does nothing. Bytes 2 to 6 carry the address and the data. A
@@ -438,11 +439,11 @@ domain, and all others in the ``clk`` domain. A thread number t runs from 0 to
    * - 0x10 + t
      - STATUS_t
      - R
-     - bit 0 settled (halted, every register write applied and nothing of the thread left in the data cache), bits 3:1 halt cause bits 2:0, bit 4 running, set from the cycle after the thread's boot redirect, or after the cycle in which a restart takes effect, until the halt is complete, other bits read as 0
+     - bit 0 settled (halted, every register write applied and nothing of the thread left in the data cache), bits 3:1 halt cause bits 2:0, bit 4 running, set from the cycle after the thread's boot redirect, or after the cycle in which a restart takes effect, until the halt is complete, bit 5 halt cause bit 3, other bits read as 0
    * - 0x14 + t
      - PC_t
      - R/W
-     - read gives the PC of the halt, and is undefined while STATUS_t bit 4 is set, write sets the restart PC, which is not read back and resets to the boot PC
+     - read gives the PC of the halt, and is undefined while STATUS_t bit 4 is set, write sets the restart PC, which is not read back, ignores bits 1:0 and resets to the boot PC
    * - 0x18 + t
      - CTRL_t
      - W
@@ -493,7 +494,8 @@ after it ends and wrap at 2³². Each adds the events of the previous ``clk``
 cycle, and a read returns the value in the cycle in which the ``clk`` side
 executes the access. ISSUED_t counts issued instructions. ECALL, EBREAK and
 illegal instructions are not issued and are not counted, and a misaligned access
-and the instructions cancelled with it are counted. LOAD_MISSES counts each
+or a transfer to a misaligned target and the instructions cancelled with it are
+counted. LOAD_MISSES counts each
 cacheable load once, the first time one of its accesses misses, and counts
 neither loads that wait for a store nor uncached loads. Each counted load also
 increments exactly one of the three class counters, so LOAD_MISSES equals their
@@ -511,15 +513,21 @@ Cause  Halt
 5      misaligned store
 6      bus error
 7      halt request over the ring
+8      taken JAL, JALR or branch to a target that is not word aligned
 =====  ======================================
+
+STATUS_t bits 3:1 hold cause bits 2:0 and bit 5 holds cause bit 3, so cause 8
+reads as bits 3:1 at 0 with bit 5 set.
 
 Halt and restart
 ================
 
-An EBREAK, ECALL, illegal instruction or misaligned access halts its thread
-precisely. The thread halts once all older instructions have completed, no
-younger instruction writes state, and PC_t reads as the PC of the instruction
-that halted it.
+An EBREAK, ECALL, illegal instruction, misaligned access or taken control
+transfer to a misaligned target halts its thread precisely. The thread halts
+once all older instructions have completed, no younger instruction writes state,
+and PC_t reads as the PC of the instruction that halted it. A JAL, JALR or taken
+conditional branch whose target has bit 1 set makes no redirect and writes no
+link register, and a branch that is not taken raises nothing.
 
 A bus error halts imprecisely. Every thread with a load waiting on the failed
 fill, or a store to its line, halts with cause 6 at the end of the cycle in
@@ -534,16 +542,22 @@ load, or by an instruction that used such a value, is undefined. Every other
 register holds the result of the last instruction that wrote it. Its queued instructions run
 on with undefined operands instead of waiting for the dropped loads, so a store
 of a value from a dropped load writes undefined data to memory. PC_t reads as
-the PC of the oldest instruction not yet issued, or the next PC if the
-instruction buffer is empty. Other threads keep running.
+the PC of the oldest instruction not yet issued on the resolved path, or the
+next PC if the instruction buffer is empty. A control transfer issued before the
+halt that resolves in the cycle of the error or later sets PC_t to its resolved
+next PC, or to its own PC if its target is misaligned, and so does an access
+that is found misaligned in that cycle. The cause stays 6, and PC_t is final
+once STATUS_t bit 0 reads 1. Other threads keep running.
 
 A halt request (CTRL_t bit 1) stops issue of the thread, and the thread halts
 with cause 7 once its issued instructions have completed. PC_t then reads as for
-a bus error. A halt request to a halted thread is answered done and has no
+a bus error. If an issued access or transfer is found misaligned before the halt
+is complete, the thread halts precisely with that cause instead. A bus error
+during a precise halt sets the cause to 6 and keeps PC_t. A halt request to a halted thread is answered done and has no
 effect.
 
 While a precise halt or a halt request is waiting for older instructions to
-complete, STATUS_t bits 3:1 already read the cause and bit 4 still reads 1.
+complete, STATUS_t bits 5 and 3:1 already read the cause and bit 4 still reads 1.
 Bit 4 falls when the halt is complete.
 
 STATUS_t bit 0 (settled) is registered in the ``clk`` domain. It is set one

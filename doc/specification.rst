@@ -169,7 +169,11 @@ A row whose thread has no unread rows in the macros goes from A1 to the head
 buffer through two registers, reaching it at the end of A3, and its copy in the
 macros is skipped. This keeps E1 at t+4. When the E-pipe has held a thread and
 its head buffer is full, the thread's rows are written to the macros at the end
-of A1 and read back one row per cycle, round robin over the threads. The macro
+of A1 and read back one row per cycle. A thread with room in its head buffer is
+read first, round robin among such threads. A read for a full head buffer counts
+only if the head row leaves in that cycle, and a thread whose read did not count
+is read last until its head row leaves, so that a row waiting on a miss holds up
+no other thread's rows. The macro
 outputs go straight into a landing register at the pins, and a row read from the
 macros reaches E1 three cycles after its read at the earliest. The thread's rows
 keep going through the macros until the thread has no unread rows there. The
@@ -184,12 +188,15 @@ Bits     Field     Use
 59:56    func      operation
 55:51    rs_b      second delayed source, or the load data buffer index
 50:46    rs_a      first delayed source
-45:41    rd        destination, or the store buffer index
-40:32    seq       sequence number
+45:41    rd        destination, the store buffer index, or a slipped branch's target bits 1:0
+40:32    seq       sequence number in lane 0, replayed bits of the captured values in lane 1
 31:0     value     operand captured at issue, immediate, result or branch target
 =======  ========  =============================================================
 
-A multiply or divide uses lane 1 of its row for its second captured operand. The
+A multiply or divide uses lane 1 of its row for its second captured operand.
+Lane 1 keeps no sequence number, because its number is lane 0's plus one. Its
+bits 33:32 hold the replayed bits of the values captured in lanes 0 and 1 (for a
+multiply or divide, its two operands). The
 E-pipe picks a thread round robin among those whose head row is ready, that is
 with all delayed sources in the register file or on the load or multiply result,
 any load data buffer entry valid, no multiply or divide pending to its
@@ -354,8 +361,13 @@ immediate with bit 25 set, or ECALL with rd other than 0) are illegal.
 A misaligned load or store is detected in A1 and is not sent to memory. The
 younger instruction of its group, if any, and the group that its thread issued
 in the same cycle are cancelled, with no register write, memory request or
-redirect. The thread then halts in the same way. This is the only case in which
-an issued instruction is cancelled.
+redirect. The thread then halts in the same way. A JAL, JALR or taken branch
+whose target has bit 1 set is treated alike, with cause 8, no redirect and no
+link write. The check takes the target's bit 1 from a two-bit sum of the low
+bits of the adder's inputs, so it does not wait for the target adder. A slipped
+branch carries its target's bits 1:0 in the row's rd field, and its E1
+resolution raises the halt, with nothing younger issued behind it. These are the
+only cases in which an issued instruction is cancelled.
 
 A bus error halts the threads concerned at once. The cache drops every load of
 such a thread from the cycle of the error, in A1 to A3, in the wait slots and on
@@ -696,22 +708,24 @@ rule that matches gives the class.
    * - Class
      - Rule
    * - dependent
-     - the load's address operand was produced by a replayed load, that is a load that completed after one of its accesses missed
+     - the load's address derives, through any chain of instructions, from a replayed load, that is a load that completed after one of its accesses missed
    * - secondary
      - the load joins a miss buffer entry, or another entry, made by a load or a store drain, has not yet installed its line
    * - primary
      - any other miss
 
-Each register carries a dependent bit, set when a replayed load's write is
-applied to it and cleared by any other applied write. A load takes the bit from
-the same source as its address operand. A register read gives the register's
-bit, the load result bypass gives the replay flag of that result, and an A1
-result bypass gives 0. The bit read from the register would be stale in both
-bypass cases, because neither write has yet been applied. The bit goes with the
-load through A2, A3 and its wait slot, and a load that first waited for a store
-and misses on its repeat keeps it. Only one level is tracked. In the sequence
-``lw x1; addi x2,x1,8; lw x3,0(x2)`` the second load is not dependent, because
-an ALU wrote x2. The class is counted in the ring's miss counters and is not
+Each register carries a replayed bit, which every applied write sets from the
+write's own bit. A load's bit is set when the load missed or its address
+operand's bit is set. Any other result takes the OR of the bits of the registers
+it reads, so LUI, AUIPC and JAL write 0, and a write over the ring clears the
+bit. Every operand source delivers a bit with its value: the register file, the
+A1 and load result bypasses, the E-pipe's sources and the multiply and divide
+result, and values captured in the queue. The bit goes with a load through A2,
+A3 and its wait slot, and a load that first waited for a store and misses on its
+repeat keeps it. Bits are kept across a halt and restart, as the values are. A
+value that passes through memory does not carry the bit. In the sequence
+``lw x1; addi x2,x1,8; lw x3,0(x2)`` the second load is dependent when the first
+missed, because x2 derives from x1. The class is counted in the ring's miss counters and is not
 stored in the miss buffer entry, because nothing would read it there.
 
 The fill beats are written as they arrive. The tag is written valid and clean
@@ -839,7 +853,13 @@ transfers while the logic behind it is in reset. The ring has no ready and
 ignores its input until its reset ends.
 
 Crossings between the domains use request and acknowledge handshakes with held
-data. A reset of either side returns both ends of each handshake to idle. Clock
+data. A reset of either side returns both ends of each handshake to idle. Each
+reset clears only flops of its own clock, the synchronizers that its clock
+samples included, and reaches the other domain only as data through a
+synchronizer: the ring reset as the fall of the request, and the ``clk`` reset
+as the level that ``core_up`` samples. The ring side drops a waiting request
+only after two low samples of ``core_up``, and after its reset the ``clk`` side
+answers a request still standing not done and waits for it to fall. Clock
 gates, synchronizers and SRAMs are instantiated only through wrapper modules.
 
 Ports
@@ -1390,19 +1410,19 @@ compared with it. Each run is selected by its ``+test`` argument.
    * - ``hazards``
      - sequence number window and write gating, slipped loads, rows and multiply and divide readers, slipped store data, a replayed fill against a younger slipped write of the same register at 64 distances
    * - ``halts``
-     - misaligned, illegal, ECALL and halt-request halts, restart, register access, ring corner cases
+     - misaligned, illegal, ECALL and halt-request halts, restart, register access, ring corner cases, then ``misaligned_target`` (JAL, JALR and taken branches resolved in A1 to targets with bit 1 set, a not-taken one, and a JALR on a multiply result: cause 8, PC_t at the transfer, no link write, older work complete and younger work absent)
    * - ``uncached``
      - device ordering, side effects and byte enables
    * - ``redirect``
-     - mispredictions in A1 and E1 on both threads, JALR, wrong-path pairs, code at addresses with bits 31 and 30 set with both threads redirecting in adjacent cycles, links of JAL, JALR and AUIPC there, ``redirect_thread`` and ``redirect_pc`` at 0 in every idle cycle
+     - mispredictions in A1 and E1 on both threads, JALR, wrong-path pairs, code at addresses with bits 31 and 30 set with both threads redirecting in adjacent cycles, links of JAL, JALR and AUIPC there, ``redirect_thread`` and ``redirect_pc`` at 0 in every idle cycle, then ``misaligned_target_late`` (slipped branches on a load miss or a multiply resolving in E1 to misaligned targets, taken and not taken, and a JALR on a slipped add)
    * - ``backpressure``
      - random ``bus_req_ready``, late and interleaved responses, clean during store loops
    * - ``bus_error``
-     - fill errors on a line used by both threads, halts and restart, then in the same run ``write_back_error`` (a write-back error in mid-traffic, loads of the line from each thread, stores, fills, evictions and a clean while the error bit is set, then cleared, and loads of both threads parked on a write-back before its error response) and ``halt_pending`` (ring reads and writes of registers while a halted thread's divides and multiplies finish)
+     - fill errors on a line used by both threads, halts and restart, then in the same run ``write_back_error`` (a write-back error in mid-traffic, loads of the line from each thread, stores, fills, evictions and a clean while the error bit is set, then cleared, and loads of both threads parked on a write-back before its error response) and ``halt_pending`` (ring reads and writes of registers while a halted thread's divides and multiplies finish), ``error_pc_branch`` (PC_t after a failed fill with a branch slipped behind it that resolves after the halt, taken, backward and to a misaligned target) and ``error_pc_transfers`` (the failed fill moved one cycle at a time around the A1 or E1 resolution of a JALR, JAL, taken and not-taken branch and misaligned JALR, with PC_t compared with the reference model's next PC after ISSUED instructions)
    * - ``memory_order``
-     - store and load of one word, misses to one set, dirty victim replacement
+     - store and load of one word, misses to one set, dirty victim replacement, then ``miss_other_thread`` (thread 1's 40 hit loads and slipped adds while thread 0 has 2, 4, 6 or 8 rows waiting on a fill held 1,000 cycles; thread 1's store must arrive within 100 cycles of its time alone and before the fill ends)
    * - ``fence``
-     - store, fence and load of crossed addresses on both threads
+     - store, fence and load of crossed addresses on both threads, then ``dependent_chain`` (the four miss counters over twelve cold-cache programs: a load whose address derives from a missed load through ALU chains, fences, bypasses, a multiply, a hitting load and slipped writes counts as dependent, and one whose address chain was overwritten or came from a hit counts as primary)
    * - ``random``
      - random programs on both threads under back-pressure and fetch stalls
 
@@ -1432,6 +1452,11 @@ point that a first case of the test measures at the ports.
 The project also has its own checks:
 
 * a four-state simulation in which no control output is unknown after reset
+* a ring reset simulation that asserts each domain's reset at the points where
+  a register of the other domain's handshake machine would see the crossing
+  fall at its clock edge, holds that register at its value from before the edge
+  (where an asynchronous clear of a sampled signal would split the machine), and
+  requires every later ring access to be answered within 40 ring cycles
 * a scan shift simulation through each chain at its stitched length, which
   checks shifting; no simulation captures a pattern and shifts it out
 * equivalence of the last netlist of the layout with the RTL, with ``scan_en``

@@ -11,7 +11,7 @@ module apipe
   input  issue_t                           issue_lane0,
   input  issue_t                           issue_lane1,
   input  logic [THREADS-1:0][3:0][31:0]    read_data,
-  input  logic [THREADS-1:0][1:0]          read_replayed,
+  input  logic [THREADS-1:0][3:0]          read_replayed,
 
   input  logic [31:0]                      lres_data,
   input  logic                             lres_replay,
@@ -28,6 +28,7 @@ module apipe
   output logic [1:0][4:0]                  write_index,
   output logic [1:0][31:0]                 write_data,
   output logic [1:0][SEQ_W-1:0]            write_seq,
+  output logic [1:0]                       write_replay,
 
   // queue row
   output logic                             row_write,
@@ -57,11 +58,11 @@ module apipe
   output logic                             resolve_mispredict,
   output logic [31:0]                      resolve_next_pc,
 
-  // misaligned access and the instructions killed behind it
+  // misaligned access or transfer target, and the instructions killed behind it
   output logic                             misalign_valid,
   output logic [1:0]                       misalign_thread,
   output logic [31:0]                      misalign_pc,
-  output logic [2:0]                       misalign_cause,
+  output logic [3:0]                       misalign_cause,
   output logic [1:0]                       kill_valid,
   output logic [1:0][1:0]                  kill_thread,
   output logic [1:0][SEQ_W-1:0]            kill_seq,
@@ -79,7 +80,9 @@ module apipe
   logic [31:0]        load_result;
   logic               load_replay;
   logic [1:0]         replayed_rs1;
+  logic [1:0]         replayed_rs2;
   logic [1:0][31:0]   result_last;
+  logic [1:0]         result_replayed_last;
   logic [THREADS-1:0] kill_pending;
   logic [1:0]         lane_killed;
 
@@ -98,14 +101,16 @@ module apipe
     read_rs2[0]  <= read_data[0][1];
     read_rs1[1]  <= read_data[0][2];
     read_rs2[1]  <= read_data[0][3];
-    replayed_rs1 <= read_replayed[0];
+    replayed_rs1 <= {read_replayed[0][2], read_replayed[0][0]};
+    replayed_rs2 <= {read_replayed[0][3], read_replayed[0][1]};
     for (int thread = 1; thread < THREADS; thread++) begin
       if (issue_lane0.thread == 2'(thread)) begin
         read_rs1[0]  <= read_data[thread][0];
         read_rs2[0]  <= read_data[thread][1];
         read_rs1[1]  <= read_data[thread][2];
         read_rs2[1]  <= read_data[thread][3];
-        replayed_rs1 <= read_replayed[thread];
+        replayed_rs1 <= {read_replayed[thread][2], read_replayed[thread][0]};
+        replayed_rs2 <= {read_replayed[thread][3], read_replayed[thread][1]};
       end
     end
     load_result <= lres_data;
@@ -138,10 +143,14 @@ module apipe
   logic [1:0][31:0] sum;
   logic [1:0][31:0] result;
   logic [1:0][31:0] link;
+  logic [1:0]       replayed_a;
+  logic [1:0]       replayed_b;
+  logic [1:0]       result_replayed;
   logic [1:0]       memory;
   logic [1:0]       misaligned;
   logic [1:0]       dead;
   logic [1:0]       taken;
+  logic [1:0][1:0]  target_low;
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
@@ -164,6 +173,23 @@ module apipe
         default:         value_rs2[index] = read_rs2[index];
       endcase
 
+      // miss-derived bits of the operands, from the same sources as their values
+      case (lane[index].bypass_rs1)
+        BYPASS_A1_LANE0: replayed_a[index] = result_replayed_last[0];
+        BYPASS_A1_LANE1: replayed_a[index] = result_replayed_last[1];
+        BYPASS_LOAD:     replayed_a[index] = load_replay;
+        default:         replayed_a[index] = replayed_rs1[index];
+      endcase
+      case (lane[index].bypass_rs2)
+        BYPASS_A1_LANE0: replayed_b[index] = result_replayed_last[0];
+        BYPASS_A1_LANE1: replayed_b[index] = result_replayed_last[1];
+        BYPASS_LOAD:     replayed_b[index] = load_replay;
+        default:         replayed_b[index] = replayed_rs2[index];
+      endcase
+      replayed_a[index]      = replayed_a[index] && op.use_rs1;
+      replayed_b[index]      = replayed_b[index] && op.use_rs2;
+      result_replayed[index] = replayed_a[index] || replayed_b[index];
+
       operand_a   = op.a_zero ? 32'd0 : (op.a_pc ? op.pc : value_rs1[index]);
       operand_b   = op.b_imm ? op.imm : value_rs2[index];
       func        = (op.kind == CLASS_ALU) ? op.func : 4'b0000;
@@ -175,6 +201,9 @@ module apipe
 
       taken[index] = (op.kind == CLASS_JUMP) ||
                      ((op.kind == CLASS_BRANCH) && branch_taken(value_rs1[index], value_rs2[index], op.func[2:0]));
+
+      // the target's low bits from their own small adder, so that its alignment is known early
+      target_low[index] = operand_a[1:0] + op.imm[1:0];
     end
   end
 
@@ -198,12 +227,29 @@ module apipe
     end
   end
 
-  // a misaligned access halts its thread precisely, so the younger lane and the next group are dropped
-  assign dead[0] = lane[0].valid && (lane_killed[0] || misaligned[0]);
-  assign dead[1] = lane[1].valid && (lane_killed[1] || misaligned[1] || misaligned[0]);
+  // a taken transfer to a target that is not word aligned halts its thread like a misaligned access
+  logic [1:0] jump_fault;
+  logic [1:0] target_fault;
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      jump_fault[index]   = lane[index].valid && !lane_killed[index] && (lane[index].op.kind == CLASS_JUMP) &&
+                            target_low[index][1];
+      target_fault[index] = jump_fault[index] ||
+                            (lane[index].valid && lane[index].resolve && !lane_killed[index] &&
+                             (lane[index].op.kind == CLASS_BRANCH) && taken[index] && target_low[index][1]);
+    end
+  end
+
+  // a misaligned access halts its thread precisely, so the younger lane and the next group are dropped.
+  // A faulting jump is dead so that it writes no link. A branch writes nothing, which keeps its compare
+  // out of the write and request enables.
+  assign dead[0] = lane[0].valid && (lane_killed[0] || misaligned[0] || jump_fault[0]);
+  assign dead[1] = lane[1].valid && (lane_killed[1] || misaligned[1] || misaligned[0] || jump_fault[1]);
 
   always_ff @(posedge clk) begin
-    result_last <= result;
+    result_last          <= result;
+    result_replayed_last <= result_replayed;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -216,12 +262,18 @@ module apipe
     end
   end
 
+  // nothing of the thread pairs behind a transfer, so the lane is picked without the branch compare
   always_comb begin
-    misalign_valid  = misaligned[0] || misaligned[1];
-    misalign_thread = misaligned[0] ? lane[0].thread : lane[1].thread;
-    misalign_pc     = misaligned[0] ? lane[0].op.pc : lane[1].op.pc;
-    misalign_cause  = ((misaligned[0] ? lane[0].op.kind : lane[1].op.kind) == CLASS_STORE) ?
-                      CAUSE_STORE_ALIGN : CAUSE_LOAD_ALIGN;
+    int index;
+    index           = (misaligned[0] || lane[0].op.control) ? 0 : 1;
+    misalign_valid  = misaligned[0] || misaligned[1] || target_fault[0] || target_fault[1];
+    misalign_thread = lane[index].thread;
+    misalign_pc     = lane[index].op.pc;
+    case (lane[index].op.kind)
+      CLASS_STORE: misalign_cause = CAUSE_STORE_ALIGN;
+      CLASS_LOAD:  misalign_cause = CAUSE_LOAD_ALIGN;
+      default:     misalign_cause = CAUSE_TARGET_ALIGN;
+    endcase
   end
 
   always_comb begin
@@ -248,6 +300,7 @@ module apipe
       write_index[index]  = lane[index].op.rd;
       write_data[index]   = result[index];
       write_seq[index]    = lane[index].seq;
+      write_replay[index] = result_replayed[index];
     end
   end
 
@@ -262,12 +315,13 @@ module apipe
     resolve_valid      = lane[index].valid && lane[index].resolve && !dead[index];
     resolve_thread     = lane[index].thread;
     resolve_next_pc    = actual;
-    resolve_mispredict = lane[index].op.jalr || (taken[index] != lane[index].op.predicted);
+    resolve_mispredict = !target_fault[index] && (lane[index].op.jalr || (taken[index] != lane[index].op.predicted));
   end
 
   // queue entries
   queue_entry_t [1:0] entry;
   queue_entry_t [1:0] companion;
+  logic [1:0]         entry_replayed;
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
@@ -277,7 +331,12 @@ module apipe
       entry[index].valid = lane[index].valid && lane[index].slip && !dead[index];
       entry[index].kind  = lane[index].queue_kind;
       entry[index].func  = op.func;
-      entry[index].rd    = (lane[index].queue_kind == QUEUE_STORE) ? {2'b00, lane[index].sb_index} : op.rd;
+      // a slipped branch has no destination, so rd takes its target's low bits to E1
+      case (lane[index].queue_kind)
+        QUEUE_STORE:  entry[index].rd = {2'b00, lane[index].sb_index};
+        QUEUE_BRANCH: entry[index].rd = {3'b000, target_low[index]};
+        default:      entry[index].rd = op.rd;
+      endcase
       entry[index].rs_a  = lane[index].queue_rs_a;
       entry[index].rs_b  = (lane[index].queue_kind == QUEUE_LDB) ? {2'b00, lane[index].ldb_index} : lane[index].queue_rs_b;
       entry[index].seq   = lane[index].seq;
@@ -288,12 +347,20 @@ module apipe
         VALUE_ALT_PC: entry[index].value = op.predicted ? link[index] : sum[index];
         default:      entry[index].value = result[index];
       endcase
+      case (lane[index].queue_value)
+        VALUE_RS1:    entry_replayed[index] = replayed_a[index];
+        VALUE_RS2:    entry_replayed[index] = replayed_b[index];
+        VALUE_RESULT: entry_replayed[index] = result_replayed[index];
+        default:      entry_replayed[index] = 1'b0;
+      endcase
       companion[index]       = '0;
       companion[index].value = value_rs2[index];
     end
   end
 
-  // a multiply or divide takes both lanes of its row, the second holding its other operand
+  // a multiply or divide takes both lanes of its row, the second holding its other operand.
+  // Lane 1's sequence number is always lane 0's plus one, so the macros do not keep it, and its
+  // field carries the miss-derived bits of the two captured values instead.
   logic [1:0] double_lane;
 
   always_comb begin
@@ -303,14 +370,17 @@ module apipe
     row_write  = (lane[0].valid && lane[0].slip) || (lane[1].valid && lane[1].slip);
     row_thread = (lane[0].valid && lane[0].slip) ? lane[0].thread : lane[1].thread;
     if (double_lane[0]) begin
-      row_lane0 = entry[0];
-      row_lane1 = companion[0];
+      row_lane0          = entry[0];
+      row_lane1          = companion[0];
+      row_lane1.seq      = SEQ_W'({replayed_b[0], entry_replayed[0]});
     end else if (double_lane[1]) begin
-      row_lane0 = entry[1];
-      row_lane1 = companion[1];
+      row_lane0          = entry[1];
+      row_lane1          = companion[1];
+      row_lane1.seq      = SEQ_W'({replayed_b[1], entry_replayed[1]});
     end else begin
-      row_lane0 = entry[0];
-      row_lane1 = entry[1];
+      row_lane0          = entry[0];
+      row_lane1          = entry[1];
+      row_lane1.seq      = SEQ_W'(entry_replayed);
     end
   end
 
@@ -333,15 +403,7 @@ module apipe
     mreq_wdata_valid = lane[index].store_data_ready;
   end
 
-  // an address read from a register that a replayed load wrote makes the access a dependent miss
-  always_comb begin
-    int index;
-    index = memory_lane ? 1 : 0;
-    case (lane[index].bypass_rs1)
-      BYPASS_REGISTER: mreq_dependent = replayed_rs1[index];
-      BYPASS_LOAD:     mreq_dependent = load_replay;
-      default:         mreq_dependent = 1'b0;
-    endcase
-  end
+  // an address derived from a replayed load makes the access a dependent miss
+  assign mreq_dependent = memory_lane ? replayed_a[1] : replayed_a[0];
 
 endmodule

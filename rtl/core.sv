@@ -117,7 +117,7 @@ module core
   // debug interface
   logic [THREADS-1:0]       thr_halted;
   logic [THREADS-1:0]       thr_drained;
-  logic [THREADS-1:0][2:0]  thr_cause;
+  logic [THREADS-1:0][3:0]  thr_cause;
   logic [THREADS-1:0][31:0] thr_pc;
   logic [THREADS-1:0]       thr_running;
   logic [THREADS-1:0][1:0]  cnt_issued;

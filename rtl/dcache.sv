@@ -945,7 +945,8 @@ module dcache
 
   always_ff @(posedge clk) begin
     cnt_miss_class <= miss_class;
-    lres_replay <= a3_counted;
+    // a hit whose address derives from a replayed load passes the mark on to its result
+    lres_replay <= a3_counted || a3_dependent;
   end
 
   always_ff @(posedge clk) begin

@@ -155,38 +155,50 @@ module delay_queue
     end
   end
 
-  // rows of each thread in the head buffer or on their way to it
+  // rows of each thread in the head buffer or on their way to it, counted in a register so that
+  // no adder stands in front of the read launch
   logic [THREADS-1:0][2:0] occupied;
+  logic [THREADS-1:0]      room;
   logic [THREADS-1:0]      pop_mine;
 
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
-      occupied[thread] = 3'(buffer_count[thread]) +
-                         3'(arriving && (arriving_thread == 2'(thread))) +
-                         3'(landing && (landing_thread == 2'(thread))) +
-                         3'(young[0] && (young_thread[0] == 2'(thread))) +
-                         3'(young[1] && (young_thread[1] == 2'(thread)));
+      room[thread]     = occupied[thread] < 3'(DEPTH);
       pop_mine[thread] = pop && (pop_thread == 2'(thread));
     end
   end
 
-  // a read is launched for a thread that has room if its head row leaves in this cycle, so the
-  // macro pins see no E1 signal. The late pop only decides whether the read counts, and a read
-  // that does not count is repeated.
+  // a thread with room in its head buffer gets the read first, because its read always counts. A
+  // read for a full head buffer counts only if the head row leaves in this cycle, so the macro pins
+  // see no E1 signal, and it is repeated otherwise. A thread whose read did not count comes last
+  // until its head row leaves, so that a row waiting on a miss holds up no other thread.
   logic [1:0]         last_read;
   logic [THREADS-1:0] read_wanted;
+  logic [THREADS-1:0] read_dropped;
+  logic [THREADS-1:0] read_first;
+  logic [THREADS-1:0] read_second;
+  logic [THREADS-1:0] read_candidate;
   logic               read_taken;
   logic               bypass;
 
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
-      read_wanted[thread] = (unread[thread] != '0) && (occupied[thread] <= 3'(DEPTH)) && !clear[thread];
+      read_wanted[thread] = (unread[thread] != '0) && !clear[thread];
+    end
+    read_first  = read_wanted & room;
+    read_second = read_wanted & ~read_dropped;
+    if (read_first != '0) begin
+      read_candidate = read_first;
+    end else if (read_second != '0) begin
+      read_candidate = read_second;
+    end else begin
+      read_candidate = read_wanted;
     end
     sram_read   = 1'b0;
     read_thread = '0;
     for (int step = 1; step <= THREADS; step++) begin
       for (int thread = 0; thread < THREADS; thread++) begin
-        if (!sram_read && (thread == (int'(last_read) + step) % THREADS) && read_wanted[thread]) begin
+        if (!sram_read && (thread == (int'(last_read) + step) % THREADS) && read_candidate[thread]) begin
           sram_read   = 1'b1;
           read_thread = 2'(thread);
         end
@@ -205,10 +217,10 @@ module delay_queue
     bypass     = 1'b0;
     for (int thread = 0; thread < THREADS; thread++) begin
       if (sram_read && (read_thread == 2'(thread))) begin
-        read_taken = (occupied[thread] < 3'(DEPTH)) || pop_mine[thread];
+        read_taken = room[thread] || pop_mine[thread];
       end
       if (row_write && (row_thread == 2'(thread))) begin
-        bypass = (unread[thread] == '0) && ((occupied[thread] < 3'(DEPTH)) || pop_mine[thread]);
+        bypass = (unread[thread] == '0) && (room[thread] || pop_mine[thread]);
       end
     end
   end
@@ -219,6 +231,8 @@ module delay_queue
       used            <= '0;
       unread          <= '0;
       last_read       <= 2'(THREADS - 1);
+      occupied        <= '0;
+      read_dropped    <= '0;
       arriving        <= 1'b0;
       arriving_thread <= '0;
       landing         <= 1'b0;
@@ -236,7 +250,7 @@ module delay_queue
       landing_thread  <= arriving_thread;
       young           <= {young[0], bypass};
       young_thread    <= {young_thread[0], row_thread};
-      if (read_taken) begin
+      if (sram_read) begin
         last_read <= read_thread;
       end
       for (int thread = 0; thread < THREADS; thread++) begin
@@ -244,21 +258,29 @@ module delay_queue
         logic write_here;
         logic read_here;
         logic bypass_here;
+        logic entering;
         logic [ROW_W-1:0] reserved;
         reserve_here = row_reserve && (row_reserve_thread == 2'(thread));
         write_here   = row_write && (row_thread == 2'(thread));
         read_here    = read_taken && (read_thread == 2'(thread));
         bypass_here  = bypass && (row_thread == 2'(thread));
+        entering     = (sram_read && (read_thread == 2'(thread))) || (write_here && (unread[thread] == '0));
         // the pop comes late from the E1 thread pick, so it only selects between two sums
         reserved     = used[thread] + ROW_W'(reserve_here);
         if (clear[thread]) begin
           used[thread]          <= '0;
           unread[thread]        <= '0;
+          occupied[thread]      <= '0;
+          read_dropped[thread]  <= 1'b0;
           write_pointer[thread] <= row_base(thread);
           read_pointer[thread]  <= row_base(thread);
         end else begin
           used[thread] <= pop_mine[thread] ? reserved - 1'b1 : reserved;
+          occupied[thread] <= pop_mine[thread] ? occupied[thread] + 3'(entering) - 3'd1 :
+                                                 occupied[thread] + 3'(entering && room[thread]);
           unread[thread] <= unread[thread] + ROW_W'(write_here && !bypass_here) - ROW_W'(read_here);
+          read_dropped[thread] <= !pop_mine[thread] &&
+                                  (read_dropped[thread] || (sram_read && (read_thread == 2'(thread)) && !room[thread]));
           if (write_here) begin
             write_pointer[thread] <= row_next(write_pointer[thread], thread);
           end

@@ -5,12 +5,12 @@ module divider (
   input  logic [1:0]  in_op,
   input  logic [31:0] in_a,
   input  logic [31:0] in_b,
-  input  logic [15:0] in_tag,
+  input  logic [16:0] in_tag,
   output logic        busy,
   output logic        out_valid,
   input  logic        out_ready,
   output logic [31:0] out_result,
-  output logic [15:0] out_tag
+  output logic [16:0] out_tag
 );
 
   typedef enum logic [2:0] {

@@ -25,6 +25,7 @@ module epipe
   // E-pipe register reads
   output logic [THREADS-1:0][3:0][4:0]     read_index,
   input  logic [THREADS-1:0][3:0][31:0]    read_data,
+  input  logic [THREADS-1:0][3:0]          read_replayed,
 
   // loads still owed to each register, and the load result of this cycle
   input  logic [THREADS-1:0][31:1]         fill_pending,
@@ -32,6 +33,7 @@ module epipe
   input  logic [THREADS-1:0]               load_accept,
   input  logic [4:0]                       lres_rd,
   input  logic [31:0]                      lres_data,
+  input  logic                             lres_replay,
 
   // register writes, two lanes and the multiply and divide port
   output logic [1:0]                       write_enable,
@@ -45,6 +47,7 @@ module epipe
   output logic [4:0]                       md_write_index,
   output logic [31:0]                      md_write_data,
   output logic [SEQ_W-1:0]                 md_write_seq,
+  output logic                             md_write_replay,
 
   // completions
   output logic [1:0]                       done_valid,
@@ -64,6 +67,7 @@ module epipe
   output logic                             resolve_valid,
   output logic [1:0]                       resolve_thread,
   output logic                             resolve_mispredict,
+  output logic                             resolve_fault,
   output logic [31:0]                      resolve_next_pc,
 
   // slipped store data
@@ -82,15 +86,15 @@ module epipe
   logic [1:0]  md_op;
   logic [31:0] md_a;
   logic [31:0] md_b;
-  logic [15:0] md_tag;
+  logic [16:0] md_tag;
   logic        mul_valid;
   logic [31:0] mul_result;
-  logic [15:0] mul_tag;
+  logic [16:0] mul_tag;
   logic        div_busy;
   logic        div_valid;
   logic        div_ready;
   logic [31:0] div_result;
-  logic [15:0] div_tag;
+  logic [16:0] div_tag;
 
   multiplier u_multiplier (
     .clk        (clk),
@@ -121,7 +125,7 @@ module epipe
   );
 
   // the multiplier owns the shared write port whenever it has a result
-  logic [15:0] md_result_tag;
+  logic [16:0] md_result_tag;
 
   assign div_ready       = !mul_valid;
   assign md_done_valid   = mul_valid || div_valid;
@@ -134,6 +138,7 @@ module epipe
   assign md_write_thread = md_done_thread;
   assign md_write_index  = md_done_rd;
   assign md_write_seq    = md_done_seq;
+  assign md_write_replay = md_result_tag[16];
 
   // readiness of every thread's head row. Everything but the load result of this cycle comes from
   // registers, and lres only meets a compare with each source at the end.
@@ -244,6 +249,8 @@ module epipe
   // operands of every thread's head row, ahead of the pick
   logic [THREADS-1:0][1:0][31:0] thread_a;
   logic [THREADS-1:0][1:0][31:0] thread_b;
+  logic [THREADS-1:0][1:0]       thread_a_replayed;
+  logic [THREADS-1:0][1:0]       thread_b_replayed;
 
   // the register file takes E1 results a cycle late, so the next row of the thread gets them here
   logic [THREADS-1:0][1:0][1:0] written;
@@ -277,64 +284,91 @@ module epipe
       for (int index = 0; index < 2; index++) begin
         logic [31:0] register_a;
         logic [31:0] register_b;
+        logic        register_a_replayed;
+        logic        register_b_replayed;
+        logic [1:0]  value_replayed;
         if (mul_now[thread][entry[index].rs_a]) begin
-          register_a = mul_result;
+          register_a          = mul_result;
+          register_a_replayed = mul_tag[16];
         end else if (fill_full[thread][entry[index].rs_a]) begin
-          register_a = lres_data;
+          register_a          = lres_data;
+          register_a_replayed = lres_replay;
         end else if (written[thread][index][0]) begin
-          register_a = write_data[written_lane[thread][index][0]];
+          register_a          = write_data[written_lane[thread][index][0]];
+          register_a_replayed = write_replay[written_lane[thread][index][0]];
         end else begin
-          register_a = read_data[thread][2 * index];
+          register_a          = read_data[thread][2 * index];
+          register_a_replayed = read_replayed[thread][2 * index];
         end
         if (mul_now[thread][entry[index].rs_b]) begin
-          register_b = mul_result;
+          register_b          = mul_result;
+          register_b_replayed = mul_tag[16];
         end else if (fill_full[thread][entry[index].rs_b]) begin
-          register_b = lres_data;
+          register_b          = lres_data;
+          register_b_replayed = lres_replay;
         end else if (written[thread][index][1]) begin
-          register_b = write_data[written_lane[thread][index][1]];
+          register_b          = write_data[written_lane[thread][index][1]];
+          register_b_replayed = write_replay[written_lane[thread][index][1]];
         end else begin
-          register_b = read_data[thread][2 * index + 1];
+          register_b          = read_data[thread][2 * index + 1];
+          register_b_replayed = read_replayed[thread][2 * index + 1];
         end
+        // lane 1's seq field holds the bits of both captured values
+        value_replayed = entry[1].seq[1:0];
         if ((entry[index].kind == QUEUE_BRANCH) || (entry[index].rs_a != 5'd0)) begin
-          thread_a[thread][index] = register_a;
+          thread_a[thread][index]          = register_a;
+          thread_a_replayed[thread][index] = register_a_replayed;
         end else begin
-          thread_a[thread][index] = entry[index].value;
+          thread_a[thread][index]          = entry[index].value;
+          thread_a_replayed[thread][index] = value_replayed[index];
         end
         if ((entry[index].kind == QUEUE_BRANCH) || (entry[index].kind == QUEUE_STORE) || (entry[index].rs_b != 5'd0)) begin
-          thread_b[thread][index] = register_b;
+          thread_b[thread][index]          = register_b;
+          thread_b_replayed[thread][index] = register_b_replayed;
         end else if (entry[index].kind == QUEUE_MULDIV) begin
-          thread_b[thread][index] = entry[1].value;
+          thread_b[thread][index]          = entry[1].value;
+          thread_b_replayed[thread][index] = value_replayed[1];
         end else begin
-          thread_b[thread][index] = entry[index].value;
+          thread_b[thread][index]          = entry[index].value;
+          thread_b_replayed[thread][index] = value_replayed[index];
         end
       end
     end
   end
 
   // selected row
-  queue_entry_t     row [2];
-  logic [1:0][31:0] row_ldb;
-  logic [1:0]       row_ldb_replay;
-  logic [1:0][31:0] operand_a;
-  logic [1:0][31:0] operand_b;
+  queue_entry_t          row [2];
+  logic [1:0][SEQ_W-1:0] row_seq;
+  logic [1:0][31:0]      row_ldb;
+  logic [1:0]            row_ldb_replay;
+  logic [1:0][31:0]      operand_a;
+  logic [1:0][31:0]      operand_b;
+  logic [1:0]            operand_a_replayed;
+  logic [1:0]            operand_b_replayed;
 
   always_comb begin
-    row[0]         = head_lane0[0];
-    row[1]         = head_lane1[0];
-    row_ldb        = head_ldb_data[0];
-    row_ldb_replay = head_ldb_replay[0];
-    operand_a      = thread_a[0];
-    operand_b      = thread_b[0];
+    row[0]             = head_lane0[0];
+    row[1]             = head_lane1[0];
+    row_ldb            = head_ldb_data[0];
+    row_ldb_replay     = head_ldb_replay[0];
+    operand_a          = thread_a[0];
+    operand_b          = thread_b[0];
+    operand_a_replayed = thread_a_replayed[0];
+    operand_b_replayed = thread_b_replayed[0];
     for (int thread = 1; thread < THREADS; thread++) begin
       if (pick == 2'(thread)) begin
-        row[0]         = head_lane0[thread];
-        row[1]         = head_lane1[thread];
-        row_ldb        = head_ldb_data[thread];
-        row_ldb_replay = head_ldb_replay[thread];
-        operand_a      = thread_a[thread];
-        operand_b      = thread_b[thread];
+        row[0]             = head_lane0[thread];
+        row[1]             = head_lane1[thread];
+        row_ldb            = head_ldb_data[thread];
+        row_ldb_replay     = head_ldb_replay[thread];
+        operand_a          = thread_a[thread];
+        operand_b          = thread_b[thread];
+        operand_a_replayed = thread_a_replayed[thread];
+        operand_b_replayed = thread_b_replayed[thread];
       end
     end
+    row_seq[0] = row[0].seq;
+    row_seq[1] = row[0].seq + 1'b1;
   end
 
   // multiply shadow
@@ -398,11 +432,12 @@ module epipe
       write_thread[index] <= pick;
       write_index[index]  <= row[index].rd;
       write_data[index]   <= result[index];
-      write_seq[index]    <= row[index].seq;
-      write_replay[index] <= (row[index].kind == QUEUE_LDB) && row_ldb_replay[index];
+      write_seq[index]    <= row_seq[index];
+      write_replay[index] <= (row[index].kind == QUEUE_LDB) ? row_ldb_replay[index] :
+                             (operand_a_replayed[index] || operand_b_replayed[index]);
 
       done_thread[index] <= pick;
-      done_seq[index]    <= row[index].seq;
+      done_seq[index]    <= row_seq[index];
       done_rd[index]     <= writes ? row[index].rd : 5'd0;
       done_window[index] <= writes || (row[index].kind == QUEUE_BRANCH);
       done_rs_a[index]   <= reads ? row[index].rs_a : 5'd0;
@@ -438,7 +473,7 @@ module epipe
     md_op     = row[0].func[1:0];
     md_a      = operand_a[0];
     md_b      = operand_b[0];
-    md_tag    = {pick, row[0].rd, row[0].seq};
+    md_tag    = {operand_a_replayed[0] || operand_b_replayed[0], pick, row[0].rd, row[0].seq};
   end
 
   // store data crosses to the store buffer in the next cycle, off the E1 path
@@ -510,6 +545,8 @@ module epipe
   logic [31:0] branch_b;
   logic [3:0]  branch_func;
   logic [31:0] branch_target;
+  logic        branch_misaligned;
+  logic        taken;
 
   assign branch_lane = row[1].valid && (row[1].kind == QUEUE_BRANCH);
 
@@ -522,16 +559,20 @@ module epipe
   end
 
   always_ff @(posedge clk) begin
-    branch_thread <= pick;
-    branch_a      <= operand_a[branch_lane];
-    branch_b      <= operand_b[branch_lane];
-    branch_func   <= row[branch_lane].func;
-    branch_target <= row[branch_lane].value;
+    branch_thread     <= pick;
+    branch_a          <= operand_a[branch_lane];
+    branch_b          <= operand_b[branch_lane];
+    branch_func       <= row[branch_lane].func;
+    branch_target     <= row[branch_lane].value;
+    branch_misaligned <= row[branch_lane].rd[1];
   end
 
+  // a taken branch to a target that is not word aligned halts its thread and is not redirected
+  assign taken              = branch_taken(branch_a, branch_b, branch_func[2:0]);
   assign resolve_valid      = branch_valid;
   assign resolve_thread     = branch_thread;
-  assign resolve_mispredict = branch_taken(branch_a, branch_b, branch_func[2:0]) != branch_func[3];
+  assign resolve_fault      = taken && branch_misaligned;
+  assign resolve_mispredict = (taken != branch_func[3]) && !resolve_fault;
   assign resolve_next_pc    = branch_target;
 
 endmodule

@@ -62,7 +62,7 @@ module issue
   input  logic                             misalign_valid,
   input  logic [1:0]                       misalign_thread,
   input  logic [31:0]                      misalign_pc,
-  input  logic [2:0]                       misalign_cause,
+  input  logic [3:0]                       misalign_cause,
   input  logic [1:0]                       kill_valid,
   input  logic [1:0][1:0]                  kill_thread,
   input  logic [1:0][SEQ_W-1:0]            kill_seq,
@@ -74,6 +74,7 @@ module issue
   input  logic                             e1_resolve_valid,
   input  logic [1:0]                       e1_resolve_thread,
   input  logic                             e1_resolve_mispredict,
+  input  logic                             e1_resolve_fault,
   input  logic [31:0]                      e1_resolve_next_pc,
   input  logic [1:0]                       e1_done_valid,
   input  logic [1:0][1:0]                  e1_done_thread,
@@ -100,7 +101,7 @@ module issue
 
   // thread status and control
   output logic [THREADS-1:0]               thr_halted,
-  output logic [THREADS-1:0][2:0]          thr_cause,
+  output logic [THREADS-1:0][3:0]          thr_cause,
   output logic [THREADS-1:0][31:0]         thr_pc,
   output logic [THREADS-1:0]               thr_running,
   output logic [THREADS-1:0][1:0]          cnt_issued,
@@ -273,6 +274,7 @@ module issue
       .e1_resolve_valid      (e1_resolve_valid),
       .e1_resolve_thread     (e1_resolve_thread),
       .e1_resolve_mispredict (e1_resolve_mispredict),
+      .e1_resolve_fault      (e1_resolve_fault),
       .e1_resolve_next_pc    (e1_resolve_next_pc),
       .misalign_valid        (misalign_valid),
       .misalign_thread       (misalign_thread),

@@ -5,10 +5,10 @@ module multiplier (
   input  logic [1:0]  in_op,
   input  logic [31:0] in_a,
   input  logic [31:0] in_b,
-  input  logic [15:0] in_tag,
+  input  logic [16:0] in_tag,
   output logic        out_valid,
   output logic [31:0] out_result,
-  output logic [15:0] out_tag
+  output logic [16:0] out_tag
 );
 
   localparam logic [1:0] OP_MUL    = 2'd0;
@@ -20,7 +20,7 @@ module multiplier (
   logic [1:0]  operand_op;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
-  logic [15:0] operand_tag;
+  logic [16:0] operand_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,7 +61,7 @@ module multiplier (
   logic               partial_valid;
   logic               partial_high;
   logic signed [41:0] partial_q [4];
-  logic [15:0]        partial_tag;
+  logic [16:0]        partial_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

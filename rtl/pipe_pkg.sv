@@ -11,14 +11,15 @@ package pipe_pkg;
   localparam logic [2:0] CLASS_HALT   = 3'd7;
 
   // halt causes as seen in the thread status
-  localparam logic [2:0] CAUSE_NONE       = 3'd0;
-  localparam logic [2:0] CAUSE_EBREAK     = 3'd1;
-  localparam logic [2:0] CAUSE_ECALL      = 3'd2;
-  localparam logic [2:0] CAUSE_ILLEGAL    = 3'd3;
-  localparam logic [2:0] CAUSE_LOAD_ALIGN = 3'd4;
-  localparam logic [2:0] CAUSE_STORE_ALIGN = 3'd5;
-  localparam logic [2:0] CAUSE_BUS_ERROR  = 3'd6;
-  localparam logic [2:0] CAUSE_REQUEST    = 3'd7;
+  localparam logic [3:0] CAUSE_NONE         = 4'd0;
+  localparam logic [3:0] CAUSE_EBREAK       = 4'd1;
+  localparam logic [3:0] CAUSE_ECALL        = 4'd2;
+  localparam logic [3:0] CAUSE_ILLEGAL      = 4'd3;
+  localparam logic [3:0] CAUSE_LOAD_ALIGN   = 4'd4;
+  localparam logic [3:0] CAUSE_STORE_ALIGN  = 4'd5;
+  localparam logic [3:0] CAUSE_BUS_ERROR    = 4'd6;
+  localparam logic [3:0] CAUSE_REQUEST      = 4'd7;
+  localparam logic [3:0] CAUSE_TARGET_ALIGN = 4'd8;
 
   // A1 operand sources chosen at issue
   localparam logic [1:0] BYPASS_REGISTER = 2'd0;
@@ -66,7 +67,7 @@ package pipe_pkg;
     logic        load_unsigned;
     logic        predicted;
     logic        control;
-    logic [2:0]  cause;
+    logic [3:0]  cause;
   } decoded_t;
 
   // one lane of a queue row, 64 bits over two macros

@@ -56,13 +56,14 @@ module pipe_thread
   input  logic                   e1_resolve_valid,
   input  logic [1:0]             e1_resolve_thread,
   input  logic                   e1_resolve_mispredict,
+  input  logic                   e1_resolve_fault,
   input  logic [31:0]            e1_resolve_next_pc,
 
-  // precise halt from a misaligned access, and the instructions killed behind it
+  // precise halt from a misaligned access or transfer target, and the instructions killed behind it
   input  logic                   misalign_valid,
   input  logic [1:0]             misalign_thread,
   input  logic [31:0]            misalign_pc,
-  input  logic [2:0]             misalign_cause,
+  input  logic [3:0]             misalign_cause,
   input  logic [1:0]             kill_valid,
   input  logic [1:0][1:0]        kill_thread,
   input  logic [1:0][SEQ_W-1:0]  kill_seq,
@@ -100,7 +101,7 @@ module pipe_thread
 
   // status
   output logic                   halted,
-  output logic [2:0]             cause,
+  output logic [3:0]             cause,
   output logic [31:0]            halt_pc,
   output logic                   running,
   output logic                   flushing,
@@ -401,15 +402,24 @@ module pipe_thread
   assign pop          = selected ? issue_count : 2'd0;
 
   // events of this thread
-  logic a1_mine;
-  logic e1_mine;
-  logic misalign_mine;
-  logic mispredict;
-  logic halt_trigger;
+  logic        a1_mine;
+  logic        e1_mine;
+  logic        e1_fault;
+  logic        misalign_mine;
+  logic        fault;
+  logic [31:0] fault_pc;
+  logic [3:0]  fault_cause;
+  logic        mispredict;
+  logic        halt_trigger;
+  logic [31:0] branch_pc;
 
   assign a1_mine       = a1_resolve_valid && (a1_resolve_thread == THREAD);
   assign e1_mine       = e1_resolve_valid && (e1_resolve_thread == THREAD);
+  assign e1_fault      = e1_mine && e1_resolve_fault;
   assign misalign_mine = misalign_valid && (misalign_thread == THREAD);
+  assign fault         = misalign_mine || e1_fault;
+  assign fault_pc      = e1_fault ? branch_pc : misalign_pc;
+  assign fault_cause   = e1_fault ? CAUSE_TARGET_ALIGN : misalign_cause;
   assign mispredict    = ((a1_mine && a1_resolve_mispredict) || (e1_mine && e1_resolve_mispredict)) &&
                          ((state == STATE_RUN) || (state == STATE_DRAIN));
   assign halt_trigger  = eligible && candidate[0].valid && (candidate[0].kind == CLASS_HALT);
@@ -417,7 +427,10 @@ module pipe_thread
   // after a bus error the E-pipe empties the thread's queue first, so every issued store gets its data
   logic        restart_waiting;
   logic [31:0] restart_target;
+  logic [31:0] restart_word;
 
+  // the two low bits of the restart PC are ignored, so a thread never runs from a PC that is not word aligned
+  assign restart_word = {restart_pc[31:2], 2'b00};
 
   assign clear    = (restart || restart_waiting) && (state == STATE_HALTED) && drained;
   assign flush = mispredict || clear || (state == STATE_HALTED) || (state == STATE_BOOT);
@@ -425,7 +438,7 @@ module pipe_thread
   assign redirect_request = mispredict || clear || (boot && !boot_requested && (state == STATE_BOOT));
   always_comb begin
     if (clear) begin
-      redirect_target = restart_waiting ? restart_target : restart_pc;
+      redirect_target = restart_waiting ? restart_target : restart_word;
     end else if (state == STATE_BOOT) begin
       redirect_target = {14'd0, THREAD, 16'd0};
     end else if (a1_mine) begin
@@ -457,6 +470,24 @@ module pipe_thread
     issued_next_pc = take_second ? predicted_next[1] : predicted_next[0];
   end
 
+  // a bus error halt resumes at an instruction faulting now, or on the resolved path of a transfer
+  // resolving now, because the buffer head is then on the predicted path
+  logic [31:0] error_pc;
+
+  always_comb begin
+    if (fault) begin
+      error_pc = fault_pc;
+    end else if (e1_mine && e1_resolve_mispredict) begin
+      error_pc = e1_resolve_next_pc;
+    end else if (a1_mine) begin
+      error_pc = a1_resolve_next_pc;
+    end else if (head_first.valid) begin
+      error_pc = head_first.pc;
+    end else begin
+      error_pc = next_pc;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= STATE_BOOT;
@@ -467,6 +498,7 @@ module pipe_thread
       next_pc        <= '0;
       cause          <= CAUSE_NONE;
       halt_pc        <= '0;
+      branch_pc      <= '0;
       restart_waiting <= 1'b0;
       restart_target  <= '0;
       flushing        <= 1'b0;
@@ -487,6 +519,7 @@ module pipe_thread
 
       if (selected && ((take_first && slipped_branch[0]) || (take_second && slipped_branch[1]))) begin
         branch_wait <= 1'b1;
+        branch_pc   <= (take_second && slipped_branch[1]) ? candidate[1].pc : candidate[0].pc;
       end else if (e1_mine) begin
         branch_wait <= 1'b0;
       end
@@ -505,11 +538,11 @@ module pipe_thread
           if (error_halt) begin
             state   <= STATE_HALTED;
             cause   <= CAUSE_BUS_ERROR;
-            halt_pc <= head_first.valid ? head_first.pc : next_pc;
-          end else if (misalign_mine) begin
+            halt_pc <= error_pc;
+          end else if (fault) begin
             state   <= STATE_DRAIN;
-            cause   <= misalign_cause;
-            halt_pc <= misalign_pc;
+            cause   <= fault_cause;
+            halt_pc <= fault_pc;
           end else if (halt_trigger) begin
             state   <= STATE_DRAIN;
             cause   <= candidate[0].cause;
@@ -520,11 +553,18 @@ module pipe_thread
           end
         end
         STATE_DRAIN: begin
+          // a precise halt keeps the PC of its own instruction, and one found while a halt request
+          // drains replaces the request
           if (error_halt) begin
-            state   <= STATE_HALTED;
-            cause   <= CAUSE_BUS_ERROR;
-            halt_pc <= head_first.valid ? head_first.pc : next_pc;
-          end else if (window_empty && !misalign_mine && !branch_wait &&
+            state <= STATE_HALTED;
+            cause <= CAUSE_BUS_ERROR;
+            if (cause == CAUSE_REQUEST) begin
+              halt_pc <= error_pc;
+            end
+          end else if (fault) begin
+            cause   <= fault_cause;
+            halt_pc <= fault_pc;
+          end else if (window_empty && !branch_wait &&
                        !(a1_valid[0] && (a1_thread[0] == THREAD)) &&
                        !(a1_valid[1] && (a1_thread[1] == THREAD))) begin
             state <= STATE_HALTED;
@@ -542,7 +582,14 @@ module pipe_thread
             restart_waiting <= 1'b0;
           end else if (restart) begin
             restart_waiting <= 1'b1;
-            restart_target  <= restart_pc;
+            restart_target  <= restart_word;
+          end
+
+          // a slipped branch that resolves after a bus error halt moves the PC onto the actual path
+          if (e1_fault) begin
+            halt_pc <= branch_pc;
+          end else if (e1_mine && e1_resolve_mispredict) begin
+            halt_pc <= e1_resolve_next_pc;
           end
         end
       endcase

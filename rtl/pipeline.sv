@@ -66,7 +66,7 @@ module pipeline
   // debug
   output logic [THREADS-1:0]        thr_halted,
   output logic [THREADS-1:0]        thr_drained,
-  output logic [THREADS-1:0][2:0]   thr_cause,
+  output logic [THREADS-1:0][3:0]   thr_cause,
   output logic [THREADS-1:0][31:0]  thr_pc,
   output logic [THREADS-1:0]        thr_running,
   output logic [THREADS-1:0][1:0]   cnt_issued,
@@ -115,6 +115,7 @@ module pipeline
   logic [1:0][4:0]                 a_write_index;
   logic [1:0][31:0]                a_write_data;
   logic [1:0][SEQ_W-1:0]           a_write_seq;
+  logic [1:0]                      a_write_replay;
   logic                            row_write;
   logic [1:0]                      row_thread;
   queue_entry_t                    row_lane0;
@@ -126,7 +127,7 @@ module pipeline
   logic                            misalign_valid;
   logic [1:0]                      misalign_thread;
   logic [31:0]                     misalign_pc;
-  logic [2:0]                      misalign_cause;
+  logic [3:0]                      misalign_cause;
   logic [1:0]                      kill_valid;
   logic [1:0][1:0]                 kill_thread;
   logic [1:0][SEQ_W-1:0]           kill_seq;
@@ -148,6 +149,7 @@ module pipeline
   logic [2:0]                      ldb_release_index;
   logic [THREADS-1:0][3:0][4:0]    e_read_index;
   logic [THREADS-1:0][3:0][31:0]   e_read_data;
+  logic [THREADS-1:0][3:0]         e_read_replayed;
   logic [1:0]                      e_write_enable;
   logic [1:0][1:0]                 e_write_thread;
   logic [1:0][4:0]                 e_write_index;
@@ -160,6 +162,7 @@ module pipeline
   logic [4:0]                      md_write_index;
   logic [31:0]                     md_write_data;
   logic [SEQ_W-1:0]                md_write_seq;
+  logic                            md_write_replay;
   logic [1:0]                      e1_done_valid;
   logic [1:0][1:0]                 e1_done_thread;
   logic [1:0][SEQ_W-1:0]           e1_done_seq;
@@ -174,11 +177,12 @@ module pipeline
   logic                            e1_resolve_valid;
   logic [1:0]                      e1_resolve_thread;
   logic                            e1_resolve_mispredict;
+  logic                            e1_resolve_fault;
   logic [31:0]                     e1_resolve_next_pc;
 
   // register files
   logic [THREADS-1:0][3:0][31:0]   issue_read_data;
-  logic [THREADS-1:0][1:0]         issue_read_replayed;
+  logic [THREADS-1:0][3:0]         issue_read_replayed;
 
   issue #(.THREADS(THREADS)) u_issue (
     .clk                   (clk),
@@ -238,6 +242,7 @@ module pipeline
     .e1_resolve_valid      (e1_resolve_valid),
     .e1_resolve_thread     (e1_resolve_thread),
     .e1_resolve_mispredict (e1_resolve_mispredict),
+    .e1_resolve_fault      (e1_resolve_fault),
     .e1_resolve_next_pc    (e1_resolve_next_pc),
     .e1_done_valid         (e1_done_valid),
     .e1_done_thread        (e1_done_thread),
@@ -286,6 +291,7 @@ module pipeline
     .write_index          (a_write_index),
     .write_data           (a_write_data),
     .write_seq            (a_write_seq),
+    .write_replay         (a_write_replay),
     .row_write            (row_write),
     .row_thread           (row_thread),
     .row_lane0            (row_lane0),
@@ -389,11 +395,13 @@ module pipeline
     .ldb_release_index  (ldb_release_index),
     .read_index         (e_read_index),
     .read_data          (e_read_data),
+    .read_replayed      (e_read_replayed),
     .fill_pending       (fill_pending),
     .owner_load         (owner_load),
     .load_accept        (load_accept),
     .lres_rd            (lres_rd),
     .lres_data          (lres_bypass_data),
+    .lres_replay        (lres_replay),
     .write_enable       (e_write_enable),
     .write_thread       (e_write_thread),
     .write_index        (e_write_index),
@@ -405,6 +413,7 @@ module pipeline
     .md_write_index     (md_write_index),
     .md_write_data      (md_write_data),
     .md_write_seq       (md_write_seq),
+    .md_write_replay    (md_write_replay),
     .done_valid         (e1_done_valid),
     .done_thread        (e1_done_thread),
     .done_seq           (e1_done_seq),
@@ -420,6 +429,7 @@ module pipeline
     .resolve_valid      (e1_resolve_valid),
     .resolve_thread     (e1_resolve_thread),
     .resolve_mispredict (e1_resolve_mispredict),
+    .resolve_fault      (e1_resolve_fault),
     .resolve_next_pc    (e1_resolve_next_pc),
     .sdata_valid        (sdata_valid),
     .sdata_thread       (sdata_thread),
@@ -491,7 +501,8 @@ module pipeline
 
     assign issue_read_data[thread] = read_data[3:0];
     assign e_read_data[thread]     = read_data[7:4];
-    assign issue_read_replayed[thread] = {read_replayed[2], read_replayed[0]};
+    assign issue_read_replayed[thread] = read_replayed[3:0];
+    assign e_read_replayed[thread]     = read_replayed[7:4];
 
     always_comb begin
       for (int lane = 0; lane < 2; lane++) begin
@@ -499,7 +510,7 @@ module pipeline
         write_index[lane]      = a_write_index[lane];
         write_data[lane]       = a_write_data[lane];
         write_seq[lane]        = a_write_seq[lane];
-        write_replay[lane]     = 1'b0;
+        write_replay[lane]     = a_write_replay[lane];
         write_enable[2 + lane] = e_write_enable[lane] && (e_write_thread[lane] == 2'(thread));
         write_index[2 + lane]  = e_write_index[lane];
         write_data[2 + lane]   = e_write_data[lane];
@@ -515,7 +526,7 @@ module pipeline
       write_index[5]  = md_write_index;
       write_data[5]   = md_write_data;
       write_seq[5]    = md_write_seq;
-      write_replay[5] = 1'b0;
+      write_replay[5] = md_write_replay;
     end
 
     regfile u_regfile (

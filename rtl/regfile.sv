@@ -111,7 +111,7 @@ module regfile
     end
   end
 
-  // bookkeeping of the gating, and whether the value came from a replayed load.
+  // bookkeeping of the gating, and whether the value derives from a replayed load.
   // the last-applied number is dropped at the end of the first cycle of a new live run unless a
   // write lands then, because a number kept from before the run can leave the window while live stays set
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,7 +13,7 @@ module ring_node #(
 
   input  logic [THREADS-1:0]        thr_halted,
   input  logic [THREADS-1:0]        thr_drained,
-  input  logic [THREADS-1:0][2:0]   thr_cause,
+  input  logic [THREADS-1:0][3:0]   thr_cause,
   input  logic [THREADS-1:0][31:0]  thr_pc,
   input  logic [THREADS-1:0]        thr_running,
   input  logic [THREADS-1:0][1:0]   cnt_issued,
@@ -47,27 +47,26 @@ module ring_node #(
   logic        acknowledge_ok;
   logic [31:0] acknowledge_data;
 
-  // clk domain reset as seen from the ring side
+  // every synchronizer is cleared by the reset of the clock that samples it. the
+  // other domain's reset arrives as data: the ring reset clears request, and the
+  // clk domain's reset is sampled here as core_up.
   sync_cell u_core_up_sync (
     .clk   (ring_clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (ring_rst_n),
+    .d     (rst_n),
     .q     (core_up)
   );
 
-  // each handshake synchronizer is reset by the domain that drives it, not by
-  // the one that samples it. a reset of the sampling side alone then cannot
-  // hide a request or acknowledge that is still standing.
   sync_cell u_request_sync (
     .clk   (clk),
-    .rst_n (ring_rst_n),
+    .rst_n (rst_n),
     .d     (request),
     .q     (request_seen)
   );
 
   sync_cell u_acknowledge_sync (
     .clk   (ring_clk),
-    .rst_n (rst_n),
+    .rst_n (ring_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );

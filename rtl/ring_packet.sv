@@ -56,6 +56,8 @@ module ring_packet #(
   logic [7:0]  command;
   logic        not_done;
   logic [2:0]  send_index;
+  logic        core_up_previous;
+  logic        core_reset_seen;
 
   logic        known_command;
   logic        local_register;
@@ -71,32 +73,44 @@ module ring_packet #(
   assign answer_not_done = !known_command || (local_register ? request_write : !core_up);
   assign local_data      = (request_address == ADDRESS_ID) ? ID_VALUE : 32'(THREADS);
 
+  // a request in flight is dropped only on two low samples of core_up in a row. one
+  // low sample can come from a clk reset that ended before the clk side sampled the
+  // request, and the clk side then executes it.
+  assign core_reset_seen = !core_up && !core_up_previous;
+
   // response bytes 1 to 6
-  logic [7:0] response_byte;
+  logic [7:0]  response_byte;
+  logic [31:0] response_data;
+
+  // a read answered not done returns 0. the acknowledge of a clk side leaving reset
+  // comes with the data of the access before the reset.
+  assign response_data = (not_done && command == COMMAND_READ) ? 32'd0 : request_data;
 
   always_comb begin
     case (send_index)
       3'd1:    response_byte = {1'b1, not_done, command[5:0]};
       3'd2:    response_byte = request_address;
-      3'd3:    response_byte = request_data[7:0];
-      3'd4:    response_byte = request_data[15:8];
-      3'd5:    response_byte = request_data[23:16];
-      default: response_byte = request_data[31:24];
+      3'd3:    response_byte = response_data[7:0];
+      3'd4:    response_byte = response_data[15:8];
+      3'd5:    response_byte = response_data[23:16];
+      default: response_byte = response_data[31:24];
     endcase
   end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      state          <= RECEIVE;
-      position       <= '0;
-      hop_zero       <= 1'b0;
-      take           <= 1'b0;
-      not_done       <= 1'b0;
-      send_index     <= '0;
-      request        <= 1'b0;
-      ring_out_valid <= 1'b0;
+      state            <= RECEIVE;
+      position         <= '0;
+      hop_zero         <= 1'b0;
+      take             <= 1'b0;
+      not_done         <= 1'b0;
+      send_index       <= '0;
+      request          <= 1'b0;
+      ring_out_valid   <= 1'b0;
+      core_up_previous <= 1'b0;
     end else begin
-      ring_out_valid <= 1'b0;
+      ring_out_valid   <= 1'b0;
+      core_up_previous <= core_up;
 
       case (state)
         RECEIVE: begin
@@ -134,7 +148,7 @@ module ring_packet #(
         end
 
         WAIT: begin
-          if (!core_up) begin
+          if (core_reset_seen) begin
             request    <= 1'b0;
             not_done   <= 1'b1;
             send_index <= 3'd1;
@@ -182,15 +196,13 @@ module ring_packet #(
       end
 
       ISSUE: begin
-        if (answer_here && known_command && !request_write) begin
-          request_data <= local_register ? local_data : 32'd0;
+        if (answer_here && local_register && known_command && !request_write) begin
+          request_data <= local_data;
         end
       end
 
       WAIT: begin
-        if (!request_write && !core_up) begin
-          request_data <= 32'd0;
-        end else if (!request_write && acknowledge_seen) begin
+        if (!request_write && !core_reset_seen && acknowledge_seen) begin
           request_data <= acknowledge_data;
         end
       end

@@ -14,7 +14,7 @@ module ring_registers #(
 
   input  logic [THREADS-1:0]        thr_halted,
   input  logic [THREADS-1:0]        thr_drained,
-  input  logic [THREADS-1:0][2:0]   thr_cause,
+  input  logic [THREADS-1:0][3:0]   thr_cause,
   input  logic [THREADS-1:0][31:0]  thr_pc,
   input  logic [THREADS-1:0]        thr_running,
   input  logic [THREADS-1:0][1:0]   cnt_issued,
@@ -76,7 +76,7 @@ module ring_registers #(
   // per-thread inputs widened to the four addresses of each group
   logic [3:0]       halted;
   logic [3:0]       settled;
-  logic [3:0][2:0]  cause;
+  logic [3:0][3:0]  cause;
   logic [3:0][31:0] pc;
   logic [3:0]       running;
   logic [3:0][31:0] issued_count;
@@ -144,8 +144,9 @@ module ring_registers #(
     read_ok   = 1'b1;
     if (is_status) begin
       read_data[0]   = settled[thread];
-      read_data[3:1] = cause[thread];
+      read_data[3:1] = cause[thread][2:0];
       read_data[4]   = running[thread];
+      read_data[5]   = cause[thread][3];
     end else if (is_pc) begin
       read_data = pc[thread];
     end else if (is_select) begin
@@ -186,6 +187,18 @@ module ring_registers #(
     end
   end
 
+  // request_seen is cleared with this domain and reads 0 for two cycles after its
+  // reset, whatever the ring side holds
+  logic [1:0] request_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= {request_valid[0], 1'b1};
+    end
+  end
+
   // handshake with the ring domain
   state_t                   state;
   logic [THREADS-1:0][31:0] restart_pc;
@@ -216,11 +229,14 @@ module ring_registers #(
       wb_error_clear <= 1'b0;
 
       case (state)
-        // a request left standing from before a reset of this domain is not taken
+        // a request left standing from before a reset of this domain is answered not
+        // done, because the ring side may have seen too little of the reset to drop it
         RELEASE: begin
-          if (!request_seen) begin
+          if (request_valid[1] && !request_seen) begin
             acknowledge <= 1'b0;
             state       <= IDLE;
+          end else if (request_valid[1]) begin
+            acknowledge <= 1'b1;
           end
         end
 
@@ -276,6 +292,12 @@ module ring_registers #(
     if (state == IDLE && request_seen) begin
       command_address <= request_address;
       command_data    <= request_data;
+    end
+
+    // acknowledge_ok has no reset and falls at the first edge of one, so an acknowledge
+    // that the ring side takes after that edge is answered not done
+    if (state == RELEASE && !acknowledge) begin
+      acknowledge_ok <= 1'b0;
     end
 
     if (state == EXECUTE) begin

@@ -142,7 +142,7 @@ extra_rules = false
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the two-flop synchronizers u_core_reset and u_ring_reset"
+reason = "asserted asynchronously and released through the two-flop synchronizers u_core_reset and u_ring_reset; each clears only flops of its own clock, and the other domain sees its assertion only as data through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -165,7 +165,7 @@ reason = "acknowledge of the handshake, cleared by the core reset that drives it
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2", "u_ring_reset.stage2"]
-reason = "each handshake synchronizer is cleared by the reset of its driving domain, whose D is 0 when it releases; u_core_up_sync carries the core reset state into ring_clk with D tied to 1"
+reason = "each reset is released through its own two-flop synchronizer and clears only flops of its own clock, the handshake synchronizers included; its assertion reaches the other domain only as data through a two-flop synchronizer (the core reset as the D of u_core_up_sync, the ring reset as the fall of request into u_request_sync), so no flop that a state machine samples changes between that machine's clock edges"
 
 [[crossing]]
 scheme = "qualified"
@@ -175,4 +175,4 @@ reason = "request fields held in ring_clk registers until the acknowledge return
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_registers.acknowledge_ok", "u_ring.u_registers.acknowledge_data"]
-reason = "response fields held in clk registers until the request drops; the ring side takes them only when its synchronized acknowledge rises"
+reason = "response fields held in clk registers until the request drops (acknowledge_ok also falls after a clk reset while acknowledge is low); the ring side takes them only when its synchronized acknowledge rises"

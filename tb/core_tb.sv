@@ -345,7 +345,8 @@ module core_tb;
     logic [31:0] value;
     int compared = 0;
     read(STATUS + 8'(thread), value);
-    check::equal($sformatf("thread %0d STATUS", thread), value[3:0], {3'(reference[thread].cause), 1'b1});
+    check::equal($sformatf("thread %0d STATUS bits 5 and 3:0", thread), {value[5], value[3:0]},
+                 {1'(reference[thread].cause >> 3), 3'(reference[thread].cause), 1'b1});
     if (compare_pc) begin
       read(PC + 8'(thread), value);
       check::equal($sformatf("thread %0d PC", thread), value, reference[thread].halt_pc);
@@ -1156,6 +1157,8 @@ module core_tb;
   endtask
 
   `include "error_runs.svh"
+  `include "transfer_runs.svh"
+  `include "miss_runs.svh"
 
   localparam int STREAM_LOADS = 40;
   localparam int COLD_LOADS = 3;
@@ -1309,6 +1312,12 @@ module core_tb;
       "restart_uncached_hang": run_restart_uncached_hang();
       "restart_uncached_data": run_restart_uncached_data();
       "restart_stale_repeat": run_restart_stale_repeat();
+      "error_pc_branch": run_error_pc_branch();
+      "error_pc_transfers": run_error_pc_transfers();
+      "misaligned_target": run_misaligned_target();
+      "misaligned_target_late": run_misaligned_target_late();
+      "miss_other_thread": run_miss_other_thread();
+      "dependent_chain": run_dependent_chain();
       default: check::fail($sformatf("unknown test %s", test));
     endcase
   endtask

@@ -72,7 +72,7 @@
   task automatic expect_status(int thread, logic [4:0] expected, string when);
     logic [31:0] value;
     read(STATUS + 8'(thread), value);
-    check::equal($sformatf("thread %0d STATUS %s", thread, when), value[4:0], expected);
+    check::equal($sformatf("thread %0d STATUS %s", thread, when), value[5:0], {1'b0, expected});
   endtask
 
   // stopped at a pending halt, not yet halted

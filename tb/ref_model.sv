@@ -15,7 +15,8 @@ package ref_model_pkg;
     CAUSE_LOAD_MISALIGNED = 4,
     CAUSE_STORE_MISALIGNED = 5,
     CAUSE_BUS_ERROR = 6,
-    CAUSE_REQUEST = 7
+    CAUSE_REQUEST = 7,
+    CAUSE_TARGET_MISALIGNED = 8
   } cause_t;
 
   class ref_model;
@@ -33,6 +34,7 @@ package ref_model_pkg;
     logic [31:0] error_base;
     logic [31:0] error_limit;
     logic [31:0] device_error;
+    bit dropping;
 
     function new(memory_image image, device_model device_copy, logic [31:0] start_pc);
       memory = image;
@@ -49,6 +51,7 @@ package ref_model_pkg;
       error_base = 32'hffff_ffff;
       error_limit = 32'hffff_ffff;
       device_error = 32'hffff_ffff;
+      dropping = 0;
     endfunction
 
     function void restart(logic [31:0] start_pc);
@@ -61,6 +64,28 @@ package ref_model_pkg;
       halted = 1;
       cause = reason;
       halt_pc = pc;
+    endfunction
+
+    // a bus error halts imprecisely once the issued instructions have run: a load of a failing line
+    // leaves its register undefined, a store to one is discarded, and PC_t reads the next PC on the
+    // resolved path, or the PC of an issued instruction that halted precisely
+    function void error_halt(int unsigned issued);
+      dropping = 1;
+      while (executed < issued && step())
+        ;
+      dropping = 0;
+      if (!halted)
+        halt(CAUSE_BUS_ERROR);
+      cause = CAUSE_BUS_ERROR;
+    endfunction
+
+    // a taken transfer to a target that is 2 mod 4 is issued and counted, then halts precisely at its PC
+    function bit misaligned_target(logic [31:0] target);
+      if (target[1] == 1'b0)
+        return 0;
+      executed++;
+      halt(CAUSE_TARGET_MISALIGNED);
+      return 1;
     endfunction
 
     function void set_reg(int index, logic [31:0] value);
@@ -187,8 +212,10 @@ package ref_model_pkg;
           set_reg(rd, pc + imm_u);
 
         rv32::OP_JAL: begin
-          set_reg(rd, pc + 4);
           next_pc = pc + imm_j;
+          if (misaligned_target(next_pc))
+            return 0;
+          set_reg(rd, pc + 4);
         end
 
         rv32::OP_JALR: begin
@@ -197,6 +224,8 @@ package ref_model_pkg;
             return 0;
           end
           next_pc = (a + imm_i) & ~32'h1;
+          if (misaligned_target(next_pc))
+            return 0;
           set_reg(rd, pc + 4);
         end
 
@@ -215,6 +244,8 @@ package ref_model_pkg;
           endcase
           if (taken)
             next_pc = pc + imm_b;
+          if (taken && misaligned_target(next_pc))
+            return 0;
         end
 
         rv32::OP_LOAD: begin
@@ -232,11 +263,11 @@ package ref_model_pkg;
             halt(CAUSE_LOAD_MISALIGNED);
             return 0;
           end
-          if (in_error_range(address)) begin
+          if (in_error_range(address) && !dropping) begin
             halt(CAUSE_BUS_ERROR);
             return 0;
           end
-          result = load(address, bytes);
+          result = in_error_range(address) ? 'x : load(address, bytes);
           loads++;
           case (funct3)
             3'b000: result = {{24{result[7]}}, result[7:0]};
@@ -261,11 +292,12 @@ package ref_model_pkg;
             halt(CAUSE_STORE_MISALIGNED);
             return 0;
           end
-          if (in_error_range(address)) begin
+          if (in_error_range(address) && !dropping) begin
             halt(CAUSE_BUS_ERROR);
             return 0;
           end
-          store(address, b, bytes);
+          if (!in_error_range(address))
+            store(address, b, bytes);
         end
 
         rv32::OP_IMM: begin
