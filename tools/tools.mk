@@ -49,5 +49,6 @@ context-counts: $(KIT_DIR)/macros.list
 include tools/route.mk
 include tools/eco.mk
 include tools/xcheck.mk
+include tools/ring_reset.mk
 include tools/eqcheck.mk
 include tools/scan_shift.mk
