@@ -108,7 +108,7 @@ check-current-bad: build/kit/macros.list
 # the test command named in the README
 ci: function place check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad early \
     check-threads check-threads-bad check-current-bad final check-flow equivalence scan-shift scan-shift-bad \
-    views-check views-check-bad
+    views-check views-check-bad ring-reset
 
 # from a clean tree: the whole flow, the release run of the sign-off command, then the project's
 # own checks on the same layout
@@ -116,7 +116,7 @@ signoff:
 	rm -rf $(FLOW_DIR) build/kit $(VIEWS_DIR)
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT); verdict=$$?; \
-	$(MAKE) -k -j 3 check-flow check-flow-bad equivalence equivalence-bad scan-shift scan-shift-bad check-threads check-current xcheck \
+	$(MAKE) -k -j 3 check-flow check-flow-bad equivalence equivalence-bad scan-shift scan-shift-bad check-threads check-current xcheck ring-reset \
 	    check-withdrawn views-check views-check-bad; scripts=$$?; \
 	echo "sign-off exit $$verdict, project checks exit $$scripts"; \
 	test $$verdict -eq 0 -a $$scripts -eq 0
