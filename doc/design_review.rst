@@ -311,7 +311,7 @@ simulation cannot show. Release 1.3 mends each at its cause in the RTL.
      - ``jalr x1,2(x5)`` with x5 = 0x100, ``jal x1,+6`` or ``beq x0,x0,+6``: the thread is redirected to a PC with bit 1 set, the link is written, and the thread runs on.
      - A taken JAL, JALR or branch whose target has bit 1 set halts precisely with cause 8, with no redirect and no link write, in A1 and in E1. The restart PC ignores bits 1:0.
      - fixed in release 1.3
-     - ``misaligned_target`` in the ``halts`` run and ``misaligned_target_late`` in the ``redirect`` run, failing on release 1.2 (a redirect to 0x102, link written) and passing on release 1.3.
+     - ``misaligned_target`` in the ``halts`` run and ``misaligned_target_late`` in the ``redirect`` run, failing on release 1.2 (a redirect to 0x102, link written, and a restart to a PC with bit 1 set) and passing on release 1.3.
    * - RF-5
      - low
      - ``lw x1,0(A); addi x2,x1,0; lw x3,0(x2)`` with both lines cold counts two primary misses, because an ALU write clears the replayed bit and the A1 bypass gives 0.

@@ -1410,7 +1410,7 @@ compared with it. Each run is selected by its ``+test`` argument.
    * - ``hazards``
      - sequence number window and write gating, slipped loads, rows and multiply and divide readers, slipped store data, a replayed fill against a younger slipped write of the same register at 64 distances
    * - ``halts``
-     - misaligned, illegal, ECALL and halt-request halts, restart, register access, ring corner cases, then ``misaligned_target`` (JAL, JALR and taken branches resolved in A1 to targets with bit 1 set, a not-taken one, and a JALR on a multiply result: cause 8, PC_t at the transfer, no link write, older work complete and younger work absent)
+     - misaligned, illegal, ECALL and halt-request halts, restart, register access, ring corner cases, then ``misaligned_target`` (JAL, JALR and taken branches resolved in A1 to targets with bit 1 set, a not-taken one, and a JALR on a multiply result: cause 8, PC_t at the transfer, no link write, older work complete and younger work absent; every other segment is restarted from PC_t written with bit 1 set)
    * - ``uncached``
      - device ordering, side effects and byte enables
    * - ``redirect``

@@ -357,8 +357,10 @@
     identify();
 
     for (int segment = 0; segment < segments; segment++) begin
+      // every other early segment is restarted from PC_t written with bit 1 set, which the
+      // restart must ignore
       if (segment > 0) begin
-        restart(0, origin + TARGET_SEGMENT * segment);
+        restart(0, origin + TARGET_SEGMENT * segment + ((!late && segment % 2) ? 32'h2 : 32'h0));
         reference[0].restart(origin + TARGET_SEGMENT * segment);
         reference[0].run(1000);
       end
