@@ -34,7 +34,6 @@ package ref_model_pkg;
     logic [31:0] error_base;
     logic [31:0] error_limit;
     logic [31:0] device_error;
-    bit dropping;
 
     function new(memory_image image, device_model device_copy, logic [31:0] start_pc);
       memory = image;
@@ -51,7 +50,6 @@ package ref_model_pkg;
       error_base = 32'hffff_ffff;
       error_limit = 32'hffff_ffff;
       device_error = 32'hffff_ffff;
-      dropping = 0;
     endfunction
 
     function void restart(logic [31:0] start_pc);
@@ -70,10 +68,10 @@ package ref_model_pkg;
     // leaves its register undefined, a store to one is discarded, and PC_t reads the next PC on the
     // resolved path, or the PC of an issued instruction that halted precisely
     function void error_halt(int unsigned issued);
-      dropping = 1;
-      while (executed < issued && step())
-        ;
-      dropping = 0;
+      while (executed < issued) begin
+        if (!step(1))
+          break;
+      end
       if (!halted)
         halt(CAUSE_BUS_ERROR);
       cause = CAUSE_BUS_ERROR;
@@ -168,7 +166,7 @@ package ref_model_pkg;
     endfunction
 
     // one instruction; returns 0 once halted
-    function bit step();
+    function bit step(bit dropping = 0);
       logic [31:0] instruction;
       logic [6:0] opcode;
       logic [2:0] funct3;
