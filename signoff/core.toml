@@ -164,8 +164,8 @@ reason = "acknowledge of the handshake, cleared by the core reset that drives it
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "u_ring_reset.stage2"]
-reason = "each reset is released through its own two-flop synchronizer and clears only flops of its own clock, the handshake synchronizers included; its assertion reaches the other domain only as data through a two-flop synchronizer (the core reset as the D of u_core_up_sync, the ring reset as the fall of request into u_request_sync), so no flop that a state machine samples changes between that machine's clock edges"
+from = ["u_core_reset.stage2"]
+reason = "the synchronized core reset is the D of u_core_up_sync, a two-flop synchronizer in ring_clk that only the ring reset clears, so the ring side sees the core reset's assertion and release as data; each handshake synchronizer is cleared only by the reset of the clock that samples it, and the ring reset reaches the clk side only as the fall of request"
 
 [[crossing]]
 scheme = "qualified"
