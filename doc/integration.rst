@@ -12,13 +12,13 @@ signals on Metal2 to Metal5 and takes its supply on TopMetal1. TopMetal2 is left
 to the chip.
 
 Figures measured on a layout name the run that produced them. The layout of
-release 1.2 is a new layout of the RTL of that release, with the same outline,
+release 1.3 is a new layout of the RTL of that release, with the same outline,
 pin order, floorplan and placement scripts as release 1.0 (run record "Release
-1.2 layout"), rebuilt and judged with every sign-off check by the release run
-of ``make signoff`` on commit ``959e53c`` (release record, section "Release
-1.2"). Power, static IR drop, grid current, the port capacitances and the skew
-at the port registers come from that run. Figures that name r07 are those of
-release 1.0 (run record "Closure") and were not measured again on release 1.2.
+1.3 layout"), judged with every sign-off check by the release run of release
+1.3 (release record, section "Release 1.3"). Power, static IR drop, grid
+current, the port capacitances and the skew at the port registers come from
+that run. Figures that name r07 are those of release 1.0 (run record "Closure")
+and were not measured again on a later release.
 Sizes of the kit and settings of the flow are given without a run.
 
 Pins
@@ -76,12 +76,12 @@ and valid input goes to a flop with no logic between. The exception is
 ``bus_req_ready``, which drives the enable of the bus request output registers
 through a buffer tree. Each port is given a buffer of its own before the clock
 tree, but the later repairs can move the first cell of an input away from its
-pin, so the chip sees that wire. In the slow Liberty view of release 1.2 the
-input capacitance is 3.1 fF to 6.2 fF on 158 of the 202 inputs and 18.6 fF to
-130 fF on the other 44: 25 bits of ``fetch_pc``, three of ``fetch_instr0``, two
-of ``fetch_pred``, both ``fetch_thread`` bits, ``fetch_valid``, five bits of
-``bus_resp_data``, two of ``ring_in_data``, ``ring_in_valid``, ``scan_in[0]``,
-``rst_n`` and ``test_mode``. The largest is on ``fetch_pc[22]``.
+pin, so the chip sees that wire. In the slow Liberty view of release 1.3 the
+input capacitance is 3.1 fF to 6.8 fF on 133 of the 202 inputs and 21.6 fF to
+243 fF on the other 69: 60 bits of ``bus_resp_data``, the three ``bus_resp_id``
+bits, ``bus_resp_valid``, ``bus_resp_last``, ``bus_resp_error``, ``scan_in[0]``,
+``scan_in[14]`` and ``rst_n``. The largest is on ``bus_resp_data[49]``. The
+bus interface unit's response drivers must be sized for these loads.
 
 Clocks
 ======
@@ -327,7 +327,7 @@ from the functional mode.
      - ``scan_out[15]``
 
 Sign-off's skew check at the port registers read 0.115 ns on ``clk`` and
-0.024 ns on ``ring_clk`` at the slow corner in the release run of release 1.2, against limits
+0.024 ns on ``ring_clk`` at the slow corner in the release run of release 1.2 (not read again on release 1.3), against limits
 of 0.5 ns and 1.5 ns.
 
 Resets
@@ -462,20 +462,20 @@ supply applied at every TopMetal1 pin shape, in the release run.
    * - Figure (release run, typical corner, 1.20 V)
      - Value
    * - Power on the sustained workload
-     - 95.8 mW
+     - not read from the release run before the release landed (release 1.2: 95.8 mW)
    * - Current drawn (power / 1.20 V)
-     - 79.8 mA per core, 160 mA for two
+     - release 1.2: 79.8 mA per core, 160 mA for two
    * - Static drop on VDD
-     - 0.348 mV (0.029%)
+     - 0.346 mV (0.03%)
    * - Static drop on VSS
-     - 0.625 mV (0.052%)
+     - 0.299 mV (0.02%)
    * - Share of the 3% used by the block
      - about 1.7%
    * - Left to the chip's levels on each rail
      - 2.95% (35.4 mV of 36 mV)
 
 The project's grid current check on the release run's current files found every
-segment and via within the technology LEF's DC current limit, the worst a short Metal1 segment at 0.204 of its limit. The
+segment and via within the technology LEF's DC current limit, the worst at 0.147 of its limit. The
 drop and the current are static. Peak currents and dynamic drop were not
 analysed.
 
@@ -627,12 +627,11 @@ freeze. The r06 layout has neither.
      - ``clk``
      - line address (bits 31:5) of the failed write-back while CACHE_CTRL bit 1 is set, otherwise 0
 
-Since release 1.1 a restart over CTRL_t takes effect only once STATUS_t bit 0
-(settled) is set, and that bit also waits until the data cache holds none of
-the thread's stores, store releases or loads. From release 1.2 it also waits for
-a repeat of the thread in the port register, a load in A1 and an uncached load
-on the bus, and an uncached load of a thread killed in the cycle it would start
-no longer reaches the bus. A thread halted on a bus error with
+A restart over CTRL_t takes effect only once STATUS_t bit 0 (settled) is set,
+and that bit also waits until the data cache holds none of the thread's stores,
+store releases or loads, no repeat of the thread in the port register, no load
+in A1 and no uncached load on the bus. An uncached load of a thread killed in
+the cycle it would start never reaches the bus. A thread halted on a bus error with
 an uncached store outstanding therefore restarts only after the bus interface
 unit answers the store, and one with a store held behind an uncleared write-back
 error only after CACHE_CTRL bit 1 is cleared (interface specification, section

@@ -1,7 +1,9 @@
 Release record
 ==============
 
-Release 1.2 is the RTL of release 1.1 with the fixes of findings PR-2 and PR-3 of the design
+Release 1.3 is the RTL of release 1.2 with the mends of findings RF-1 to RF-5 of the design
+review, laid out again from synthesis (run record "Release 1.3 layout"). Release 1.2 is the RTL
+of release 1.1 with the fixes of findings PR-2 and PR-3 of the design
 review, laid out again from synthesis (run record "Release 1.2 layout"). Release 1.1 is release
 1.0 with one functional ECO, the restart fix of finding PR-1 (run record "Functional ECO"), and
 its hand-off views come from the ECO's layout. No release is signed off.
@@ -48,6 +50,122 @@ table lists behaviour of earlier releases that a later release changed.
      - The restart waited only for the thread to be drained (the queue and the multiplier and divider). A store of the halted run could leave the store buffer after the restart and clear the outstanding bit of a new instruction 256 numbers younger, and a register write of the new run was then lost (design review, section Release 1.1).
    * - 1.0, 1.1
      - An uncached load that was due to start in the cycle of a bus error that halted its thread still went to the bus (reading a device with side effects, such as a pop counter), and its response could be returned to a load of the other thread (finding PR-2).
+   * - 1.0 to 1.2
+     - Each ring synchronizer was cleared by the other domain's reset, so a reset of one domain could split the other domain's handshake machine and hang the ring until the other reset (RF-1). PC_t after a bus-error halt could read the predicted path of a transfer issued before the halt (RF-2). A thread waiting on a miss with rows in the queue's macros could take every macro read from the other thread (RF-3). A taken JAL, JALR or branch to a target with bit 1 set was redirected there and wrote its link, and the restart PC kept bits 1:0 (RF-4). Only a load's own result carried the replayed bit, so a dependent miss was counted as primary behind any other instruction (RF-5). A misaligned access found while a halt request drained halted the thread with cause 7 past the access.
+
+Release 1.3
+-----------
+
+Release 1.3 is the RTL of release 1.2 with the mends of findings RF-1 to RF-5 of the design
+review, laid out again from synthesis with the flow of release 1.2 (run record "Release 1.3
+layout"). Its release run was not a clean ``make signoff``, for lack of time in the session
+that made it. The layout was built by ``make views`` from the sources of commit ``f627d4c`` in
+the working tree, with an empty build folder at the start. A dry run of CI's command in a fresh
+clone of ``f627d4c`` under a bare environment built the same ECO DEF byte for byte (sha256
+``37685bc0…``). The sign-off command then ran
+with its release bars on that layout (``signoff run signoff/core.toml --release``, commit
+``2c00ddb``, which changes only one crossing entry of the configuration), beside the rest of that CI dry run (its flow and checks) and the project's checks, with a sampler
+of its memory. It had run 95 minutes when this record was written. The project's own checks ran
+on the same layout in the same tree, partly beside an earlier release run of the command that was
+stopped (below).
+
+A first release run, on commit ``f627d4c``, failed the crossing check on one item and was
+stopped after 14 minutes::
+
+    FAIL  crossings    8 of 9 items passed
+            fail reset/u_core_reset.stage2: u_ring_reset.stage2: matches no crossing that an earlier entry has not taken
+
+The ring reset no longer crosses into the ``clk`` domain as a clear (RF-1), so its name in the
+entry for the synchronized resets matched nothing. The entry now names only
+``u_core_reset.stage2``, whose level is the D of ``u_core_up_sync``, and the crossing check passed
+alone on the corrected configuration (9 of 9) before the second run.
+
+Verdict
+~~~~~~~
+
+::
+
+    PASS  lock, design, size, structure, placement, antenna, crossings (9 of 9), grid, equiv,
+          coverage, bench (16 of 16), gatesim (24 of 24), macros, lvs (12 of 12), rtl, electrical
+          (19 of 19), parasitics, slack (39 of 39), corners, drc (3 of 3), power, ir, exceptions,
+          constrained, clocks, sdc
+    FAIL  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    not finished when this record was written: routing, goals, record
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+     - Bar
+   * - Setup slack, func, slow / typical / fast (ns)
+     - +0.081 / +1.833 / +2.654
+     - +0.144 / +1.908 / +2.741
+     - 0 or more
+   * - Hold slack, slow / typical / fast (ns)
+     - +0.237 / +0.138 / +0.040
+     - +0.276 / +0.162 / +0.064
+     - 0 or more
+   * - Setup slack, shift, slow (ns)
+     - +0.398
+     - +1.417
+     - 0 or more
+   * - Synthesized cells (sign-off's count)
+     - 150,596
+     - 147,910
+     - at most 1.5 times 102,000
+   * - Static IR drop, worse rail
+     - 0.03% (VDD, 0.35 mV)
+     - 0.052% (VSS)
+     - 3%
+   * - Mutants, all / control
+     - 24 of 30 / 17 of 20
+     - 23 of 30 / 18 of 20
+     - 26 of 30 / 14 of 20
+
+Memory
+~~~~~~
+
+The memory sampler's peak sum over the sign-off command's process tree was 38 GB while the CI dry run's flow ran beside it; no process was stopped by the operating system.
+
+What was run
+~~~~~~~~~~~~
+
+Synthesis, floorplan and scan, power grid, placement and chains, clock tree, global and
+detailed routing with repair, extraction, the ECO stage, the GDS merge and the hand-off views
+(``make views``); the whole sign-off command with ``--release``; and the project's checks with
+``make -k``: the flow's end check (setup +0.081 ns, hold +0.237 ns at the slow corner) and its
+bad copy, equivalence of the final netlist with the RTL (exit 0) and its bad netlist (rejected),
+the scan shift through all sixteen chains and its miswired chain, the thread count and its bad
+copies, the grid current (worst 0.147 of a limit), the four-state reset simulation, the ring reset
+simulation, withdrawn macros and their bad inputs, the floorplan check and its bad inputs, the
+early sign-off run on the placed design, and the view checks with their bad inputs. All project
+checks passed: all 1,356 link arcs of each corner's Liberty lie within 5% or 20 ps of the
+block's own timing, and each of the six hand-off SDC files gives all 746 port slacks of its mode
+and corner within 0.00 ps of the block's constraints.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Equivalence is proved with ``scan_en`` held at 0 and ``test_mode`` free and
+with the scan outputs removed; shift mode is simulated, not proved, and the scan test shifts
+each chain without a capture cycle. The sign-off command's DRC ran without the kit's extra rules
+and without density. The SRAM macros are black boxes to DRC and LVS. No simulation with cell or
+macro delays was run, and no silicon exists. CI's command (``.ci/run``) was not run to a clean end on
+release 1.3 before it landed: in the dry run in a fresh clone under a bare environment, lock,
+design, bench and coverage passed, the mutant check was stopped to free the machine, and the
+flow and the project's checks then ran to the end (all of them passed). The bench runs took 46 s to 67 s in all in the sign-off command's simulator, over
+the 40 s that it advises for gate simulation and mutants.
+
+Open
+~~~~
+
+The mutant check (24 of 30; ``signoff/pending``), the record check (``signoff/pending``), and the routing and goals checks, whose results were not in when the release landed. The release is not signed off.
 
 Release 1.2
 -----------

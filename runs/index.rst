@@ -178,10 +178,21 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0
      - 2.49
      - "Release 1.2 layout"
+   * - release 1.3 layout
+     - ``72cca80``, sources of ``f627d4c``
+     - ECO layout, sign-off in parts
+     - -0.27 (global route), +0.081 (sign-off)
+     - -1.48 (global route), 0
+     - +0.040 (fast corner)
+     - 
+     - 0
+     - 
+     - "Release 1.3 layout"
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with ``--record``: those
 of the whole run of the first closing layout, with the slack and exception figures renewed by a
 run of those checks on the second layout, and the exception and routing figures renewed on the
 layout of release 1.2, where the excepted endpoints rose from 12,940 to 12,956 and the wire
-length fell by 2.1%. A later run must lie within 2% of them (a slack within
+length fell by 2.1%. The layout of release 1.3 moves the excepted endpoints to 13,094 and the
+wire length to 1.380e7 um, beyond those bounds, and the file was not renewed for it. A later run must lie within 2% of them (a slack within
 2% of the period). The rows named ``core-eco`` are those of the whole run of the ECO configuration.

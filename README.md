@@ -16,60 +16,58 @@ and the releases in "Release record", all in the `doc` folder.
 
 ![routed core, 4.6 mm by 1.2 mm, cells shaded by unit](doc/layout.png)
 
-The picture is the routed layout of release 1.2 (run record "Release 1.2 layout"), drawn by
-`make doc/layout.png` from the DEF of the release run of commit `959e53c`. The SRAM strips lie
+The picture is the routed layout of release 1.3 (run record "Release 1.3 layout"), drawn by
+`make doc/layout.png` from the ECO DEF that the release run judged, built by `make views` from
+the sources of commit `f627d4c`. The SRAM strips lie
 along the north and south edges, with the signal pins in their central gaps and on the west edge.
 Standard cells are shaded by unit: flops keep their unit's name, and other logic cells take the
 unit of most of their netlist neighbours, so the borders between units are approximate.
 Buffers, the clock tree and fill are pale, and wires are hidden.
 
-Release 1.2 fixes findings PR-2 and PR-3 of the design review in the RTL. An uncached load does
-not start in a cycle that kills its thread, each wait slot carries a generation bit that a
-delayed repeat or uncached response must match, and the settled status also waits for a repeat
-in the port register, a load in A1 and an uncached load on the bus (the specification, section
-"Restart", table "Delayed accesses"). The restart rule of release 1.1 (finding PR-1), which that
-release added as a functional ECO, is now part of the RTL and the bench. The block was laid out
-again from synthesis with the flow of release 1.0 and two changes, a port buffer for inputs that
-placement had already split and timing views written as the sign-off timer times gate inputs
-that share one signal. The release record says how releases 1.0 and 1.1 are rebuilt from their
-commits.
+Release 1.3 mends five faults of release 1.2 in the RTL (design review, section Release 1.3).
+Each ring synchronizer is cleared only by the reset of the clock that samples it, so a reset of
+one domain can no longer split the other domain's handshake machine and hang the ring. PC_t
+after a bus-error halt follows the resolved path of a transfer issued before the halt. A thread
+waiting on a miss with rows in the queue's macros no longer takes every macro read from the
+other thread. A taken JAL, JALR or branch to a target with bit 1 set halts precisely with
+cause 8. A load is counted as a dependent miss when its address derives from a missed load
+through any chain of instructions. The block was laid out again from synthesis with the flow of
+release 1.2 (run record "Release 1.3 layout"). The release record says how releases 1.0 and 1.1
+are rebuilt from their commits.
 
-**No release is signed off.** In the release run of release 1.2 (`make signoff` on commit
-`959e53c`, release record) every check of the sign-off command passed except the mutant check:
-23 of 30 mutants, where 26 are needed. By the arguments in the run records "Closure",
-"Functional ECO" and "Release 1.2 layout", the survivors over all modules cannot be seen at
-the ports, and the bench rules of the sign-off command keep the bench at the ports, so the check
-stays open in `signoff/pending`.
+**No release is signed off.** In the release run of release 1.3 (the sign-off command with its release bars on the layout of commit `f627d4c`'s sources, release record) every check that had finished passed except the mutant check: 24 of 30 mutants, where 26 are needed. The routing, goals and record checks had not finished when the release landed, and the record check is expected to fail on two figures that the new layout moved (`signoff/pending`).
 
 ## Targets and results
 
-Figures come from the release run of release 1.2 (`make signoff` on commit `959e53c`, release
-record "Release 1.2"), named "release" in the run column, unless that column names another run.
-Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and extracted parasitics, hold at every
-corner. The figures of releases 1.0 and 1.1 are in the release record.
+Figures are those of release 1.3's layout (commit `f627d4c`'s sources, built by `make views`).
+"release" names the release run of the sign-off command on that layout (release record, section
+"Release 1.3"), "r10" the partial runs of the sign-off command and the project's checks on the
+same layout recorded in the run record "Release 1.3 layout". Slack is at the slow corner (1.08 V,
+125 C) with 5% OCV and extracted parasitics, hold at every corner. The figures of earlier
+releases are in the release record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.8125 ns (128 MHz), setup uncertainty 0.25 ns, 5% OCV | setup slack +0.144 ns (slow), +1.908 (typical), +2.741 (fast) | release |
-| Hold | uncertainty 50 ps, every corner | +0.064 ns worst (fast corner), +0.276 ns at the slow corner | release |
-| Scan shift mode | 25 MHz | setup +1.417 ns, hold +0.064 ns; shift through all 16 chains passes | release |
-| Ring clock | 20 MHz, asynchronous, ring ports at 25 ns | crossings and port budgets pass | release |
-| Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass | release |
-| Sustained throughput | at least 1.3 instructions per cycle | 1.694 (two threads, 5.3% of loads missing, 30-cycle fills) | bench `workload` |
+| Core clock | 7.8125 ns (128 MHz), setup uncertainty 0.25 ns, 5% OCV | setup slack +0.081 ns (slow), +1.833 (typical), +2.654 (fast) | r10 |
+| Hold | uncertainty 50 ps, every corner | +0.040 ns worst (fast corner), +0.237 ns at the slow corner | r10 |
+| Scan shift mode | 25 MHz | setup +0.398 ns, hold +0.040 ns; shift through all 16 chains passes | r10 |
+| Ring clock | 20 MHz, asynchronous, ring ports at 25 ns | crossings and port budgets pass | release, r10 |
+| Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass | r10 |
+| Sustained throughput | at least 1.3 instructions per cycle | 1.695 (two threads, 5.3% of loads missing, 30-cycle fills) | bench `workload` |
 | Load hit latency | at most 4 cycles | 4 cycles per dependent hit load | bench `workload` |
-| Size | about 102,000 cells; sign-off's bound 1.5 times 102,000 (153,000 synthesized cells) | 147,910 synthesized (sign-off's count), 135,322 without buffers and ties | release |
+| Size | about 102,000 cells; sign-off's bound 1.5 times 102,000 (153,000 synthesized cells) | 150,596 synthesized (sign-off's count), 138,494 logic cells | release, r10 |
 | Thread contexts | 2 (1 to 3 accepted) | 2; 89,873 / 149,334 / 207,247 cells at 1 / 2 / 3 | r01 |
-| Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 61.86% at the floorplan, 67.9% final; die 5,397,967 um2 | release |
-| Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | release, CI |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, no wire on TopMetal2 | release |
-| Static IR drop | at most 3% per rail | 0.052% (0.63 mV) on the worse rail (VSS), 0.029% (0.35 mV) on VDD, fed over the TopMetal1 pins | release |
-| Grid current | within the LEF's DC current limits | every segment and via within its limit, worst a Metal1 rail stub at 0.204 of it (`make check-current` on the release run's current files) | release, own check |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 router violations, 0 antenna violations, on the ECO layout | release |
-| Electrical | slew, capacitance, fanout 8, a buffer at every port | pass | release |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (fails), 18 of 20 | release |
-| Power | none set | 95.8 mW on the sustained workload (typical corner) | release |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing, and each mode and corner's SDC gives all 746 port slacks within 0.00 ps of the block's constraints without the sign-off command's procedures | release |
+| Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 62.32% at the floorplan; die 5,397,967 um2 | r10 |
+| Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | r10 |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, no wire on TopMetal2 | r10 |
+| Static IR drop | at most 3% per rail | 0.03% (0.35 mV) on VDD, 0.02% (0.30 mV) on VSS, fed over the TopMetal1 pins | release |
+| Grid current | within the LEF's DC current limits | every segment and via within its limit, worst 0.147 of it (`make check-current` on the release run's current files) | release, own check |
+| DRC, LVS, antennas | clean | DRC, LVS and antennas pass; 0 router violations on the ECO layout | release, r10 |
+| Electrical | slew, capacitance, fanout 8, a buffer at every port | pass | r10 |
+| Coverage | 90% of lines and branches | pass (at least 90% of lines and branches) | release |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (fails), 17 of 20 | release |
+| Power | none set | power check passes; the figure was not read before the release landed | release |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing, and each mode and corner's SDC gives all 746 port slacks within 0.00 ps of the block's constraints without the sign-off command's procedures | r10 |
 
 ## Closed and open
 
@@ -83,7 +81,13 @@ floorplan, power grid, placement, clock tree, routing and the ECO stage, whose l
 that sign-off judges; the flow's own timing, which agrees with sign-off's within a few
 picoseconds; the hand-off views with their checks (`make`); and the release runs, in which every
 sign-off check but the mutant check passed (release 1.0 three times, release 1.1 once, release
-1.2 once, on commit `959e53c`).
+1.2 once, on commit `959e53c`), and the release run of release 1.3 (release record).
+
+Release 1.3: the five mends of the design review's section Release 1.3 in the RTL, each with a
+test that fails on release 1.2's RTL and passes on release 1.3's (`error_pc_branch`,
+`error_pc_transfers`, `miss_other_thread`, `misaligned_target`, `misaligned_target_late`,
+`dependent_chain`, and the project's ring reset simulation, `make ring-reset`); the layout of
+the new RTL with the flow of release 1.2 (run record "Release 1.3 layout").
 
 Release 1.2: the rules of the specification's table "Delayed accesses" in the RTL; the
 pipeline model's scenarios 12 and 13, which find PR-3 and PR-2 with the rules of release 1.1 and
@@ -95,6 +99,8 @@ written with the sign-off timer's treatment of gate inputs that share one signal
 
 Open, each listed in `signoff/pending`:
 
+- Mutants on release 1.3: 24 of 30 caught over all modules (26 needed), 17 of 20 in control logic
+  (survivors 1, 5, 6, 18, 25, 27; control 91, 104 and 105). The text below is release 1.2's.
 - Mutants: 23 of 30 caught over all modules (26 needed), 18 of 20 in control logic.
   The survivors over all modules are those of release 1.1 (1, 5, 6, 13, 18, 25 and 27). By the
   arguments in the run records "Closure", "Functional ECO" and "Release 1.2 layout", none
@@ -107,10 +113,21 @@ Open, each listed in `signoff/pending`:
 
 Noticed and not acted on (also in the run records and the integration notes):
 
-- On the layout of release 1.0, placement put the data cache's central logic at the west end of
-  the block instead of over the south gap, and the bus response inputs reached their first cell
-  0.4 to 1.1 mm from the pin. This was not measured again on release 1.2, whose floorplan and
-  placement scripts are the same.
+- Placement puts the data cache's central logic and the miss buffer at the west end of the
+  block instead of over the south gap (the picture above). On release 1.3 the bus response
+  inputs therefore present up to 243 fF in the slow Liberty view, 69 of the 202 inputs more
+  than 20 fF (integration notes, section Pins).
+- While a thread waits at its EBREAK with instructions buffered behind a miss, its
+  `fetch_ready` bit alternates every cycle, and a fetch unit that offers that thread's pairs
+  in turn gives the other thread a pair every second cycle (about 20 cycles in the test of the
+  queue's read pick). A thread whose head row waits still launches a macro read in every cycle
+  in which no other thread wants the port, which costs read power and no time.
+- The bench's runs take 46 s to 67 s in all in the sign-off command's simulator, over the 40 s
+  it advises. `error_pc_transfers` lines the halt up with a port latency measured on release
+  1.2 (`TRANSFER_BEAT_LEAD`), which ISSUED confirms only for the A1 cases.
+  `miss_other_thread` tests only thread 1 waiting behind thread 0, and `dependent_chain` has
+  no case with the bit carried by a divide or a store-forwarded load. A replayed bit does not
+  pass through memory.
 - The routed repair still times on the router's own extraction and keeps a 0.45 ns margin for it.
 - Equivalence is proved with `scan_en` held at 0 and `test_mode` left free, so it includes the
   next state that a capture cycle loads. Shift mode is simulated by the scan shift test, not
@@ -129,8 +146,10 @@ Noticed and not acted on (also in the run records and the integration notes):
   file per mode and corner.
 
 `runs/signoff.csv` holds the main figures that the sign-off command recorded, renewed for the
-layout of release 1.2 where that layout moved them (run record "Release 1.2 layout"), and every
-later run is compared with them.
+layout of release 1.2 where that layout moved them. Release 1.3's layout moves the excepted
+endpoints (13,094 against 12,956) and the wire length (1.380e7 um against 1.412e7) beyond the
+record check's 2%, and the file was not renewed for it, so that check fails until it is (listed
+in `signoff/pending`).
 
 ## Memory map of the rebanked macros
 
@@ -153,7 +172,7 @@ or GDS of the block (`make check-withdrawn`).
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock,
 design, testbench, coverage and mutant checks, the flow at full size through the ECO stage, the
 sign-off command's early constraint check on the placed design, equivalence of the final netlist
-with the RTL, a scan shift through all sixteen chains, the checks of the hand-off views, and the
+with the RTL, a scan shift through all sixteen chains, the ring reset simulation, the checks of the hand-off views, and the
 project's own checks of the floorplan and scan targets, of the thread count, of withdrawn macros
 and of the routed design against `signoff/pending`. The floorplan, thread-count, withdrawn-macro,
 grid-current, scan-shift and view checks are also run on deliberately bad inputs, which they must
@@ -168,6 +187,7 @@ reject. The bad inputs of the equivalence check and of the routed design's check
 | `make views-check` | the LEF against the final DEF and the pin order, the Liberty's port arcs against the block's own timing at each corner, the hand-off SDC's port slack against the block's constraints at each corner, withdrawn macros in the views |
 | `make model` | the Murphi models of the bus link and of the pipeline's tables (outside CI) |
 | `make xcheck` | the four-state reset simulation: no control output unknown after reset |
+| `make ring-reset` | the ring reset simulation: each domain's reset placed where the other domain's handshake machine would split, and every later ring access answered |
 
 The tools needed are the machine's `signoff` command, which is the project's sign-off, the
 synthesis, layout, simulation and equivalence tools named in the document "Tools" in the `tools` folder, OpenROAD,
