@@ -80,7 +80,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=hazards",
-      "+test=halts,restart_late_store,restart_held_fill,restart_uncached_data,restart_stale_repeat,misaligned_target",
+      "+test=halts,restart_late_store,restart_held_fill,restart_uncached_data,restart_stale_repeat,restart_reused_slot,misaligned_target",
       "+test=uncached,restart_uncached_hang",
       "+test=redirect,misaligned_target_late",
       "+test=backpressure",

@@ -1427,9 +1427,9 @@ compared with it. Each run is selected by its ``+test`` argument.
      - random programs on both threads under back-pressure and fetch stalls
 
 The tests below check the restart after a bus error. The ``halts`` run
-also holds ``restart_late_store``, ``restart_held_fill``, ``restart_uncached_data``
-and ``restart_stale_repeat``, and the ``uncached`` run holds ``restart_uncached_hang``.
-The last three each sweep the alignment at which their fault shows, around a
+also holds ``restart_late_store``, ``restart_held_fill``, ``restart_uncached_data``,
+``restart_stale_repeat`` and ``restart_reused_slot``, and the ``uncached`` run holds
+``restart_uncached_hang``. The last four each sweep the alignment at which their fault shows, around a
 point that a first case of the test measures at the ports.
 
 .. list-table::
@@ -1448,6 +1448,8 @@ point that a first case of the test measures at the ports.
      - the same halt with the device answer held long, so that thread 1 parks two loads after the halt and before the answer arrives, over 25 alignments; thread 1's loaded words must be memory's, not the device word (PR-2)
    * - ``restart_stale_repeat``
      - thread 0's store to the failing device block kills it while its load's repeat is picked, and thread 1 streams loads with three cold loads; the last-beat hold (9 values) and the cold loads' position (7) are swept, and thread 1 must store the sum of its loads (PR-3)
+   * - ``restart_reused_slot``
+     - the case of ``restart_stale_repeat`` with thread 0's load in wait slot 1 and a load of thread 1 parked in slot 0 on a fill held 250 cycles, so that the cold load which takes slot 1 after the kill gives it slot 0's generation; the same sweep, and thread 1 must store the sum of its loads
 
 The project also has its own checks:
 

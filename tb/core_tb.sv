@@ -1291,6 +1291,134 @@ module core_tb;
     say("PR-3: repeat picked as a bus error kills its wait slot, the slot taken by the other thread's load while the repeat waits in the port register, swept over both alignments; the other thread's loads all return");
   endtask
 
+  localparam int REUSE_STREAM_LOADS = 120;
+  localparam int REUSE_DELAY = 100;
+  localparam int PARKED_HOLD = 250;
+  localparam int REUSE_PROBE_POSITION = 90;
+  localparam int REUSE_READ_LAG = 9;
+
+  // PR-3 with the reused slot above slot 0. Thread 1 warms its line and then parks a load on a fill
+  // held PARKED_HOLD cycles, which leaves that load in slot 0 after the slot's second allocation.
+  // Thread 0 starts REUSE_DELAY nops later, so its load takes slot 1 at the first allocation, and a
+  // cold load of thread 1 that takes slot 1 after the kill gives it the generation of slot 0. A
+  // repeat that took its generation from the lowest ready slot rather than its own would then act.
+  task automatic reused_slot_case(int hold, int position, bit read_registers, output longint error_at,
+                                  output longint fill_end, output longint read_at);
+    program_builder p;
+    logic [31:0] device = programs::device_block(1);
+    logic [31:0] waiting_line = programs::data_base(0) + 32'h1c00;
+    logic [31:0] warm_line = programs::data_base(1) + 32'h1440;
+    logic [31:0] cold_line = programs::data_base(1) + 32'h1880;
+    logic [31:0] parked_line = programs::data_base(1) + 32'h2cc0;
+    string text;
+    bit halted;
+
+    fresh_models();
+    cycle_limit = cycle + 20000;
+    exact_counts = 0;
+    bus.device_error = programs::DEVICE_ERROR;
+    bus.stretch[programs::DEVICE_ERROR] = STORE_ANSWER;
+    bus.last_beat_hold[waiting_line] = hold;
+    bus.last_beat_hold[parked_line] = PARKED_HOLD;
+
+    p = builder(0);
+    p.nops(REUSE_DELAY);
+    p.li(10, waiting_line);
+    p.li(11, programs::DEVICE_ERROR);
+    p.put(rv32::sw(0, 11, 0));
+    p.put(rv32::lw(2, 10, 0));
+    p.put(rv32::fence());
+    p.put(rv32::ebreak());
+    p.word(waiting_line, 32'h0bad_0002);
+
+    p = builder(1);
+    p.li(10, warm_line);
+    p.li(20, cold_line);
+    p.li(21, device);
+    p.li(22, parked_line);
+    p.put(rv32::lw(11, 10, 0));
+    p.put(rv32::fence());
+    p.put(rv32::lw(6, 22, 0));
+    for (int index = 0; index < REUSE_STREAM_LOADS; index++)
+      if (index >= position && index < position + COLD_LOADS)
+        p.put(rv32::lw(7 + index - position, 20, 4 * (index - position)));
+      else
+        p.put(rv32::lw(11 + index % 5, 10, 4 * (index % 8)));
+    p.put(rv32::add(16, 11, 12));
+    for (int index = 13; index <= 15; index++)
+      p.put(rv32::add(16, 16, index));
+    for (int index = 6; index < 7 + COLD_LOADS; index++)
+      p.put(rv32::add(16, 16, index));
+    p.put(rv32::sw(16, 21, 0));
+    p.put(rv32::ebreak());
+    for (int index = 0; index < 8; index++)
+      p.word(warm_line + 4 * index, 32'h1111_0000 << index % 4);
+    for (int index = 0; index < COLD_LOADS; index++)
+      p.word(cold_line + 4 * index, 32'h7777_0000 + index);
+    p.word(parked_line, 32'h0000_0600);
+
+    prepare(1000);
+    power_up();
+    for (int count = 0; count < PARKED_HOLD + 1000 && bus.device.log[1].size() == 0; count++)
+      @(posedge clk);
+    error_at = bus.uncached_error_taken;
+    read_at = bus.last_read.exists(cold_line) ? bus.last_read[cold_line] : -1;
+    check::truth($sformatf("hold %0d, position %0d: store to the failing device block not answered", hold, position),
+                 error_at >= 0);
+    check::truth($sformatf("hold %0d, position %0d: thread 1's parked load left slot 0 before the error", hold, position),
+                 !bus.last_fill_end.exists(parked_line) || bus.last_fill_end[parked_line] > error_at);
+    if (bus.device.log[1].size() == 0) begin
+      status_text(text);
+      check::fail($sformatf("hold %0d, position %0d: thread 1 did not store its sum within %0d cycles, %s",
+                            hold, position, PARKED_HOLD + 1000, text));
+    end else begin
+      check_device();
+    end
+
+    if (read_registers) begin
+      halted_within('1, 1000, halted);
+      check_thread(0, 0);
+      check_thread(1, 1);
+      for (int count = 0; count < PROBE_HOLD + 200 && !bus.last_fill_end.exists(waiting_line); count++)
+        @(posedge clk);
+    end
+    fill_end = bus.last_fill_end.exists(waiting_line) ? bus.last_fill_end[waiting_line] : -1;
+  endtask
+
+  // swept as run_restart_stale_repeat is, from a first case with the cold loads late in the stream
+  task automatic run_restart_reused_slot();
+    longint error_at;
+    longint fill_end;
+    longint read_at;
+    int hold_center;
+    int position_center;
+    int hold;
+    int position;
+    int failures_at_start;
+    string failed = "";
+
+    reused_slot_case(PROBE_HOLD, REUSE_PROBE_POSITION, 1, error_at, fill_end, read_at);
+    check::truth($sformatf("first case: error at bus cycle %0d, fill end at %0d, cold line read at %0d", error_at,
+                           fill_end, read_at), error_at >= 0 && fill_end > error_at && read_at > error_at);
+    hold_center = PROBE_HOLD - int'(fill_end - error_at) - BEAT_LEAD;
+    position_center = REUSE_PROBE_POSITION - int'(read_at - error_at) + REUSE_READ_LAG;
+    for (int hold_offset = -HOLD_SPAN; hold_offset <= HOLD_SPAN; hold_offset++)
+      for (int position_offset = -POSITION_SPAN; position_offset <= POSITION_SPAN; position_offset++) begin
+        hold = hold_center + hold_offset < 0 ? 0 : hold_center + hold_offset;
+        position = position_center + position_offset;
+        position = position < 0 ? 0 : (position > REUSE_STREAM_LOADS - COLD_LOADS ? REUSE_STREAM_LOADS - COLD_LOADS : position);
+        failures_at_start = check::failures;
+        reused_slot_case(hold, position, 0, error_at, fill_end, read_at);
+        $display("hold %0d, cold loads from %0d: last beat %0d and cold line read %0d cycles from the error, %s", hold,
+                 position, fill_end - error_at, read_at - error_at, check::failures == failures_at_start ? "pass" : "FAIL");
+        if (check::failures != failures_at_start)
+          failed = {failed, $sformatf(" %0d/%0d", hold, position)};
+      end
+    if (failed != "")
+      $error("PR-3 reused slot case fails at last-beat hold/cold load position%s", failed);
+    say("PR-3 with the killed load in wait slot 1 and a held load of thread 1 in slot 0, whose generation the reused slot 1 takes; the other thread's loads all return");
+  endtask
+
   task automatic run_test(string test, int unsigned seed);
     case (test)
       "workload": run_workload();
@@ -1312,6 +1440,7 @@ module core_tb;
       "restart_uncached_hang": run_restart_uncached_hang();
       "restart_uncached_data": run_restart_uncached_data();
       "restart_stale_repeat": run_restart_stale_repeat();
+      "restart_reused_slot": run_restart_reused_slot();
       "error_pc_branch": run_error_pc_branch();
       "error_pc_transfers": run_error_pc_transfers();
       "misaligned_target": run_misaligned_target();
