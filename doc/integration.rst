@@ -326,9 +326,10 @@ from the functional mode.
      - +0.519
      - ``scan_out[15]``
 
-Sign-off's skew check at the port registers read 0.115 ns on ``clk`` and
-0.024 ns on ``ring_clk`` at the slow corner in the release run of release 1.2 (not read again on release 1.3), against limits
-of 0.5 ns and 1.5 ns.
+Sign-off's skew check at the port registers read 0.117 ns on ``clk`` and
+0.006 ns on ``ring_clk`` at the slow corner in the release run, against limits
+of 0.5 ns and 1.5 ns. The mean clock arrival at the port registers is 1.718 ns
+on ``clk`` and 0.598 ns on ``ring_clk`` at the slow corner.
 
 Resets
 ======
@@ -462,9 +463,9 @@ supply applied at every TopMetal1 pin shape, in the release run.
    * - Figure (release run, typical corner, 1.20 V)
      - Value
    * - Power on the sustained workload
-     - not read from the release run before the release landed (release 1.2: 95.8 mW)
+     - 96.49 mW
    * - Current drawn (power / 1.20 V)
-     - release 1.2: 79.8 mA per core, 160 mA for two
+     - 80.4 mA per core, 161 mA for two
    * - Static drop on VDD
      - 0.346 mV (0.03%)
    * - Static drop on VSS

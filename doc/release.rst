@@ -58,40 +58,55 @@ Release 1.3
 
 Release 1.3 is the RTL of release 1.2 with the mends of findings RF-1 to RF-5 of the design
 review, laid out again from synthesis with the flow of release 1.2 (run record "Release 1.3
-layout"). Its release run was not a clean ``make signoff``, for lack of time in the session
-that made it. The layout was built by ``make views`` from the sources of commit ``f627d4c`` in
-the working tree, with an empty build folder at the start. A dry run of CI's command in a fresh
-clone of ``f627d4c`` under a bare environment built the same ECO DEF byte for byte (sha256
-``37685bc0…``). The sign-off command then ran
-with its release bars on that layout (``signoff run signoff/core.toml --release``, commit
-``2c00ddb``, which changes only one crossing entry of the configuration), beside the rest of that CI dry run (its flow and checks) and the project's checks, with a sampler
-of its memory. It had run 95 minutes when this record was written. The project's own checks ran
-on the same layout in the same tree, partly beside an earlier release run of the command that was
-stopped (below).
-
-A first release run, on commit ``f627d4c``, failed the crossing check on one item and was
-stopped after 14 minutes::
-
-    FAIL  crossings    8 of 9 items passed
-            fail reset/u_core_reset.stage2: u_ring_reset.stage2: matches no crossing that an earlier entry has not taken
-
-The ring reset no longer crosses into the ``clk`` domain as a clear (RF-1), so its name in the
-entry for the synchronized resets matched nothing. The entry now names only
-``u_core_reset.stage2``, whose level is the D of ``u_core_up_sync``, and the crossing check passed
-alone on the corrected configuration (9 of 9) before the second run.
+layout"). Its release run was one ``make signoff`` on commit ``632c6bc`` in a fresh clone, with
+an empty build folder and the locked limits beside it, on a new machine (48 GB, 15 cores). It
+synthesized the RTL, laid the block out through the ECO stage, wrote the hand-off views, ran the
+sign-off command with its release bars (``signoff run signoff/core.toml --release``), then the
+project's own checks. The run took 4,687 s (78 minutes): 15 minutes for the flow and the
+views, 52 for the sign-off command and 11 for the project's checks. From the third to about the
+34th minute of the sign-off command, a bench run of the command (``--only lock,design,bench``,
+on the bench of commit ``a1f0873``) ran beside it. Its ECO DEF is the same file as that of the working layout on
+which the run record's figures were taken and of the CI dry run of ``f627d4c`` (sha256
+``37685bc0…``).
 
 Verdict
 ~~~~~~~
 
 ::
 
-    PASS  lock, design, size, structure, placement, antenna, crossings (9 of 9), grid, equiv,
-          coverage, bench (16 of 16), gatesim (24 of 24), macros, lvs (12 of 12), rtl, electrical
-          (19 of 19), parasitics, slack (39 of 39), corners, drc (3 of 3), power, ir, exceptions,
-          constrained, clocks, sdc
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
     FAIL  mutants      1 of 2 items passed
             fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
-    not finished when this record was written: routing, goals, record
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL core (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    sign-off exit 1, project checks exit 0
 
 Main figures
 ~~~~~~~~~~~~
@@ -119,19 +134,42 @@ Main figures
      - 150,596
      - 147,910
      - at most 1.5 times 102,000
+   * - Power on the sustained workload, typical corner
+     - 96.49 mW
+     - 95.8 mW
+     - none set
    * - Static IR drop, worse rail
-     - 0.03% (VDD, 0.35 mV)
+     - 0.029% (VDD, 0.346 mV)
      - 0.052% (VSS)
      - 3%
+   * - Port skew, clk / ring_clk, slow corner (ns)
+     - 0.117 / 0.006
+     - 0.115 / 0.024
+     - 0.5 / 1.5
+   * - Clock slew, worst (ps)
+     - 139.6
+     -
+     - 150
+   * - Lines / branches covered
+     - 99.2% / 98.8%
+     -
+     - 90%
    * - Mutants, all / control
      - 24 of 30 / 17 of 20
      - 23 of 30 / 18 of 20
      - 26 of 30 / 14 of 20
 
+The survivors over all modules are 1, 5, 6, 18, 25 and 27, and in control logic 91, 104 and
+105. The bench test ``restart_reused_slot``, added after the release run in commit ``a1f0873``,
+catches 91 (run record "Release 1.3 layout").
+
 Memory
 ~~~~~~
 
-The memory sampler's peak sum over the sign-off command's process tree was 38 GB while the CI dry run's flow ran beside it; no process was stopped by the operating system.
+A sampler of the run's process tree read a peak of 37 GB from the second minute of the
+sign-off command to the end of the run. Its readings before then counted threads as processes
+and are not used, so the flow's peak was not measured. No
+process was stopped by the operating system.
 
 What was run
 ~~~~~~~~~~~~
@@ -139,33 +177,30 @@ What was run
 Synthesis, floorplan and scan, power grid, placement and chains, clock tree, global and
 detailed routing with repair, extraction, the ECO stage, the GDS merge and the hand-off views
 (``make views``); the whole sign-off command with ``--release``; and the project's checks with
-``make -k``: the flow's end check (setup +0.081 ns, hold +0.237 ns at the slow corner) and its
-bad copy, equivalence of the final netlist with the RTL (exit 0) and its bad netlist (rejected),
-the scan shift through all sixteen chains and its miswired chain, the thread count and its bad
-copies, the grid current (worst 0.147 of a limit), the four-state reset simulation, the ring reset
-simulation, withdrawn macros and their bad inputs, the floorplan check and its bad inputs, the
-early sign-off run on the placed design, and the view checks with their bad inputs. All project
-checks passed: all 1,356 link arcs of each corner's Liberty lie within 5% or 20 ps of the
-block's own timing, and each of the six hand-off SDC files gives all 746 port slacks of its mode
-and corner within 0.00 ps of the block's constraints.
+``make -k``: the flow's end check and its bad copy, equivalence of the final netlist with the
+RTL (exit 0) and its bad netlist (rejected), the scan shift through all sixteen chains and its
+miswired chain, the thread count, the grid current (worst 0.147 of a limit, on Metal1), the
+four-state reset simulation, the ring reset simulation, withdrawn macros, and the view checks
+with their bad inputs. All project checks passed: all 1,356 link arcs of each corner's Liberty
+lie within 5% or 20 ps of the block's own timing, and each of the six hand-off SDC files gives
+all 746 port slacks of its mode and corner within 0.00 ps of the block's constraints.
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
-Equivalence is proved with ``scan_en`` held at 0 and ``test_mode`` free and
-with the scan outputs removed; shift mode is simulated, not proved, and the scan test shifts
-each chain without a capture cycle. The sign-off command's DRC ran without the kit's extra rules
-and without density. The SRAM macros are black boxes to DRC and LVS. No simulation with cell or
-macro delays was run, and no silicon exists. CI's command (``.ci/run``) was not run to a clean end on
-release 1.3 before it landed: in the dry run in a fresh clone under a bare environment, lock,
-design, bench and coverage passed, the mutant check was stopped to free the machine, and the
-flow and the project's checks then ran to the end (all of them passed). The bench runs took 46 s to 67 s in all in the sign-off command's simulator, over
-the 40 s that it advises for gate simulation and mutants.
+Equivalence is proved with ``scan_en`` held at 0 and ``test_mode`` free and with the scan
+outputs removed; shift mode is simulated, not proved, and the scan test shifts each chain
+without a capture cycle. The sign-off command's rtl check rests 141 of 46,060 compare points,
+all in the multiplier, on 20,000 random cycles. Its DRC ran without the kit's extra rules and
+without density. The SRAM macros are black boxes to DRC and LVS. No simulation with cell or
+macro delays was run, and no silicon exists. The floorplan check, the early sign-off run and
+the bad copies of the thread and grid current checks are in CI's command, not in ``make
+signoff``, and were not run in this release run.
 
 Open
 ~~~~
 
-The mutant check (24 of 30; ``signoff/pending``), the record check (``signoff/pending``), and the routing and goals checks, whose results were not in when the release landed. The release is not signed off.
+The mutant check (24 of 30; ``signoff/pending``). The release is not signed off.
 
 Release 1.2
 -----------

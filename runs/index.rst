@@ -188,11 +188,31 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0
      - 
      - "Release 1.3 layout"
+   * - record runs of release 1.3
+     - ``72cca80``, commit ``4a64d23``
+     - sign-off exceptions, routing, power, placement, size and constrained with ``--record``
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 2.46
+     - "Release 1.3 layout"
+   * - release run of release 1.3
+     - ``72cca80``, commit ``632c6bc``
+     - sign-off with release bars
+     - +0.081 (sign-off)
+     - 0
+     - +0.040 (fast corner)
+     - 
+     - 0
+     - 2.46
+     - release record, "Release 1.3"
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with ``--record``: those
 of the whole run of the first closing layout, with the slack and exception figures renewed by a
 run of those checks on the second layout, and the exception and routing figures renewed on the
 layout of release 1.2, where the excepted endpoints rose from 12,940 to 12,956 and the wire
-length fell by 2.1%. The layout of release 1.3 moves the excepted endpoints to 13,094 and the
-wire length to 1.380e7 um, beyond those bounds, and the file was not renewed for it. A later run must lie within 2% of them (a slack within
-2% of the period). The rows named ``core-eco`` are those of the whole run of the ECO configuration.
+length fell by 2.1%. On the layout of release 1.3 the size, area, power, wire, exception and
+endpoint figures were renewed (excepted endpoints 13,094, wire length 1.380e7 um), and the slack
+figures were kept. A later run must lie within 2% of them (a slack within 2% of the period). The rows named ``core-eco`` are those of the whole run of the ECO configuration.

@@ -125,5 +125,24 @@ inputs, the early sign-off run on the placed design, and the view checks with th
 A dry run of CI's command in a fresh clone passed lock, design, bench and coverage and was
 stopped before the mutants to free the machine.
 
-The record file ``runs/signoff.csv`` was not renewed, because a run with ``--record`` can't be
-combined with a release run and there was no time for another run in the session.
+The record file ``runs/signoff.csv`` was renewed on the same layout, rebuilt by ``make views`` on
+a new machine from an empty build folder at commit ``4a64d23`` (the ECO DEF's sha256 again ``37685bc0…``), in two runs
+with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``--only exceptions,routing,power,placement,size --record``
+     - all five pass (routing 6 of 6 in 2,671 s, power 4 of 4 in 1,677 s); 150,596 synthesized cells, 2.459 mm2 of cells, 1.380e7 um of wire, 96.49 mW, 13,094 excepted endpoints. The record check failed only on the pending row, which had nothing left to hold open::
+
+           fail pending/*: nothing fails under the pending row core:record: remove the row
+
+   * - ``--only constrained --record``
+     - 19 of 19; 72,530 timed endpoints (72,188 recorded for release 1.2)
+
+The slack figures of the file are still those of release 1.2's layout (setup +0.104 ns, hold
++0.051 ns). Release 1.3's (+0.081 ns and +0.040 ns) lie within the record check's bound of 2% of
+the period (0.156 ns), and no run renewed them.

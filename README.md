@@ -17,8 +17,8 @@ and the releases in "Release record", all in the `doc` folder.
 ![routed core, 4.6 mm by 1.2 mm, cells shaded by unit](doc/layout.png)
 
 The picture is the routed layout of release 1.3 (run record "Release 1.3 layout"), drawn by
-`make doc/layout.png` from the ECO DEF that the release run judged, built by `make views` from
-the sources of commit `f627d4c`. The SRAM strips lie
+`make doc/layout.png` from the ECO DEF that the release run judged, built by `make signoff` on
+commit `632c6bc` (the RTL, flow and constraints of `f627d4c`, which give the same DEF). The SRAM strips lie
 along the north and south edges, with the signal pins in their central gaps and on the west edge.
 Standard cells are shaded by unit: flops keep their unit's name, and other logic cells take the
 unit of most of their netlist neighbours, so the borders between units are approximate.
@@ -35,39 +35,41 @@ through any chain of instructions. The block was laid out again from synthesis w
 release 1.2 (run record "Release 1.3 layout"). The release record says how releases 1.0 and 1.1
 are rebuilt from their commits.
 
-**No release is signed off.** In the release run of release 1.3 (the sign-off command with its release bars on the layout of commit `f627d4c`'s sources, release record) every check that had finished passed except the mutant check: 24 of 30 mutants, where 26 are needed. The routing, goals and record checks had not finished when the release landed, and the record check is expected to fail on two figures that the new layout moved (`signoff/pending`).
+**No release is signed off.** In the release run of release 1.3 (`make signoff` on commit
+`632c6bc` in a fresh clone, release record) every sign-off check passed except the mutant
+check: 24 of 30 mutants over all modules, where 26 are needed (`signoff/pending`). The
+project's own checks in that run all passed.
 
 ## Targets and results
 
-Figures are those of release 1.3's layout (commit `f627d4c`'s sources, built by `make views`).
-"release" names the release run of the sign-off command on that layout (release record, section
-"Release 1.3"), "r10" the partial runs of the sign-off command and the project's checks on the
-same layout recorded in the run record "Release 1.3 layout". Slack is at the slow corner (1.08 V,
+Figures are those of release 1.3's layout. "release" names its release run, `make signoff` on
+commit `632c6bc` (release record, section "Release 1.3"); the run record "Release 1.3 layout"
+has the earlier runs on the same layout. Slack is at the slow corner (1.08 V,
 125 C) with 5% OCV and extracted parasitics, hold at every corner. The figures of earlier
 releases are in the release record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.8125 ns (128 MHz), setup uncertainty 0.25 ns, 5% OCV | setup slack +0.081 ns (slow), +1.833 (typical), +2.654 (fast) | r10 |
-| Hold | uncertainty 50 ps, every corner | +0.040 ns worst (fast corner), +0.237 ns at the slow corner | r10 |
-| Scan shift mode | 25 MHz | setup +0.398 ns, hold +0.040 ns; shift through all 16 chains passes | r10 |
-| Ring clock | 20 MHz, asynchronous, ring ports at 25 ns | crossings and port budgets pass | release, r10 |
-| Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass | r10 |
+| Core clock | 7.8125 ns (128 MHz), setup uncertainty 0.25 ns, 5% OCV | setup slack +0.081 ns (slow), +1.833 (typical), +2.654 (fast) | release |
+| Hold | uncertainty 50 ps, every corner | +0.040 ns worst (fast corner), +0.237 ns at the slow corner | release |
+| Scan shift mode | 25 MHz | setup +0.398 ns, hold +0.040 ns; shift through all 16 chains passes | release |
+| Ring clock | 20 MHz, asynchronous, ring ports at 25 ns | crossings and port budgets pass; port skew 0.006 ns | release |
+| Port budgets | fetch 3.1 ns, bus 3.5 ns, ring 25 ns | sdc and slack checks pass; port skew on `clk` 0.117 ns at the slow corner (limit 0.5) | release |
 | Sustained throughput | at least 1.3 instructions per cycle | 1.695 (two threads, 5.3% of loads missing, 30-cycle fills) | bench `workload` |
 | Load hit latency | at most 4 cycles | 4 cycles per dependent hit load | bench `workload` |
-| Size | about 102,000 cells; sign-off's bound 1.5 times 102,000 (153,000 synthesized cells) | 150,596 synthesized (sign-off's count), 138,494 logic cells | release, r10 |
+| Size | about 102,000 cells; sign-off's bound 1.5 times 102,000 (153,000 synthesized cells) | 150,596 synthesized (sign-off's count), 138,494 logic cells | release |
 | Thread contexts | 2 (1 to 3 accepted) | 2; 89,873 / 149,334 / 207,247 cells at 1 / 2 / 3 | r01 |
-| Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 62.32% at the floorplan; die 5,397,967 um2 | r10 |
-| Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | r10 |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, no wire on TopMetal2 | r10 |
-| Static IR drop | at most 3% per rail | 0.03% (0.35 mV) on VDD, 0.02% (0.30 mV) on VSS, fed over the TopMetal1 pins | release |
+| Outline | 4:1, 62% starting utilization, die at most 5,400,000 um2 | core 4586.40 x 1149.12 um, 62.32% at the floorplan; die 5,397,967 um2 | release |
+| Macros | ten of the new release, no withdrawn macro | 10, 1.085 mm2; no withdrawn macro in any netlist, LEF or GDS | release |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, no wire on TopMetal2 | release |
+| Static IR drop | at most 3% per rail | 0.029% (0.346 mV) on VDD, 0.025% (0.299 mV) on VSS, fed over the TopMetal1 pins | release |
 | Grid current | within the LEF's DC current limits | every segment and via within its limit, worst 0.147 of it (`make check-current` on the release run's current files) | release, own check |
-| DRC, LVS, antennas | clean | DRC, LVS and antennas pass; 0 router violations on the ECO layout | release, r10 |
-| Electrical | slew, capacitance, fanout 8, a buffer at every port | pass | r10 |
-| Coverage | 90% of lines and branches | pass (at least 90% of lines and branches) | release |
+| DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | release |
+| Electrical | slew, capacitance, fanout 8, a buffer at every port | pass (19 of 19) | release |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | release |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (fails), 17 of 20 | release |
-| Power | none set | power check passes; the figure was not read before the release landed | release |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing, and each mode and corner's SDC gives all 746 port slacks within 0.00 ps of the block's constraints without the sign-off command's procedures | r10 |
+| Power | none set | 96.49 mW on the sustained workload at the typical corner (1.20 V, 25 C), 21.2 mW of it in the clock tree | release |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing, and each mode and corner's SDC gives all 746 port slacks within 0.00 ps of the block's constraints without the sign-off command's procedures | release |
 
 ## Closed and open
 
@@ -81,7 +83,7 @@ floorplan, power grid, placement, clock tree, routing and the ECO stage, whose l
 that sign-off judges; the flow's own timing, which agrees with sign-off's within a few
 picoseconds; the hand-off views with their checks (`make`); and the release runs, in which every
 sign-off check but the mutant check passed (release 1.0 three times, release 1.1 once, release
-1.2 once, on commit `959e53c`), and the release run of release 1.3 (release record).
+1.2 once, on commit `959e53c`, release 1.3 once, on commit `632c6bc`; release record).
 
 Release 1.3: the five mends of the design review's section Release 1.3 in the RTL, each with a
 test that fails on release 1.2's RTL and passes on release 1.3's (`error_pc_branch`,
@@ -122,8 +124,7 @@ Noticed and not acted on (also in the run records and the integration notes):
   in turn gives the other thread a pair every second cycle (about 20 cycles in the test of the
   queue's read pick). A thread whose head row waits still launches a macro read in every cycle
   in which no other thread wants the port, which costs read power and no time.
-- The bench's runs take 46 s to 67 s in all in the sign-off command's simulator, over the 40 s
-  it advises. `error_pc_transfers` lines the halt up with a port latency measured on release
+- `error_pc_transfers` lines the halt up with a port latency measured on release
   1.2 (`TRANSFER_BEAT_LEAD`), which ISSUED confirms only for the A1 cases.
   `miss_other_thread` tests only thread 1 waiting behind thread 0, and `dependent_chain` has
   no case with the bit carried by a divide or a store-forwarded load. A replayed bit does not
@@ -145,11 +146,10 @@ Noticed and not acted on (also in the run records and the integration notes):
   nothing outside themselves, but the reference register differs by corner, so there is one
   file per mode and corner.
 
-`runs/signoff.csv` holds the main figures that the sign-off command recorded, renewed for the
-layout of release 1.2 where that layout moved them. Release 1.3's layout moves the excepted
-endpoints (13,094 against 12,956) and the wire length (1.380e7 um against 1.412e7) beyond the
-record check's 2%, and the file was not renewed for it, so that check fails until it is (listed
-in `signoff/pending`).
+`runs/signoff.csv` holds the main figures that the sign-off command recorded. Its size, area,
+power, wire, exception and endpoint figures were renewed on release 1.3's layout; its slack
+figures are release 1.2's, which release 1.3's lie within 2% of the period of (run record
+"Release 1.3 layout"). The record check of the release run passed (17 of 17).
 
 ## Memory map of the rebanked macros
 
