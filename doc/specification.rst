@@ -1449,7 +1449,7 @@ point that a first case of the test measures at the ports.
    * - ``restart_stale_repeat``
      - thread 0's store to the failing device block kills it while its load's repeat is picked, and thread 1 streams loads with three cold loads; the last-beat hold (9 values) and the cold loads' position (7) are swept, and thread 1 must store the sum of its loads (PR-3)
    * - ``restart_reused_slot``
-     - the case of ``restart_stale_repeat`` with thread 0's load in wait slot 1 and a load of thread 1 parked in slot 0 on a fill held 250 cycles, so that the cold load which takes slot 1 after the kill gives it slot 0's generation; the same sweep, and thread 1 must store the sum of its loads
+     - the case of ``restart_stale_repeat`` with thread 0's load in wait slot 1 and a load of thread 1 parked in slot 0 on a fill held 250 cycles, swept as that test is, once with slot 1 at its first allocation and once, after a second miss of thread 1, at its second, so that the repeat is picked at each generation; thread 1 must store the sum of its loads
 
 The project also has its own checks:
 

@@ -1302,14 +1302,17 @@ module core_tb;
   // Thread 0 starts REUSE_DELAY nops later, so its load takes slot 1 at the first allocation, and a
   // cold load of thread 1 that takes slot 1 after the kill gives it the generation of slot 0. A
   // repeat that took its generation from the lowest ready slot rather than its own would then act.
-  task automatic reused_slot_case(int hold, int position, bit read_registers, output longint error_at,
-                                  output longint fill_end, output longint read_at);
+  // With second_miss set, thread 1 also warms a second line alongside the first, so that slot 1 is
+  // taken twice and both generations are tried at the pick.
+  task automatic reused_slot_case(int hold, int position, bit second_miss, bit read_registers,
+                                  output longint error_at, output longint fill_end, output longint read_at);
     program_builder p;
     logic [31:0] device = programs::device_block(1);
     logic [31:0] waiting_line = programs::data_base(0) + 32'h1c00;
     logic [31:0] warm_line = programs::data_base(1) + 32'h1440;
     logic [31:0] cold_line = programs::data_base(1) + 32'h1880;
     logic [31:0] parked_line = programs::data_base(1) + 32'h2cc0;
+    logic [31:0] second_line = programs::data_base(1) + 32'h3100;
     string text;
     bit halted;
 
@@ -1336,7 +1339,10 @@ module core_tb;
     p.li(20, cold_line);
     p.li(21, device);
     p.li(22, parked_line);
+    p.li(23, second_line);
     p.put(rv32::lw(11, 10, 0));
+    if (second_miss)
+      p.put(rv32::lw(24, 23, 0));
     p.put(rv32::fence());
     p.put(rv32::lw(6, 22, 0));
     for (int index = 0; index < REUSE_STREAM_LOADS; index++)
@@ -1356,6 +1362,7 @@ module core_tb;
     for (int index = 0; index < COLD_LOADS; index++)
       p.word(cold_line + 4 * index, 32'h7777_0000 + index);
     p.word(parked_line, 32'h0000_0600);
+    p.word(second_line, 32'h0000_0024);
 
     prepare(1000);
     power_up();
@@ -1385,7 +1392,8 @@ module core_tb;
     fill_end = bus.last_fill_end.exists(waiting_line) ? bus.last_fill_end[waiting_line] : -1;
   endtask
 
-  // swept as run_restart_stale_repeat is, from a first case with the cold loads late in the stream
+  // swept as run_restart_stale_repeat is, from a first case with the cold loads late in the stream,
+  // once for each generation of slot 1 at the pick
   task automatic run_restart_reused_slot();
     longint error_at;
     longint fill_end;
@@ -1397,26 +1405,30 @@ module core_tb;
     int failures_at_start;
     string failed = "";
 
-    reused_slot_case(PROBE_HOLD, REUSE_PROBE_POSITION, 1, error_at, fill_end, read_at);
-    check::truth($sformatf("first case: error at bus cycle %0d, fill end at %0d, cold line read at %0d", error_at,
-                           fill_end, read_at), error_at >= 0 && fill_end > error_at && read_at > error_at);
-    hold_center = PROBE_HOLD - int'(fill_end - error_at) - BEAT_LEAD;
-    position_center = REUSE_PROBE_POSITION - int'(read_at - error_at) + REUSE_READ_LAG;
-    for (int hold_offset = -HOLD_SPAN; hold_offset <= HOLD_SPAN; hold_offset++)
-      for (int position_offset = -POSITION_SPAN; position_offset <= POSITION_SPAN; position_offset++) begin
-        hold = hold_center + hold_offset < 0 ? 0 : hold_center + hold_offset;
-        position = position_center + position_offset;
-        position = position < 0 ? 0 : (position > REUSE_STREAM_LOADS - COLD_LOADS ? REUSE_STREAM_LOADS - COLD_LOADS : position);
-        failures_at_start = check::failures;
-        reused_slot_case(hold, position, 0, error_at, fill_end, read_at);
-        $display("hold %0d, cold loads from %0d: last beat %0d and cold line read %0d cycles from the error, %s", hold,
-                 position, fill_end - error_at, read_at - error_at, check::failures == failures_at_start ? "pass" : "FAIL");
-        if (check::failures != failures_at_start)
-          failed = {failed, $sformatf(" %0d/%0d", hold, position)};
-      end
+    for (int second_miss = 0; second_miss < 2; second_miss++) begin
+      reused_slot_case(PROBE_HOLD, REUSE_PROBE_POSITION, second_miss[0], 1, error_at, fill_end, read_at);
+      check::truth($sformatf("first case, second miss %0d: error at bus cycle %0d, fill end at %0d, cold line read at %0d",
+                             second_miss, error_at, fill_end, read_at),
+                   error_at >= 0 && fill_end > error_at && read_at > error_at);
+      hold_center = PROBE_HOLD - int'(fill_end - error_at) - BEAT_LEAD;
+      position_center = REUSE_PROBE_POSITION - int'(read_at - error_at) + REUSE_READ_LAG;
+      for (int hold_offset = -HOLD_SPAN; hold_offset <= HOLD_SPAN; hold_offset++)
+        for (int position_offset = -POSITION_SPAN; position_offset <= POSITION_SPAN; position_offset++) begin
+          hold = hold_center + hold_offset < 0 ? 0 : hold_center + hold_offset;
+          position = position_center + position_offset;
+          position = position < 0 ? 0 : (position > REUSE_STREAM_LOADS - COLD_LOADS ? REUSE_STREAM_LOADS - COLD_LOADS : position);
+          failures_at_start = check::failures;
+          reused_slot_case(hold, position, second_miss[0], 0, error_at, fill_end, read_at);
+          $display("second miss %0d, hold %0d, cold loads from %0d: last beat %0d and cold line read %0d cycles from the error, %s",
+                   second_miss, hold, position, fill_end - error_at, read_at - error_at,
+                   check::failures == failures_at_start ? "pass" : "FAIL");
+          if (check::failures != failures_at_start)
+            failed = {failed, $sformatf(" %0d/%0d/%0d", second_miss, hold, position)};
+        end
+    end
     if (failed != "")
-      $error("PR-3 reused slot case fails at last-beat hold/cold load position%s", failed);
-    say("PR-3 with the killed load in wait slot 1 and a held load of thread 1 in slot 0, whose generation the reused slot 1 takes; the other thread's loads all return");
+      $error("PR-3 reused slot case fails at second miss/last-beat hold/cold load position%s", failed);
+    say("PR-3 with the killed load in wait slot 1 at either generation and a held load of thread 1 in slot 0; the other thread's loads all return");
   endtask
 
   task automatic run_test(string test, int unsigned seed);
