@@ -268,8 +268,8 @@ of release 1.1.
      - high
      - Thread 0's load repeat is picked into the port register in the cycle a bus error kills its slot 0. Thread 1's next load parks in slot 0 a cycle later, the stale repeat is granted because A1 checks only that the slot is valid, hits and releases slot 0, and thread 1's load is lost. Thread 0 also reads as settled while the stale repeat is in A2.
      - Each wait slot has a generation bit that flips at each allocation. A repeat records it at the pick and acts at the grant only on a valid slot of the same generation, otherwise it neither marks the slot in flight nor releases anything. The settled status counts a repeat in the port register and a load in A1. A store lookup in the port register is checked against its entry in the same way.
-     - fixed in release 1.2, whose release run passed every sign-off check but the mutant check. The draw's control mutant 91, which has the port register load the generation of the lowest ready slot in every cycle, survives the bench (run record "Release 1.2 layout").
-     - ``restart_stale_repeat``, sweeping the fill's last-beat hold (9 values) against the position of three cold loads of thread 1 (7 values), failing on the RTL of release 1.1 at 6 of the 63 alignments (thread 1 never stores its sum) and passing on release 1.2. The pipeline model's variant with the release 1.1 grant rule (scenario 12), which ends in "waiting load lost its wait slot".
+     - fixed in release 1.2, whose release run passed every sign-off check but the mutant check. The draw's control mutant 91, which has the port register load the generation of the lowest ready slot in every cycle, survived ``restart_stale_repeat`` and is caught by ``restart_reused_slot`` (run records "Release 1.2 layout" and "Release 1.3 layout").
+     - ``restart_stale_repeat``, sweeping the fill's last-beat hold (9 values) against the position of three cold loads of thread 1 (7 values), failing on the RTL of release 1.1 at 6 of the 63 alignments (thread 1 never stores its sum) and passing on release 1.2. ``restart_reused_slot``, the same sweep with the killed load in slot 1 and a held load of thread 1 in slot 0, so that the reused slot takes slot 0's generation. The pipeline model's variant with the release 1.1 grant rule (scenario 12), which ends in "waiting load lost its wait slot".
 
 Release 1.3
 ===========

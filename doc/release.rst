@@ -160,8 +160,8 @@ Main figures
      - 26 of 30 / 14 of 20
 
 The survivors over all modules are 1, 5, 6, 18, 25 and 27, and in control logic 91, 104 and
-105. The bench test ``restart_reused_slot``, added after the release run in commit ``a1f0873``,
-catches 91 (run record "Release 1.3 layout").
+105. The bench test ``restart_reused_slot``, added after the release run (commit ``b4204db``),
+catches 91, which leaves 18 of 20 in control logic (run record "Release 1.3 layout").
 
 Memory
 ~~~~~~

@@ -146,3 +146,47 @@ with ``--record``:
 The slack figures of the file are still those of release 1.2's layout (setup +0.104 ns, hold
 +0.051 ns). Release 1.3's (+0.081 ns and +0.040 ns) lie within the record check's bound of 2% of
 the period (0.156 ns), and no run renewed them.
+
+Control mutant 91
+-----------------
+
+The release run left control mutant 91 alive, described by the sign-off command as
+"``u_dcache.port_generation`` stuck at 1 in ``if (pick_load) begin``". That is the hold of the
+port register's generation bit: when no pick loads the register, the bit becomes 1. A repeat
+picked at generation 0 and held one cycle or more behind the other thread's loads then carries
+generation 1. Its slot, killed by a bus error and given to a load of the other thread, flips to
+generation 1, so the stale repeat matches it and releases the other thread's load. The run
+record "Release 1.2 layout" took the mutant for a load of the lowest ready slot's generation in
+every cycle, which is a different change.
+
+``restart_stale_repeat`` kills its load in slot 0, whose generation at the pick is 1, so neither
+change shows there. A first version of ``restart_reused_slot`` (commit ``a1f0873``) put the
+killed load in slot 1 at its first allocation, again generation 1 at the pick. It failed on a
+copy of the RTL with the every-cycle load at 6 of its 63 alignments, in both simulators, but the
+sign-off command's mutant check on that bench still left 91 alive (24 of 30, 17 of 20). The test
+now runs its sweep twice, the second time after a second miss of thread 1 beside its first, so
+that slot 1 is at its second allocation and the repeat is picked at generation 0 (commit
+``b4204db``). On copies of the RTL, in the project's simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - ``restart_reused_slot``
+   * - release 1.3
+     - pass, 685 checks, 97,429 cycles
+   * - generation held at 1 without a pick
+     - fails at 6 of 63 alignments of the second sweep (thread 1 never stores its sum, STATUS 0x0d and 0x12)
+   * - generation loaded from the lowest ready slot in every cycle
+     - fails at 6 of 63 alignments of the first sweep
+
+The sign-off command's bench and mutant checks on ``b4204db`` (``--only
+lock,design,bench,coverage,mutants``, as CI's function target runs them) passed bench 16 of 16
+and coverage, and caught 91 in the run that holds ``restart_reused_slot``::
+
+    OPEN  mutants      1 of 2 items passed, 3119 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    91,control,caught,"test=halts,restart_late_store,restart_held_fill,restart_uncached_data,...
+
+Control logic is now at 18 of 20, with 104 and 105 left. The overall figure is unchanged.

@@ -43,8 +43,8 @@ project's own checks in that run all passed.
 ## Targets and results
 
 Figures are those of release 1.3's layout. "release" names its release run, `make signoff` on
-commit `632c6bc` (release record, section "Release 1.3"); the run record "Release 1.3 layout"
-has the earlier runs on the same layout. Slack is at the slow corner (1.08 V,
+commit `632c6bc` (release record, section "Release 1.3"), and "r10" the other runs on the same
+layout and RTL, in the run record "Release 1.3 layout". Slack is at the slow corner (1.08 V,
 125 C) with 5% OCV and extracted parasitics, hold at every corner. The figures of earlier
 releases are in the release record.
 
@@ -67,7 +67,7 @@ releases are in the release record.
 | DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | release |
 | Electrical | slew, capacitance, fanout 8, a buffer at every port | pass (19 of 19) | release |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | release |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (fails), 17 of 20 | release |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (fails), 17 of 20; 18 of 20 with the bench of `b4204db` | release, r10 |
 | Power | none set | 96.49 mW on the sustained workload at the typical corner (1.20 V, 25 C), 21.2 mW of it in the clock tree | release |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make`; the LEF matches the final DEF and the pin order, all 1,356 fetch, bus and ring arcs of each corner's Liberty lie within 5% or 20 ps of the block's own timing, and each mode and corner's SDC gives all 746 port slacks within 0.00 ps of the block's constraints without the sign-off command's procedures | release |
 
@@ -89,7 +89,8 @@ Release 1.3: the five mends of the design review's section Release 1.3 in the RT
 test that fails on release 1.2's RTL and passes on release 1.3's (`error_pc_branch`,
 `error_pc_transfers`, `miss_other_thread`, `misaligned_target`, `misaligned_target_late`,
 `dependent_chain`, and the project's ring reset simulation, `make ring-reset`); the layout of
-the new RTL with the flow of release 1.2 (run record "Release 1.3 layout").
+the new RTL with the flow of release 1.2 (run record "Release 1.3 layout"); after the release
+run, the bench test `restart_reused_slot`, which catches control mutant 91.
 
 Release 1.2: the rules of the specification's table "Delayed accesses" in the RTL; the
 pipeline model's scenarios 12 and 13, which find PR-3 and PR-2 with the rules of release 1.1 and
@@ -101,17 +102,16 @@ written with the sign-off timer's treatment of gate inputs that share one signal
 
 Open, each listed in `signoff/pending`:
 
-- Mutants on release 1.3: 24 of 30 caught over all modules (26 needed), 17 of 20 in control logic
-  (survivors 1, 5, 6, 18, 25, 27; control 91, 104 and 105). The text below is release 1.2's.
-- Mutants: 23 of 30 caught over all modules (26 needed), 18 of 20 in control logic.
-  The survivors over all modules are those of release 1.1 (1, 5, 6, 13, 18, 25 and 27). By the
-  arguments in the run records "Closure", "Functional ECO" and "Release 1.2 layout", none
-  changes a port in a state the core can reach, or it does so only at a clock edge that a
-  zero-delay simulation does not show. A check of state inside the design would catch some of
-  them, but the bench must stay at the ports. This keeps the release from being signed off. In
-  control logic the survivors are 104 (103 of release 1.1) and 91, new, in the port register's
-  generation, whose case looks reachable with a repeat held longer in the port register and
-  which no test of the bench reaches (a weakness of the bench; the control bar is met).
+- Mutants on release 1.3: 24 of 30 caught over all modules (26 needed), 18 of 20 in control
+  logic with the bench of commit `b4204db` (17 of 20 in the release run, before
+  `restart_reused_slot` caught control mutant 91). The survivors over all modules are 1, 5, 6,
+  18, 25 and 27. By the arguments in the run records "Closure", "Functional ECO" and "Release
+  1.2 layout", none changes a port in a state the core can reach, or it does so only at a clock
+  edge that a zero-delay simulation does not show. A check of state inside the design would
+  catch some of them, but the bench must stay at the ports. This keeps the release from being
+  signed off. In control logic the survivors are 104 (lane 1 of the A-pipe never marked beaten)
+  and 105 (the boot state's term of `halt_pc`, which PC_t never shows, because PC_t is undefined
+  while the thread runs and every halt sets it again).
 
 Noticed and not acted on (also in the run records and the integration notes):
 
