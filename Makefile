@@ -33,7 +33,7 @@ views-routed: $(ROUTE_VIEWS) handoff-sdc $(FLOW_DIR)/eco_timing.rpt
 
 # testbench, coverage and mutants through the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out $(CI_DIR)/function
 
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(CI_DIR)/early
