@@ -405,7 +405,7 @@ was confirmed by simulation as described below.
      - a byte taken in cycle 1 leaves in cycle 3, two ``ring_clk`` edges after the edge that sampled it
    * - ring access to a ``clk`` register
      - last request byte sampled at the 1st ``ring_clk`` edge after the ``clk`` reset ends
-     - A request to a ``clk`` register whose last byte is sampled at the first ``ring_clk`` edge after the ``clk`` reset ends, or later, is done. One whose last byte is sampled earlier is answered not done.
+     - A request whose last byte is sampled at that edge or later is done. The interface specification, section Resets, gives the answer to one sampled earlier.
 
 The cycle numbers follow from the RTL and were checked in simulation of the
 present RTL. The testbench's runs ``reset_core`` and ``reset_ring`` (seed 1)

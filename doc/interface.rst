@@ -411,7 +411,7 @@ An access that is not done has no effect. The following accesses are not done.
   does not exist
 * a write of 1 to CACHE_CTRL bit 0 while a clean is in progress
 * any register of the ``clk`` domain while that domain is in reset, and an
-  access in flight when it enters reset
+  access in flight when it enters reset, except as given in the section Resets
 
 Registers
 ---------
@@ -635,17 +635,18 @@ the bus interface unit share ``rst_n``, and the ring master shares
      - cleared
      - kept
    * - Ring
-     - bytes are still forwarded, ID and THREADS are answered done, and every other access, including one in flight when the reset is asserted, is answered not done
+     - bytes are still forwarded, ID and THREADS are answered done, and every other access is answered not done. An access in flight when the reset is asserted is answered as given below.
      - ``ring_out_valid`` is 0 and the input is ignored. A packet in progress is lost. An access to the ``clk`` domain in flight is abandoned on both sides of the crossing.
 
 A write in flight when the ``ring_clk`` domain is reset is applied if the
 ``clk`` side had taken it before the reset reached it, and otherwise not. The
-master must read the register back. An access in flight when the ``clk`` domain
-is reset is answered not done. A write that it had already applied is undone by
-the reset, and no request is executed after the reset ends. A request to a
-``clk`` register whose last byte is sampled at the first ``ring_clk`` edge after
-the ``clk`` reset ends, or later, is done. One whose last byte is sampled
-earlier is answered not done.
+master must read the register back. A write that a ``clk`` domain reset finds
+already applied is undone by the reset. A request to a ``clk`` register whose
+last byte is sampled at the first ``ring_clk`` edge after the ``clk`` reset
+ends, or later, is done. One whose last byte is sampled at one of the two edges
+before that edge, and before the reset is asserted, is either answered not done
+or executed after the reset and answered done. Any other request in flight at
+the reset is answered not done and is not executed after the reset.
 
 A ring byte presented in the first ``ring_clk`` cycle after the ring's reset
 ends is taken. In the ``clk`` domain, ``bus_resp_ready`` is 1 from the second
