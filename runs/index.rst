@@ -208,6 +208,16 @@ figures extracted parasitics. The record of each run gives the paths, the diagno
      - 0
      - 2.46
      - release record, "Release 1.3"
+   * - loop arrangements
+     - ``72cca80``, bench of ``a66f199`` with ``r11-loop-variants.patch``
+     - bench ``workload`` only, five loops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - "Loop arrangements"
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with ``--record``: those
 of the whole run of the first closing layout, with the slack and exception figures renewed by a
