@@ -84,7 +84,7 @@ First review
    * - DR-13
      - medium
      - Ring bytes sent while the ring's reset is still releasing are lost, and handshakes in flight at a reset of either domain are lost or repeated. The clean command races with stores and fills.
-     - A reset ends at its synchronizer's release, which the ring master shares. Both ends of a handshake go idle, and an access in flight is answered not done, or executed and answered done when the ``clk`` side takes it only after the reset ends (interface specification, section Resets). The clean command waits for the queue, store buffer and miss buffer to empty.
+     - A reset ends at its synchronizer's release, which the ring master shares. Both ends of a handshake go idle, and an access in flight is answered as given in the interface specification, section Resets. The clean command waits for the queue, store buffer and miss buffer to empty.
      - ``reset_core`` and ``reset_ring``: each reset alone in mid-traffic, with an access in the first cycle after it ends. ``backpressure``: clean command during store loops.
    * - DR-14
      - medium

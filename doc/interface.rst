@@ -646,7 +646,8 @@ last byte is sampled at the first ``ring_clk`` edge after the ``clk`` reset
 ends, or later, is done. One whose last byte is sampled at one of the two edges
 before that edge, and before the reset is asserted, is either answered not done
 or executed after the reset and answered done. Any other request in flight at
-the reset is answered not done and is not executed after the reset.
+the reset is not executed after the reset, and is answered not done, or done if
+the ``clk`` side had executed it before the reset.
 
 A ring byte presented in the first ``ring_clk`` cycle after the ring's reset
 ends is taken. In the ``clk`` domain, ``bus_resp_ready`` is 1 from the second
